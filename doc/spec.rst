@@ -1,0 +1,674 @@
+==============================
+Murchison-PFR Specification
+==============================
+
+.. sectnum::
+   :suffix: .
+
+Design
+======
+
+Murchison-PFR is a predicate-pushdown column filter reader for ASAP7 at
+1.1 GHz. It filters four bit-packed column streams of one row group in step.
+Each column is handled by a column slice (``pfr_slice``), which unpacks
+``LANES`` codes per cycle, evaluates the column's predicate per code and
+compacts the surviving codes into full 256-bit beats. The top (``pfr_top``)
+combines the four predicates into one selection per row, computes the
+popcount prefix that steers the slices' compaction, compacts the row IDs,
+stores the group's selection bitmap for export and holds the AHB-Lite
+registers.
+
+The slice is hardened once and placed four times (``u_slice0`` to
+``u_slice3``). The ports, stream formats, selection function, registers and
+reset outcomes are given in the Murchison-PFR Interface, which is part of
+this specification.
+
+``LANES`` is the number of rows handled per cycle per column. The RTL is
+parameterised by it where that is natural, and only 8 is built and tested.
+Values of 6 to 8 are allowed, and throughput scales with it. The decision
+stands in the table below until the first synthesis has been measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Item
+     - Value
+     - State
+   * - ``LANES``
+     - 8
+     - Planned. To be measured against the cell targets of section 10 and
+       confirmed after the first synthesis.
+
+
+Units
+=====
+
+Slice units
+-----------
+
+Each slice holds the units below, west to east in data-flow order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Unit
+     - Function
+     - Storage
+   * - ``pfr_input_reg``
+     - Skid buffer with a registered ``in_ready``
+     - 2 x 260 flops
+   * - ``pfr_cursor``
+     - Two-beat window, bit offset, row count, group parity, dictionary beats
+       to the writer, hold of a group's first code beat
+     - 512 flops
+   * - ``pfr_unpacker``
+     - Funnel shift, then width mask and lane extract, in two stages
+     - 2 x 256 flops
+   * - ``pfr_compare``
+     - Per lane range test, two equality tests, enables and invert
+     - 8 x 2 flops
+   * - ``pfr_dict_bitmap``
+     - Eight ``pfr_dict_ram``, one a lane, read at ``{bank, code[10:6]}``
+       and followed by a 64:1 bit select on ``code[5:0]``
+     - 8 macros
+   * - ``pfr_dict_writer``
+     - One dictionary beat buffered and written as four words into all eight
+       macros of the idle bank
+     - 256 flops
+   * - ``pfr_code_queue``
+     - Codes waiting for their selection, 12 entries of ``LANES`` x 32 bits
+     - 12 x 256 flops
+   * - ``pfr_packer``
+     - 16 slots of 32 bits, fill pointer, crossbar from lane i to slot
+       (fill + prefix\ :sub:`i`) mod 16
+     - 512 flops
+   * - ``pfr_out_fifo``
+     - 8 entries, up to two writes and one read per cycle
+     - 8 x 262 flops
+   * - ``pfr_slice_config``
+     - Two banks of the 154-bit configuration word
+     - 2 x 154 flops
+
+Top units
+---------
+
+The top holds the units below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Unit
+     - Function
+   * - ``pfr_aligner`` (x4)
+     - One FIFO of predicate entries {bits, last, parity} per slice,
+       12 deep
+   * - ``pfr_combiner``
+     - AND or OR of the enabled columns' predicates per row
+   * - ``pfr_prefix``
+     - Selected lanes below each lane, and their total
+   * - ``pfr_issue``
+     - Pops all aligners together, keeps the output credits and its own copy
+       of the fill pointer, drives the selection register
+   * - ``pfr_rid_gen``, ``pfr_packer``, ``pfr_out_fifo``
+     - Row-ID generation and compaction, with the slice's packer and FIFO
+   * - ``pfr_bitmap_store``
+     - Two ``pfr_bitmap_ram``, word collector, export reader with a small
+       output buffer
+   * - ``pfr_ahb_regs``
+     - AHB-Lite slave and register bank on ``hclk``
+   * - ``pfr_cmd_sync``
+     - Command handshake, LOADED bits and next bank
+   * - ``pfr_status_sync``
+     - Status and error levels into ``hclk``
+   * - ``pfr_reset_sync`` (x2), ``pfr_sync``
+     - Reset synchronizers and two-flop synchronizers
+   * - ``pfr_top_config``
+     - Two banks of OR, COL_EN, ROWS_M1 and RID_BASE
+
+Flow control
+------------
+
+Each row block carries its group parity and a last flag. The parity selects
+the configuration bank and the dictionary bank, so a group's settings and
+dictionary change exactly at its first row. The cursor holds a group's first
+code beat until the bank of that parity is loaded and the dictionary writer
+is empty. The dictionary writer holds its first write to a bank until no row
+block of that bank's previous group is in the front end.
+
+The issue control pops one entry from all four aligners when all are
+non-empty, every output FIFO (four slices and the row ID) has at least two
+credits, and the group's bitmap macro is free. One issue produces at most
+one beat per output, or two at the end of a group. The issue control keeps
+its own copy of the packer fill pointer, so each credit counter falls by the
+beats that the issue actually produces and rises at each pop seen at the
+top's ports. A slice stops its unpacker when its code queue, with the blocks
+in flight, could overflow. The aligner cannot overflow, because it holds a
+subset of the code queue. The selection for a row block reaches all slices
+in the same cycle.
+
+The packer's 16 slots are two halves of eight. When the fill pointer
+crosses the end of a half, that half is written to the output FIFO as a full
+beat in the next cycle. At the last block of a group the remaining slots
+form the partial beat and the fill pointer moves to the start of the next
+half.
+
+Slice ports
+-----------
+
+The slice ports are listed below. Every signal is on ``clk``. The stream
+ports carry the formats of the top's streams, and ``rst_n`` is the top's
+synchronized core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - Core clock, synchronous core reset (active low)
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8
+     - Scan chains, ``scan_out`` low until stitching
+   * - ``in_data``, ``in_valid``, ``in_ready``, ``in_dict``, ``in_last``
+     - in, out
+     - 256, 1
+     - Column input, valid gated by the core reset at the top
+   * - ``out_data``, ``out_count``, ``out_last``, ``out_valid``,
+       ``out_ready``
+     - out, in
+     - 256, 4, 1
+     - Column output
+   * - ``cfg_load``, ``cfg_bank``
+     - in
+     - 1
+     - One-cycle load pulse and the bank it loads
+   * - ``cfg_data``
+     - in
+     - 154
+     - Configuration word from the staging registers, stable while
+       ``cfg_load`` can pulse
+   * - ``cfg_loaded``
+     - in
+     - 2
+     - LOADED bits from the top
+   * - ``pred_valid``, ``pred_bits``, ``pred_last``, ``pred_parity``
+     - out
+     - 1, 8, 1, 1
+     - Registered predicate of a row block (cycle 5), 0 for lanes beyond
+       the group's rows
+   * - ``sel_valid``, ``sel_mask``, ``sel_prefix``, ``sel_total``,
+       ``sel_last``
+     - in
+     - 1, 8, 24, 4, 1
+     - Selection of a row block, with 3 bits of prefix per lane
+   * - ``last_mismatch``
+     - out
+     - 1
+     - One-cycle pulse when ``in_last`` disagrees with the row count
+
+The configuration word is packed as follows, most significant field first.
+
+=========  ==========  ==========================================
+Bits       Field       Source
+=========  ==========  ==========================================
+153        INVERT      COLc_CTRL bit 12
+152        DICT_EN     COLc_CTRL bit 11
+151        EQ1_EN      COLc_CTRL bit 10
+150        EQ0_EN      COLc_CTRL bit 9
+149        RANGE_EN    COLc_CTRL bit 8
+148:144    WIDTH_M1    COLc_CTRL bits 4:0
+143:128    ROWS_M1     GROUP_ROWS, the same in every slice
+127:96     EQ1         COLc_EQ1
+95:64      EQ0         COLc_EQ0
+63:32      HI          COLc_HI
+31:0       LO          COLc_LO
+=========  ==========  ==========================================
+
+
+Pipeline
+========
+
+The pipeline from an accepted input beat to the output port is shown below
+for ``LANES`` = 8, code width 32 and no backpressure. Cycle 0 is the cycle of
+the input handshake.
+
+=====  =====  ================================================================
+Cycle  Level  Stage
+=====  =====  ================================================================
+0      slice  Input register (skid buffer)
+1      slice  Cursor window
+2      slice  Unpacker stage 1, funnel shift
+3      slice  Unpacker stage 2, width mask and lane extract, block into the
+              code queue
+4      slice  Compare, macro read address captured from the stage-2 register
+5      slice  Macro read, 64:1 bit select, predicate register
+6      top    Aligner register
+7      top    Combine, popcount prefix, issue, selection register
+8      slice  Selection register
+9      slice  Packer slot write and fill-pointer update in one cycle
+10     slice  Output FIFO write
+11     port   ``out{c}_valid``
+=====  =====  ================================================================
+
+The packer's slot write and fill-pointer update close in one cycle with no
+multicycle exception, because the next block's slots depend on the updated
+pointer.
+
+Latency
+-------
+
+Latency is counted for the row block that completes an output beat or ends a
+group, with every output ready. It runs from the later of two events to the
+first cycle that output beat is valid. The first event is the acceptance of
+the last input beat, over the four columns, that holds bits of the block.
+The second is the cycle in which the unpacker starts the block. At width 32
+both events fall on the input handshake, and the table above gives 11
+cycles against the bound of 16, which leaves 5 cycles for stages that
+closure adds. At narrow widths one beat holds up to 32 row blocks, which
+cannot all leave within 16 cycles of the beat at 8 rows per cycle, so the
+second event applies.
+
+The code queue depth of 12 covers the loop from cycle 3 to cycle 9 plus the
+unpacker's stop latency. The output FIFO depth of 8 covers the credit loop
+from the issue in cycle 7 to the credit's return at a pop, with two credits
+needed per issue.
+
+Throughput
+----------
+
+The block takes ``LANES`` rows per cycle per column, all four columns in
+step, at every selectivity. The sustained workload measures it as
+``rows_per_kcycle``, the rows per column per 1,000 cycles over whole
+65,536-row groups with dictionary reloads and every output ready. The
+throughput is ``rows_per_kcycle`` / (10 · ``LANES``) in percent and must be
+at least 99%, which is 7,920 rows per 1,000 cycles at ``LANES`` = 8. A group
+of 65,536 rows at width 32 takes 8,192 cycles. Each dictionary beat takes an
+input cycle from its column, and the columns run in step, so the eight
+spaced beats of each of the four columns cost at most 32 cycles a group
+(0.4%). Beats sent closer than four cycles apart cost up to three more
+cycles each. The workload also prints ``lanes`` and ``latency_cycles``. Runs
+with throttled outputs print none of these figures.
+
+
+Memories
+========
+
+All macros are the kit's and sit behind wrappers, which instantiate them by
+their kit names. The project has its own behavioural models of both, because
+the kit's model of the register file has other ports. Both macros have
+typical timing views only, so their timing carries a 10% derate and every
+macro figure in this specification is an estimate.
+
+The macros are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 16 50
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Use
+   * - ``fakeregfile_64x64``
+     - 32 (8 a slice)
+     - 8.36 x 28.0
+     - Two dictionaries of 2,048 pass bits per lane. Word ``{bank,
+       code[10:6]}`` holds the pass bits of 64 codes. ``rclk`` and ``wclk``
+       both come from ``clk``, each through its own clock gate.
+   * - ``fakeram7_256x256``
+     - 2
+     - 33.25 x 84.0
+     - Selection bitmap of up to 65,536 rows, one macro filled while the
+       other is exported
+
+The dictionary read is synchronous. The address is captured at the end of
+cycle 4 from the unpacker's stage-2 register and the data is used in
+cycle 5. Every lane has its own macro because the eight lanes read eight
+different codes in the same cycle, and every macro holds the full
+dictionary. A dictionary beat is written as four 64-bit words into all
+eight macros of the idle bank.
+
+
+Clocks and resets
+=================
+
+Clocks
+------
+
+The clocks of both modes are listed below. ``hclk`` is asynchronous to
+``clk``.
+
+=======  ==========  ==========  ===============  ===============
+Clock    ``func``    ``shift``   Setup uncert.    Hold uncert.
+=======  ==========  ==========  ===============  ===============
+clk      0.909 ns    10 ns       27 ps            8 ps
+hclk     2.5 ns      10 ns       75 ps            8 ps
+=======  ==========  ==========  ===============  ===============
+
+Timing is met at SS 0.63 V 100 C with 5% OCV, and hold also at FF. The port
+budgets are an input delay of 410 ps and an output delay of 455 ps on
+``clk`` for the stream ports, and 1.25 ns both ways on ``hclk`` for
+``ahb_*``, driven by ``BUFx2_ASAP7_75t_R`` with a 4 fF load.
+
+Clock-domain crossings
+----------------------
+
+Every crossing between ``clk`` and ``hclk`` is listed below. Each path of a
+crossing is bounded to one ``clk`` period and left out of hold timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Crossing
+     - Direction
+     - Method
+   * - Command request and acknowledge
+     - both
+     - Four-phase handshake, each level through a ``pfr_sync``
+   * - Staging registers into the configuration banks
+     - ``hclk`` to ``clk``
+     - Qualified by the handshake. Writes are refused while BUSY = 1, so the
+       data is stable while ``cfg_load`` can pulse.
+   * - LOADED0, LOADED1, NEXT_BANK, CORE_RESET, ERROR bits 1 to 7
+     - ``clk`` to ``hclk``
+     - One ``pfr_sync`` each, independent levels
+   * - ``rst_n``
+     - into ``clk``
+     - ``pfr_reset_sync``, asynchronous assertion, release after two edges
+   * - ``hresetn``
+     - into ``clk``
+     - ``pfr_reset_sync``, gives ``hreset_core_n``
+
+Resets
+------
+
+``rst_n`` is asserted asynchronously. A two-stage synchronizer at the top
+gives ``core_rst_n``, which every ``clk`` register of the top and the slices
+uses as a synchronous reset. ``hresetn`` is released by the fabric in step
+with ``hclk`` and is used synchronously and directly by every ``hclk``
+register, so an access in the first cycle after its release is taken. A
+second synchronizer gives its copy in ``clk``, ``hreset_core_n``. With
+``scan_mode`` = 1 both synchronizers pass the raw reset. Every enable of a
+clock gate is ORed with the synchronous reset, so gated registers reset too.
+
+A reset of one domain alone leaves the other running. A core reset drops
+the rows in flight, empties both configuration banks, restarts the group
+parity and the next bank at 0, restarts the dictionary beat counts, empties
+the bitmap store and clears the ``clk`` error flags. The top gates every
+stream ready and valid with ``core_rst_n``, which asserts at once, so no
+transfer completes as the reset asserts. The dictionary macros keep their
+contents, and the AHB registers keep their values. A fabric reset returns
+every ``hclk`` register to its reset value. The core finishes the groups
+it holds, and the LOADED bits, next bank and ``clk`` error flags survive. A
+commit cut off by either reset is discarded and flagged. The outcomes at the
+ports are given in the Murchison-PFR Interface, section 8 and section 9.
+
+
+Floorplan
+=========
+
+The outline is 1.5 times as wide as it is tall. All four column streams
+enter on the west edge and leave on the east, so each slice is a full-width
+strip and the four are stacked. The top logic sits in a band between slices
+1 and 2, so the spine from the band to any slice crosses at most one slice
+and one channel.
+
+Derivation
+----------
+
+The symbols and values used below are listed in the following table.
+
+======  ===========================================  ==================
+Symbol  Meaning                                      Value
+======  ===========================================  ==================
+H, W    Die height and width                         W = 1.5 H
+m       Edge margin for port buffers                 4 um
+c       Channel between slices 0 and 1, 2 and 3      12 um
+k       Monitor keep-out, square                     18 um
+g       Margin between keep-out and band edge        1 um
+u       Slice starting utilization                   0.47
+A       Cell and macro area of one slice             to be measured
+======  ===========================================  ==================
+
+A slice's area is A / u, and its width is W - 2m, so its height is
+h = A / (u (W - 2m)). The keep-out is centred at 40% of the width and 60% of
+the height, 0.1 H above the die centre. The band sits at the centre of the
+stack, so it must reach 0.1 H + k/2 + g on either side of the centre. Its
+height is therefore b = 0.2 H + k + 2g. Stacking margins, slices, channels
+and band gives
+
+.. code-block:: text
+
+   H = 2m + 4h + 2c + b = 2m + 4h + 2c + 0.2 H + k + 2g
+   0.8 H = 52 um + 4h
+
+which is solved together with h = A / (u (1.5 H - 8 um)).
+
+For the first estimate, a slice holds 27,000 cells at about 0.156 um\ :sup:`2`
+each (4,220 um\ :sup:`2`) and eight macros of 234 um\ :sup:`2`
+(1,873 um\ :sup:`2`), so A is about 6,090 um\ :sup:`2` and A / u about
+12,960 um\ :sup:`2`. This gives a slice of 360 x 36 um, a band of 69 um and
+a die of 368 x 245 um (W = 1.5 x 245 um, rounded up). The estimate is
+recomputed from the first synthesis and then frozen as the goal on
+``die_area_um2``.
+
+The regions of the first estimate are listed below, from the south edge.
+
+==================  ===============  ==========================================
+Region              y (um)           Content
+==================  ===============  ==========================================
+Margin              0 to 4           Port buffers
+``u_slice0``        4 to 40          R0, band-facing edge north
+Channel             40 to 52         Spine repeaters only
+``u_slice1``        52 to 88         R0, band-facing edge north
+Band                88 to 157        Top logic, bitmap macros, keep-out
+``u_slice2``        157 to 193       MX, band-facing edge south
+Channel             193 to 205       Spine repeaters only
+``u_slice3``        205 to 241       MX, band-facing edge south
+Margin              241 to 245       Port buffers
+==================  ===============  ==========================================
+
+The keep-out spans x = 138.2 to 156.2 um and y = 138 to 156 um. Placement
+and M1 to M5 are blocked there. In the band, the AHB slave and registers sit
+west of the keep-out, the spine logic next to the slices' spine pins, and the
+row-ID packer and the bitmap macros east of the keep-out.
+
+Macros
+------
+
+A strip 36 um tall cannot pass its data flow beside a macro 28 um tall, so
+the eight dictionary macros of a slice are rotated to 28.0 x 8.36 um and
+placed in one row along the slice's outer edge (the edge away from the band),
+pins facing the logic, one lane a macro in lane order. The row takes
+224 um of the 360 um width. A gap of 2 um is left between the macro row and
+the outer edge for the supply (section 8), so 25.6 um of the strip's height
+remain for logic beside the row. The two bitmap macros are rotated the same
+way to 84.0 x 33.25 um and placed side by side east of the keep-out, where
+the band offers 208 um of width and 69 um of height.
+
+Pins
+----
+
+The pin sides are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Pins
+     - Side
+     - Notes
+   * - Slice ``in_*``
+     - west
+     - 260 pins in 36 um, on M2 and M4
+   * - Slice ``out_*``
+     - east
+     - 263 pins in 36 um, on M2 and M4
+   * - Slice configuration, predicate, selection, clock, reset, scan
+     - band-facing
+     - 227 pins near the middle of the 360 um edge, on M3 and M5
+   * - Top ``in{c}_*``
+     - west
+     - In line with slice c's input pins
+   * - Top ``out{c}_*``
+     - east
+     - In line with slice c's output pins
+   * - Top ``rid_*``, ``bmp_*``
+     - east
+     - 522 pins in the band's 69 um, on M4 and M6
+   * - Top ``clk``, ``rst_n``
+     - west
+     - In the band
+   * - Top ``ahb_*``, ``hclk``, ``hresetn``, scan
+     - south
+     - Below the AHB region
+
+At the M4 pitch of 48 nm, 263 pins on every other track take 25 um of a
+slice's 36 um edge. The 522 row-ID and bitmap pins need 2.75 M4 tracks
+each in the band, so they are split between M4 and M6.
+
+
+Power grid and IR drop
+======================
+
+Slices route signals on M1 to M5, with the M1 and M2 rails and M5 straps as
+their supply pins. A rotated macro's M4 supply stripes run parallel to M5,
+so the M5 straps lie along them, stop short of the pin edge, and join an M4
+rail pair in the 2 um gap between the macro row and the slice's outer edge.
+The top routes signals to M7, and M8 and M9 carry the supply mesh, fed from
+the chip's bumps.
+
+The static drop is held to 3% per rail in total, shared as 1% inside a slice
+and 2% at the top, because the two drops add. At the 0.63 V of the slow
+corner this is 6.3 mV in a slice and 12.6 mV at the top.
+
+For drop analysis each macro is taken at the power that the requirements
+state for full rate. The kit's Liberty already charges each macro 1.345 pJ
+per clock edge, which is 1.48 mW at 1.1 GHz when the macro is clocked every
+cycle. The power added per macro (``power.macro_mw``) is therefore the
+difference between the stated figure and the Liberty's power at the
+workload's clock rate a (edges per cycle at the macro's clock pins), as
+shown in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 14 36
+
+   * - Macro
+     - Stated
+     - Liberty
+     - Added
+     - Estimate
+   * - ``fakeregfile_64x64``
+     - 1.5 mW
+     - 1.48 mW · a
+     - 1.5 - 1.48 a
+     - a about 1 (one read a cycle, reloads negligible), added about
+       0.02 mW, 48 mW for all 32 in total
+   * - ``fakeram7_256x256``
+     - 8 mW
+     - 1.48 mW · a
+     - 8 - 1.48 a
+     - a to be measured from the workload, between 1/32 (one word per
+       32 cycles) and 1 (clock not gated), 16 mW for both in total
+
+The straps and feed points are sized for the totals, macros included. The
+access rates and the added powers are set from the sustained workload's
+activity and stated with the drop results. Every figure here rests on the
+typical-only macro views and is an estimate.
+
+
+Scan
+====
+
+Every register is on a scan chain except the synchronizer stages. Scan flops
+have no asynchronous reset, so the design uses synchronous resets behind the
+reset synchronizers, which ``scan_mode`` bypasses. Every clock gate takes
+``scan_en`` as its test enable.
+
+Each slice has eight chains. At the top, core chain i (i = 0 to 7) runs from
+``scan_in[i]`` through the top's own ``clk`` segment and then through chain
+i of slices 0, 1, 2 and 3 to ``scan_out[i]``, with a lockup latch at each
+partition boundary. Chain 8 holds the ``hclk`` registers. The chains are
+stitched by the flow after the first placement, in placement order.
+
+The chain lengths are listed below as estimates from the storage of section
+2. They are replaced by the counts of the first stitched netlist.
+
+=====================  ============================  ====================
+Chain                  Content                       Estimate
+=====================  ============================  ====================
+Slice chain            one eighth of a slice         about 980 flops
+Top chains 0 to 7      top segment and four slices   about 4,400 flops
+Top chain 8            ``hclk`` registers            about 700 flops
+=====================  ============================  ====================
+
+At 100 MHz a load of the longest chain takes about 44 us.
+
+
+Budgets
+=======
+
+The budgets of the design are listed below. Rows marked "to be measured" are
+filled from the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Item
+     - Budget
+     - Measured
+   * - Cells, slice
+     - 27,000 (limit 54,000)
+     - to be measured
+   * - Cells, top without slices
+     - 16,000 (limit 32,000)
+     - to be measured
+   * - ``LANES``
+     - 8 (6 to 8 allowed)
+     - to be measured
+   * - Macros
+     - 34
+     - 34
+   * - Slice starting utilization
+     - 47%
+     - to be measured
+   * - Channels
+     - 12 um at most
+     - 12 um
+   * - Die (first estimate)
+     - 368 x 245 um
+     - to be measured
+   * - SLVT cells
+     - 32% at most
+     - to be measured
+   * - Setup and hold
+     - met at SS with 5% OCV, hold also at FF
+     - to be measured
+   * - Static IR drop
+     - 1% slice plus 2% top
+     - to be measured
+   * - Latency
+     - 16 cycles at most (11 in the pipeline)
+     - to be measured
+   * - Throughput
+     - 99% of ``LANES`` rows per cycle per column
+     - to be measured
+   * - Routing layers
+     - slice M1 to M5, top M1 to M7
+     - by construction
