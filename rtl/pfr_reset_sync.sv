@@ -1,0 +1,29 @@
+// ----------------------------------------------------------------------------
+// pfr_reset_sync.sv : reset synchronizer with scan bypass
+// ----------------------------------------------------------------------------
+
+module pfr_reset_sync (
+  input  logic clk,
+  input  logic rst_in_n,
+  input  logic scan_mode,
+  output logic rst_out_n
+);
+
+  logic stage1;
+  logic stage2;
+
+  // Asynchronous assert, release after two clock edges
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  // Test mode drives the raw reset
+  assign rst_out_n = scan_mode ? rst_in_n : stage2;
+
+endmodule

@@ -1,0 +1,22 @@
+// ----------------------------------------------------------------------------
+// pfr_sync.sv : two-flop level synchronizer
+// ----------------------------------------------------------------------------
+
+module pfr_sync (
+  input  logic clk,
+  input  logic data_in,
+  output logic data_out
+);
+
+  logic stage1;
+  logic stage2;
+
+  // No reset, and kept off the scan chains
+  always_ff @(posedge clk) begin
+    stage1 <= data_in;
+    stage2 <= stage1;
+  end
+
+  assign data_out = stage2;
+
+endmodule
