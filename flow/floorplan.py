@@ -1,0 +1,410 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# floorplan.py : outline, macros, pins and blockages of each level
+# ----------------------------------------------------------------------------
+import argparse
+import json
+import math
+import pathlib
+import re
+import sys
+
+NM = 1000
+
+
+def nm(value):
+    return round(value * NM)
+
+
+def um(value):
+    return value / NM
+
+
+def lcm(*values):
+    result = 1
+    for value in values:
+        result = result * value // math.gcd(result, value)
+    return result
+
+
+def snap_up(value, step):
+    return -(-value // step) * step
+
+
+def snap_down(value, step):
+    return value // step * step
+
+
+def natural_key(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
+def bus_key(name):
+    match = re.match(r"(.*?)\[(\d+)\]$", name)
+    return (match.group(1), int(match.group(2))) if match else (name, -1)
+
+
+class Grid:
+    """Placement and track steps in nm, from the facts of the technology."""
+
+    def __init__(self, facts):
+        pitch = {layer: nm(value) for layer, value in facts["pitches"].items()}
+        self.site = nm(facts["site"][0])
+        self.row = nm(facts["site"][1])
+        self.x = lcm(pitch["M3"], pitch["M5"])
+        self.y = pitch["M4"]
+        self.die_x = lcm(self.site, self.x)
+        self.die_y = lcm(self.row, self.y)
+        offsets = facts["settings"]["track_offsets"]
+        self.tracks = {layer: (nm(offset), pitch[layer]) for layer, offset in zip(offsets[::2], offsets[1::2])}
+
+    def track(self, value, layer):
+        offset, pitch = self.tracks[layer]
+        return offset + round((value - offset) / pitch) * pitch
+
+
+# ---- chip outline -----------------------------------------------------------
+
+def outline(settings, grid, strip_width, strip_height):
+    """Places four strips, two channels and the band in a die of the given
+    aspect ratio. All values in nm."""
+    margin = nm(settings["edge_margin"])
+    channel = nm(settings["channel_width"])
+    aspect = settings["aspect_ratio"]
+
+    left = snap_up(margin, grid.x)
+    width = snap_up(strip_width + 2 * left, grid.die_x)
+    height = round(width / aspect / grid.die_y) * grid.die_y
+
+    # A mirrored strip keeps its M4 tracks on the parent's when its top edge,
+    # which carries its origin's tracks, lies half a pitch off the grid.
+    phase = (grid.y // 2 - strip_height) % grid.y
+    bottom = snap_up(margin, grid.y)
+    strips = [bottom]
+    strips.append(snap_down(bottom + strip_height + channel, grid.y))
+    top_strip = snap_down(height - margin - strip_height - phase, grid.y) + phase
+    strips.append(snap_up(top_strip - channel - strip_height - phase, grid.y) + phase)
+    strips.append(top_strip)
+
+    band = (strips[1] + strip_height, strips[2])
+    size = nm(settings["keepout_size"])
+    centre = (round(width * settings["keepout_x_share"]), round(height * settings["keepout_y_share"]))
+    keepout = (centre[0] - size // 2, centre[1] - size // 2, centre[0] + size // 2, centre[1] + size // 2)
+    clearance = nm(settings["keepout_clearance"])
+    fits = keepout[1] - clearance >= band[0] and keepout[3] + clearance <= band[1]
+    return {
+        "die": (0, 0, width, height),
+        "strip_x": left,
+        "strip_y": strips,
+        "strip": (strip_width, strip_height),
+        "band": band,
+        "channels": [(strips[0] + strip_height, strips[1]), (strips[2] + strip_height, strips[3])],
+        "keepout": keepout,
+        "keepout_fits": fits,
+    }
+
+
+def strip_size(settings, grid, area, spare):
+    """Strip width and height for a slice whose rows hold the given area in
+    nm2, with a height outside the rows of spare nm, such that the chip
+    outline has its aspect ratio and the band holds the keep-out."""
+    margin = settings["edge_margin"]
+    channel = settings["channel_width"]
+    aspect = settings["aspect_ratio"]
+    band_extra = settings["keepout_size"] + 2 * settings["keepout_clearance"]
+    band_share = 2 * (settings["keepout_y_share"] - 0.5)
+    count = settings["slice_count"]
+    area_um2 = area / NM / NM
+
+    # W = w + 2m and H = (count (A / w + spare) + 2c + band_extra + 2m) / (1 - band_share)
+    # with W = aspect H give a quadratic in w.
+    scale = aspect / (1 - band_share)
+    fixed = count * um(spare) + 2 * channel + band_extra + 2 * margin
+    b = 2 * margin - scale * fixed
+    c = -scale * count * area_um2
+    width = (-b + math.sqrt(b * b - 4 * c)) / 2
+
+    # The strip height is a whole number of rows and the width follows from
+    # the area, so the utilization is kept. Rounding can leave the band just
+    # short of the keep-out, and a lower strip then gives it room.
+    rows = round((area / nm(width) + spare) / grid.row)
+    for rows in range(rows, rows - 16, -1):
+        strip_height = rows * grid.row
+        strip_width = snap_up(round(area / (strip_height - spare)), grid.die_x)
+        if outline(settings, grid, strip_width, strip_height)["keepout_fits"]:
+            return strip_width, strip_height
+    sys.exit("no strip size puts the keep-out inside the band")
+
+
+# ---- macros -----------------------------------------------------------------
+
+ORIENTS = ["R0", "R90", "R180", "R270", "MX", "MY", "MXR90", "MYR90"]
+
+
+def turn_side(side, orient):
+    ccw = {"W": "S", "S": "E", "E": "N", "N": "W"}
+    if orient.startswith("MX"):
+        side = {"N": "S", "S": "N"}.get(side, side)
+    if orient.startswith("MY"):
+        side = {"E": "W", "W": "E"}.get(side, side)
+    turns = {"R0": 0, "R90": 1, "R180": 2, "R270": 3, "MX": 0, "MY": 0, "MXR90": 1, "MYR90": 1}[orient]
+    for _ in range(turns):
+        side = ccw[side]
+    return side
+
+
+def lying_orient(macro, side):
+    """A rotation that lays the macro on its long side with its pins on the
+    given side."""
+    for orient in ORIENTS:
+        turned = orient in ("R90", "R270", "MXR90", "MYR90")
+        long_side_down = macro["height"] > macro["width"]
+        if turned == long_side_down and turn_side(macro["pin_side"], orient) == side:
+            return orient
+    sys.exit(f"no orientation puts the pins of {macro['master']} on side {side}")
+
+
+def macro_row(macros, side, x_start, y, step):
+    placed = []
+    x = x_start
+    for macro in macros:
+        orient = lying_orient(macro, side)
+        length = nm(max(macro["width"], macro["height"]))
+        placed.append({"name": macro["name"], "x": x, "y": y, "orient": orient,
+                       "width": length, "height": nm(min(macro["width"], macro["height"]))})
+        x += snap_up(length, step)
+    return placed
+
+
+# ---- pins -------------------------------------------------------------------
+
+def spread(names, start, end, grid, layer):
+    """Even spacing over [start, end], on the layer's tracks."""
+    if not names:
+        return []
+    pitch = (end - start) / len(names)
+    return [(name, grid.track(round(start + pitch * (index + 0.5)), layer)) for index, name in enumerate(names)]
+
+
+def sort_ports(ports):
+    return sorted(ports, key=lambda name: bus_key(name))
+
+
+# ---- slice ------------------------------------------------------------------
+
+def plan_slice(facts, settings, grid):
+    macros = sorted((m for m in facts["macros"] if m["master"] == settings["macro_master"]),
+                    key=lambda m: natural_key(m["name"]))
+    cell_area = round(facts["cell_area"] * NM * NM)
+    macro_area = sum(nm(m["width"]) * nm(m["height"]) for m in macros)
+    area = round((cell_area + macro_area) / settings["slice_utilization"])
+    # No rows in the supply gap below the macros, nor in the top row, whose
+    # rail would stand half outside the strip.
+    gap = snap_up(nm(settings["macro_edge_gap"]), grid.die_y)
+    width, height = strip_size(settings, grid, area, gap + grid.row)
+
+    # Macros stand on the period of their own supply stripes, so that one
+    # strap pattern of the slice meets the stripes of all of them.
+    step = nm(settings["macro_stripe_period"])
+    span = sum(snap_up(nm(max(m["width"], m["height"])), step) for m in macros)
+    x_start = snap_down((width - span) // 2, grid.x)
+    placed = macro_row(macros, settings["macro_pin_side"], x_start, gap, step)
+
+    ports = [p["name"] for p in facts["ports"]]
+    west = sort_ports([p for p in ports if p.startswith("in_")])
+    east = sort_ports([p for p in ports if p.startswith("out_")])
+    north = sort_ports([p for p in ports if p not in west and p not in east and p != "clk"])
+    middle = len(north) // 2
+    north = north[:middle] + ["clk"] + north[middle:]
+
+    pins = []
+    edge = grid.y
+    horizontal, vertical = settings["pin_layer_h"], settings["pin_layer_v"]
+    # Side pins stay clear of the supply rails in the gap.
+    for name, y in spread(west, gap + edge, height - edge, grid, horizontal):
+        pins.append((name, horizontal, 0, y))
+    for name, y in spread(east, gap + edge, height - edge, grid, horizontal):
+        pins.append((name, horizontal, width, y))
+    spine = nm(settings["spine_span"])
+    for name, x in spread(north, width // 2 - spine // 2, width // 2 + spine // 2, grid, vertical):
+        pins.append((name, vertical, x, height))
+
+    chip = outline(settings, grid, width, height)
+    return {
+        "level": "pfr_slice",
+        "die": (0, 0, width, height),
+        "core": (0, 0, width, height - grid.row),
+        "row_cuts": [(0, 0, width, gap)],
+        "macros": placed,
+        "pins": pins,
+        "hard_blockages": [],
+        "soft_blockages": [],
+        "obstructions": [],
+        "figures": {
+            "cell_area_um2": facts["cell_area"],
+            "macro_area_um2": macro_area / NM / NM,
+            "target_area_um2": area / NM / NM,
+            "utilization": (cell_area + macro_area) / (width * (height - gap - grid.row)),
+            "supply_gap_um": um(gap),
+            "chip": chip,
+        },
+    }
+
+
+# ---- top --------------------------------------------------------------------
+
+def transform(point, box, height, orient):
+    x, y = point
+    if orient == "MX":
+        return box[0] + x, box[1] + height - y
+    return box[0] + x, box[1] + y
+
+
+def plan_top(facts, settings, grid):
+    blocks = sorted((m for m in facts["macros"] if m["master"] == settings["block_master"]),
+                    key=lambda m: natural_key(m["name"]))
+    rams = sorted((m for m in facts["macros"] if m["master"] == settings["macro_master"]),
+                  key=lambda m: natural_key(m["name"]))
+    if len(blocks) != settings["slice_count"]:
+        sys.exit(f"expected {settings['slice_count']} blocks of {settings['block_master']}, found {len(blocks)}")
+    strip_width, strip_height = nm(blocks[0]["width"]), nm(blocks[0]["height"])
+    chip = outline(settings, grid, strip_width, strip_height)
+    if not chip["keepout_fits"]:
+        sys.exit("the band does not hold the keep-out")
+    width, height = chip["die"][2], chip["die"][3]
+
+    # Slices below the band keep R0, those above are mirrored, so that every
+    # spine edge faces the band.
+    placed = []
+    for index, block in enumerate(blocks):
+        orient = "R0" if index < 2 else "MX"
+        placed.append({"name": block["name"], "x": chip["strip_x"], "y": chip["strip_y"][index],
+                       "orient": orient, "width": strip_width, "height": strip_height})
+
+    gap = snap_up(nm(settings["macro_edge_gap"]), grid.y)
+    margin = nm(settings["edge_margin"])
+    step = nm(settings["macro_stripe_period"])
+    span = sum(snap_up(nm(max(m["width"], m["height"])), step) for m in rams)
+    x_start = snap_down(width - margin - span, grid.x)
+    ram_row = macro_row(rams, settings["macro_pin_side"], x_start, chip["band"][0] + gap, step)
+    placed += ram_row
+    ram_top = max(m["y"] + m["height"] for m in ram_row)
+
+    # Column ports line up with the slice pins they feed.
+    pins = []
+    for index, block in enumerate(blocks):
+        box = (placed[index]["x"], placed[index]["y"])
+        for pin, shape in block["pins"].items():
+            match = re.match(r"(in|out)_(.*)", pin)
+            if not match:
+                continue
+            port = f"{match.group(1)}{index}_{match.group(2)}"
+            centre = ((nm(shape[0]) + nm(shape[2])) // 2, (nm(shape[1]) + nm(shape[3])) // 2)
+            _, y = transform(centre, box, strip_height, placed[index]["orient"])
+            x = 0 if match.group(1) == "in" else width
+            pins.append((port, settings["pin_layer_h"], x, grid.track(y, settings["pin_layer_h"])))
+
+    ports = [p["name"] for p in facts["ports"]]
+    band_middle = (chip["band"][0] + chip["band"][1]) // 2
+    horizontal, wide, vertical = settings["pin_layer_h"], settings["pin_layer_wide"], settings["pin_layer_v"]
+    for name, y in spread(["clk", "rst_n"], band_middle - 2000, band_middle + 2000, grid, horizontal):
+        pins.append((name, horizontal, 0, y))
+    rid = sort_ports([p for p in ports if p.startswith("rid_")])
+    for name, y in spread(rid, ram_top + gap, chip["band"][1] - grid.y, grid, horizontal):
+        pins.append((name, horizontal, width, y))
+    bmp = sort_ports([p for p in ports if p.startswith("bmp_")])
+    for name, y in spread(bmp, chip["band"][0], chip["band"][1], grid, wide):
+        pins.append((name, wide, width, y))
+    south = sort_ports([p for p in ports if p.startswith(("ahb_", "scan_", "hclk", "hresetn"))])
+    start = nm(settings["south_pin_start"])
+    for name, x in spread(south, start, start + len(south) * 4 * grid.y, grid, vertical):
+        pins.append((name, vertical, x, 0))
+    missing = set(ports) - {pin[0] for pin in pins}
+    if missing:
+        sys.exit(f"ports without a place: {sorted(missing)[:8]}")
+
+    # Rows stop short of the keep-out as well, because the grid trims rails
+    # that run along its edge and would leave their cells unfed.
+    keepout = chip["keepout"]
+    clearance = nm(settings["keepout_clearance"])
+    channels = [(0, low, width, high) for low, high in chip["channels"]]
+    return {
+        "level": "pfr_top",
+        "die": chip["die"],
+        "core": (0, grid.row, width, height - grid.row),
+        "row_cuts": [(keepout[0] - clearance, keepout[1] - clearance, keepout[2] + clearance, keepout[3] + clearance)],
+        "macros": placed,
+        "pins": pins,
+        "hard_blockages": [keepout],
+        "soft_blockages": channels,
+        "obstructions": [(layer, keepout) for layer in settings["keepout_layers"]],
+        "figures": {
+            "chip": chip,
+            "aspect_ratio": width / height,
+            "band_height_um": (chip["band"][1] - chip["band"][0]) / NM,
+        },
+    }
+
+
+# ---- output -----------------------------------------------------------------
+
+def tcl_box(box):
+    return "{" + " ".join(f"{um(v):.3f}" for v in box) + "}"
+
+
+def write_tcl(plan, path):
+    lines = [f"set plan_die  {tcl_box(plan['die'])}", f"set plan_core {tcl_box(plan['core'])}", "set plan_macros {"]
+    for m in plan["macros"]:
+        lines.append(f"  {{{{{m['name']}}} {um(m['x']):.3f} {um(m['y']):.3f} {m['orient']}}}")
+    lines.append("}")
+    lines.append("set plan_pins {")
+    for name, layer, x, y in plan["pins"]:
+        lines.append(f"  {{{{{name}}} {layer} {um(x):.3f} {um(y):.3f}}}")
+    lines.append("}")
+    lines.append("set plan_row_cuts {" + " ".join(tcl_box(b) for b in plan["row_cuts"]) + "}")
+    lines.append("set plan_hard_blockages {" + " ".join(tcl_box(b) for b in plan["hard_blockages"]) + "}")
+    lines.append("set plan_soft_blockages {" + " ".join(tcl_box(b) for b in plan["soft_blockages"]) + "}")
+    lines.append("set plan_obstructions {" + " ".join(f"{{{layer} {tcl_box(b)}}}" for layer, b in plan["obstructions"]) + "}")
+    path.write_text("\n".join(lines) + "\n")
+
+
+def to_um(value):
+    if isinstance(value, bool):
+        return value
+    if isinstance(value, int):
+        return um(value)
+    if isinstance(value, (list, tuple)):
+        return [to_um(v) for v in value]
+    if isinstance(value, dict):
+        return {k: to_um(v) for k, v in value.items()}
+    return value
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("facts", type=pathlib.Path)
+    parser.add_argument("tcl", type=pathlib.Path)
+    parser.add_argument("json", type=pathlib.Path)
+    args = parser.parse_args()
+
+    facts = json.loads(args.facts.read_text())
+    settings = facts["settings"]
+    grid = Grid(facts)
+    plan = plan_slice(facts, settings, grid) if facts["level"] == "pfr_slice" else plan_top(facts, settings, grid)
+    write_tcl(plan, args.tcl)
+
+    summary = {
+        "level": plan["level"],
+        "die": to_um(plan["die"]),
+        "macros": [{**m, "x": um(m["x"]), "y": um(m["y"]), "width": um(m["width"]), "height": um(m["height"])}
+                   for m in plan["macros"]],
+        "hard_blockages": to_um(plan["hard_blockages"]),
+        "soft_blockages": to_um(plan["soft_blockages"]),
+        "figures": {k: (to_um(v) if k == "chip" else v) for k, v in plan["figures"].items()},
+        "settings": settings,
+    }
+    args.json.write_text(json.dumps(summary, indent=2) + "\n")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,66 @@
+# ----------------------------------------------------------------------------
+# grid_pfr_top.tcl : top supply mesh, slice and bitmap macro feeds
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+# ---- core grid --------------------------------------------------------------
+# M8 and M9 carry the mesh from the bumps. M6 and M7 take it down to the
+# band's M5 straps and to the slices' M5 supply pins.
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with GROUND
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4   -offset 1.2 -snap_to_grid
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8  -offset 2.7 -snap_to_grid -extend_to_boundary
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 21.6  -offset 5.4 -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 2.72  -pitch 8.64  -offset 2.16 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 2.72  -pitch 8.64  -offset 2.16 -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Wider cut pitches than the defaults keep the V6 and V8 arrays within the
+# spacing rules that the kit's deck checks.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ---- slices -----------------------------------------------------------------
+define_pdn_grid -name slice -macro -cells $block_master -voltage_domains CORE -halo 0
+add_pdn_connect -grid slice -layers {M5 M6}
+
+# ---- bitmap macros ----------------------------------------------------------
+# As in the slices, M5 straps follow the turned macros' M4 stripes and stop
+# short of the pin edge, where an M5 blockage stands while the grid is built.
+set rams [lmap item [lsearch -all -inline -exact -index 1 \
+  [lmap inst [$block getInsts] {list $inst [[$inst getMaster] getName]}] $macro_master] {lindex $item 0}]
+set first [lindex $rams 0]
+set transform [odb::dbTransform]
+$transform setOrient [$first getOrient]
+$transform setOffset [$first getLocation]
+set stripe_x {}
+foreach mpin [[[$first getMaster] findMTerm VSS] getMPins] {
+  foreach shape [$mpin getGeometry] {
+    set box [odb::Rect]
+    $box init [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+    $transform apply $box
+    lappend stripe_x [expr {([$box xMin] + [$box xMax]) / 2 - [[$first getBBox] xMin]}]
+  }
+}
+set strap_pitch [expr {2 * $macro_stripe_period}]
+set strap_offset [expr {fmod([tcl::mathfunc::min {*}$stripe_x] / double($micron), $strap_pitch)}]
+
+define_pdn_grid -name ram -macro -cells $macro_master -voltage_domains CORE -halo 0 -starts_with GROUND
+add_pdn_stripe -grid ram -layer M5 -width 0.12 -spacing [expr {$macro_stripe_period / 2 - 0.12}] \
+  -pitch $strap_pitch -offset $strap_offset
+add_pdn_connect -grid ram -layers {M4 M5}
+add_pdn_connect -grid ram -layers {M5 M6}
+
+foreach inst $rams {
+  set box [$inst getBBox]
+  set top [expr {[$box yMax] / double($micron)}]
+  lappend pin_edge_blockages [create_obstruction -layer M5 -region [list \
+    [expr {[$box xMin] / double($micron)}] [expr {$top - 0.4}] \
+    [expr {[$box xMax] / double($micron)}] [expr {$top + 0.1}]]]
+}

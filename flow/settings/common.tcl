@@ -1,0 +1,28 @@
+# ----------------------------------------------------------------------------
+# common.tcl : settings shared by both levels
+# ----------------------------------------------------------------------------
+
+# ---- technology -------------------------------------------------------------
+set platform_dir         $::env(FLOW_HOME)/platforms/asap7
+set site_name            asap7sc7p5t
+set vt_flavours          {R L SL}
+set slvt_cap             0.32
+# Track origins as the platform lays them
+set track_offsets        {M4 0.012 M5 0.012 M6 0.016}
+
+# ---- floorplan --------------------------------------------------------------
+set aspect_ratio         1.5
+set slice_utilization    0.47
+set slice_count          4
+set channel_width        12.0
+set edge_margin          4.0
+set keepout_size         18.0
+set keepout_x_share      0.40
+set keepout_y_share      0.60
+set keepout_clearance    1.0
+set keepout_layers       {M1 M2 M3 M4 M5}
+set macro_edge_gap       2.0
+set macro_halo           2.0
+
+# ---- scan -------------------------------------------------------------------
+set scan_enable_port     scan_en

@@ -1,0 +1,22 @@
+# ----------------------------------------------------------------------------
+# pfr_slice.tcl : flow settings of the column slice partition
+# ----------------------------------------------------------------------------
+
+# ---- floorplan --------------------------------------------------------------
+set macro_master         fakeregfile_64x64
+set macro_pin_side       N
+set macro_stripe_period  1.536
+set pin_layer_h          M4
+set pin_layer_v          M5
+set spine_span           60.0
+
+# ---- routing layers ---------------------------------------------------------
+set signal_layers        M2-M5
+set clock_layers         M4-M5
+
+# ---- scan -------------------------------------------------------------------
+set scan_exclude         {}
+
+# ---- placement --------------------------------------------------------------
+set place_density        0.62
+set setup_margin         0

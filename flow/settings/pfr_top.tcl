@@ -1,0 +1,25 @@
+# ----------------------------------------------------------------------------
+# pfr_top.tcl : flow settings of the top level
+# ----------------------------------------------------------------------------
+
+# ---- floorplan --------------------------------------------------------------
+set block_master         pfr_slice
+set macro_master         fakeram7_256x256
+set macro_pin_side       N
+set macro_stripe_period  0.768
+set pin_layer_h          M4
+set pin_layer_wide       M6
+set pin_layer_v          M5
+set south_pin_start      20.0
+
+# ---- routing layers ---------------------------------------------------------
+set signal_layers        M2-M7
+set clock_layers         M4-M7
+
+# ---- scan -------------------------------------------------------------------
+# The two stages of every synchronizer stay off the chains.
+set scan_exclude         {*sync.stage?$*}
+
+# ---- placement --------------------------------------------------------------
+set place_density        0.45
+set setup_margin         0

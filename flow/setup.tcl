@@ -1,0 +1,31 @@
+# ----------------------------------------------------------------------------
+# setup.tcl : settings, technology and gates of every stage
+# ----------------------------------------------------------------------------
+
+set stage_start [clock milliseconds]
+set level     $::env(LEVEL)
+set flow_dir  $::env(FLOW_DIR)
+set build_dir $::env(BUILD_DIR)
+set_thread_count $::env(THREADS)
+
+set settings_before [info vars]
+source $flow_dir/settings/common.tcl
+source $flow_dir/settings/$level.tcl
+set setting_names {}
+foreach name [info vars] {
+  if {$name ni $settings_before && $name ne "settings_before"} {
+    lappend setting_names $name
+  }
+}
+
+set block_lefs {}
+set block_libs {}
+if {[info exists block_master]} {
+  set block_dir [file dirname $build_dir]/$block_master
+  set block_lefs [list $block_dir/$block_master.lef]
+  set block_libs [list $block_dir/${block_master}_@CORNER@.lib]
+}
+
+source $flow_dir/tech/cells.tcl
+source $flow_dir/tech/asap7.tcl
+source $flow_dir/tech/gates.tcl

@@ -1,0 +1,45 @@
+# ----------------------------------------------------------------------------
+# asap7.tcl : technology, libraries and layer RC for one corner
+# ----------------------------------------------------------------------------
+
+set corner [string toupper [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]]
+set lef_dir $platform_dir/lef
+set lib_dir $platform_dir/lib/NLDM
+
+# ---- physical views ---------------------------------------------------------
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+foreach flavour $vt_flavours {
+  read_lef $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach macro {fakeregfile_64x64 fakeram7_256x256} {
+  read_lef $lef_dir/$macro.lef
+}
+foreach lef $block_lefs {
+  read_lef $lef
+}
+
+# ---- timing views -----------------------------------------------------------
+# Each group has one release per corner, except SIMPLE at FF, where the
+# earlier release is the one the platform uses.
+foreach flavour $vt_flavours {
+  foreach group {SEQ INVBUF SIMPLE AO OA} {
+    set views [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavour}VT_${corner}_nldm_*]]
+    read_liberty [lindex $views 0]
+  }
+}
+# The macros have a typical view only, read at every corner.
+foreach macro {fakeregfile_64x64 fakeram7_256x256} {
+  read_liberty $lib_dir/$macro.lib
+}
+foreach lib $block_libs {
+  read_liberty [string map [list @CORNER@ [string tolower $corner]] $lib]
+}
+
+# ---- layer RC ---------------------------------------------------------------
+# The platform's fitted values serve until this block's own fit is made.
+source $platform_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+# Clock nets go on M5 and above, whose resistance is well under the
+# platform's average of 51 ohm/um.
+set_wire_rc -clock -layer M5

@@ -1,0 +1,45 @@
+# ----------------------------------------------------------------------------
+# cells.tcl : cell lists of the ASAP7 libraries
+# ----------------------------------------------------------------------------
+
+# ---- physical cells ---------------------------------------------------------
+set tap_cell        TAPCELL_ASAP7_75t_R
+set endcap_cell     TAPCELL_ASAP7_75t_R
+set tie_high_cell   TIEHIx1_ASAP7_75t_R
+set tie_low_cell    TIELOx1_ASAP7_75t_R
+set filler_cells    {}
+foreach flavour $vt_flavours {
+  foreach base {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend filler_cells ${base}_ASAP7_75t_$flavour
+  }
+}
+
+# ---- clock tree -------------------------------------------------------------
+set clock_root_buffer  BUFx16f_ASAP7_75t_R
+set clock_buffers      {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_gate_cell    ICGx1_ASAP7_75t_R
+
+# ---- repair buffers ---------------------------------------------------------
+set hold_buffer        BUFx2_ASAP7_75t_R
+
+# ---- scan -------------------------------------------------------------------
+# Plain flops and their scan twins, by drive. SDFHx4 has no plain twin in use.
+set scan_twins {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+}
+
+# ---- barred cells -----------------------------------------------------------
+# The fractional drives crowd the pins. DFFHQx4 has no scan twin, and clock
+# gates come from the RTL alone.
+set dont_use_cells {
+  *x1p*_ASAP7*
+  *xp*_ASAP7*
+  DFFHQx4_*
+  DFFLQ*
+  ICG*
+}
+
+# ---- threshold flavours -----------------------------------------------------
+set slvt_pattern    *_ASAP7_75t_SL
