@@ -1,0 +1,94 @@
+# ----------------------------------------------------------------------------
+# tools.mk : command lines of synthesis, layout export and equivalence
+# ----------------------------------------------------------------------------
+# Included by the root Makefile, which sets the libraries, sources and stamps.
+
+GATESYN ?= gatesyn
+PNR     ?= laypnr
+POPPY   ?= poppy
+EQCHECK ?= eqcheck
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# One run per level, four threads. The level is the stem of the target.
+SYNTHESIZE = \
+	SYNTH_TOP=$* \
+	SYNTH_OUT=$(BUILD)/$* \
+	SYNTH_FILES='$(SYNTH_RTL.$*)' \
+	SYNTH_BLACKBOXES='$(BLACKBOXES.$*)' \
+	SYNTH_RESETS='$(RESETS.$*)' \
+	SYNTH_SDC=constraints/$*.func.sdc \
+	SYNTH_LIBS='$(SLOW_LIBS)' \
+	SYNTH_MACRO_LIBS='$(MACRO_LIBS.$*)' \
+	SYNTH_DONT_USE='$(DONT_USE)' \
+	$(GATESYN) tools/synth.tcl > $(BUILD)/$*/synth.log 2>&1 \
+	|| { tail -20 $(BUILD)/$*/synth.log; exit 1; }
+
+SYNTH_TOOL_VERSION := $(shell $(GATESYN) --version 2>/dev/null)
+PNR_VERSION        := $(shell $(PNR) --version 2>/dev/null)
+
+# ----------------------------------------------------------------------------
+# Router
+# ----------------------------------------------------------------------------
+# flow/flow.mk runs its stages as $(PNR) -exit SCRIPT.
+$(BUILD)/%/4_place.v: $(BUILD)/%/4_place.odb
+	LAYOUT_DB=$< LAYOUT_NETLIST=$@.new $(PNR) -exit tools/netlist.tcl > $(BUILD)/$*/netlist.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*/netlist.log; exit 1; }
+	mv $@.new $@
+
+# ----------------------------------------------------------------------------
+# Equivalence of the slice against its RTL
+# ----------------------------------------------------------------------------
+# The checker refuses paths through links and inputs in its own folder, so it
+# runs in the real build folder with its inputs one level down. Scan outputs
+# leave both designs and scan_en is held at 0.
+EQ_STAGE   ?= 4_place
+EQ_DIR     := $(BUILD)/pfr_slice/eqcheck
+EQ_LIBERTY  = $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS.pfr_slice),'$(lib)')))
+comma      := ,
+space      := $(subst ,, )
+
+$(EQ_DIR)/in/ref.v: $(BUILD)/pfr_slice/1_synth.sum
+	mkdir -p $(@D)
+	$(GATESYN) ref --top pfr_slice $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS.pfr_slice),--lib $(lib)) \
+	  --remove-port scan_out --findings $(@D)/ref.found -o $@ $(SYNTH_RTL.pfr_slice) \
+	  > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
+
+equivalence: $(EQ_DIR)/in/ref.v $(BUILD)/pfr_slice/$(EQ_STAGE).v
+	rm -rf $(EQ_DIR)/in/stages $(EQ_DIR)/in/net.v
+	cp -r $(BUILD)/pfr_slice/stages $(EQ_DIR)/in/stages
+	$(PYTHON) tools/eqcheck/strip_ports.py pfr_slice $(BUILD)/pfr_slice/$(EQ_STAGE).v $(EQ_DIR)/in/net.v scan_out
+	sed "s|@LIBERTY@|$(EQ_LIBERTY)|" tools/eqcheck/pfr_slice.yaml > $(EQ_DIR)/job.yaml
+	status=0; cd "$$(realpath $(EQ_DIR))" && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 || status=$$?; \
+	  grep -i "verdict" eqcheck.out || tail -20 eqcheck.out; exit $$status
+
+.PHONY: equivalence
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+# One run of the top-level bench in the four-state simulator, beside the
+# sign-off bench. The kit's model gives the clock gate cell.
+SIM_TEST ?= workload
+SIM_SEED ?= 1
+CELL_MODEL := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+sim:
+	mkdir -p $(BUILD)/sim
+	status=0; $(POPPY) sim $(RTL.pfr_top) -v $(CELL_MODEL) tb/pfr_tb.sv --top pfr_tb --seed $(SIM_SEED) \
+	  +test=$(SIM_TEST) +period_ns=0.909 > $(BUILD)/sim/$(SIM_TEST).log 2>&1 || status=$$?; \
+	  tail -3 $(BUILD)/sim/$(SIM_TEST).log; exit $$status
+
+.PHONY: sim
+
+# ----------------------------------------------------------------------------
+# Versions
+# ----------------------------------------------------------------------------
+tool-versions:
+	@$(GATESYN) --version
+	@$(PNR) --version
+	@$(POPPY) --version
+	@$(EQCHECK) --version
+
+.PHONY: tool-versions
