@@ -69,7 +69,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=select +seed=2",
+      "+test=widths +seed=3",
+      "+test=short +seed=4",
+      "+test=short +seed=5",
+      "+test=stall +seed=6",
+      "+test=stall +seed=7",
+      "+test=dict +seed=8",
+      "+test=core_reset +seed=9",
+      "+test=fabric_reset +seed=10",
+      "+test=registers +seed=11",
+      "+test=vectors +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

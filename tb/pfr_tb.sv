@@ -1,0 +1,2578 @@
+// ----------------------------------------------------------------------------
+// pfr_tb.sv : self-checking top-level testbench
+// ----------------------------------------------------------------------------
+
+module pfr_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  localparam int  LANES       = pfr_pkg::LANES;
+  localparam int  COLUMNS     = 4;
+  localparam int  OUTPUTS     = 6;
+  localparam int  RID         = 4;
+  localparam int  BMP         = 5;
+  localparam int  MAX_GROUPS  = 256;
+  localparam int  MAX_ROWS    = 65536;
+  localparam int  VEC_DEPTH   = 16384;
+  localparam int  MAX_ERRORS  = 40;
+
+  localparam real DRIVE_DELAY = 0.05;
+  localparam real RESET_DELAY = 0.3;
+  localparam real HCLK_HALF   = 1.25;
+  localparam real HCLK_PHASE  = 0.637;
+
+  localparam logic [11:0] ADDR_ID        = 12'h000;
+  localparam logic [11:0] ADDR_CMD       = 12'h004;
+  localparam logic [11:0] ADDR_STATUS    = 12'h008;
+  localparam logic [11:0] ADDR_ERROR     = 12'h00C;
+  localparam logic [11:0] ADDR_ROWS      = 12'h010;
+  localparam logic [11:0] ADDR_RID_BASE  = 12'h014;
+  localparam logic [11:0] ADDR_COMBINE   = 12'h018;
+  localparam logic [11:0] ADDR_COLUMN    = 12'h100;
+
+  localparam logic [31:0] ID_VALUE       = 32'h5046_5201;
+  localparam logic [31:0] CMD_COMMIT     = 32'h1;
+  localparam logic [31:0] CMD_CLEAR      = 32'h2;
+
+  localparam logic [31:0] STATUS_BUSY    = 32'h01;
+  localparam logic [31:0] STATUS_CORE    = 32'h10;
+
+  localparam logic [31:0] ERROR_BUSY     = 32'h01;
+  localparam logic [31:0] ERROR_REFUSED  = 32'h02;
+  localparam logic [31:0] ERROR_ABORTED  = 32'h04;
+
+  localparam logic [1:0]  HTRANS_IDLE    = 2'd0;
+  localparam logic [1:0]  HTRANS_BUSY    = 2'd1;
+  localparam logic [1:0]  HTRANS_NONSEQ  = 2'd2;
+  localparam logic [1:0]  HTRANS_SEQ     = 2'd3;
+
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_NEVER  = 1;
+  localparam int READY_RANDOM = 2;
+
+  localparam int PLAN_GROUP     = 0;
+  localparam int PLAN_PRELOAD   = 1;
+  localparam int PLAN_SCHEDULE  = 2;
+  localparam int PLAN_CONFIG    = 3;
+  localparam int PLAN_CODES     = 4;
+  localparam int PLAN_DICT_BEAT = 5;
+
+  localparam int CODES_UNIFORM = 0;
+  localparam int CODES_MIXED   = 1;
+  localparam int CODES_DICT    = 2;
+
+  // ==========================================================================
+  // Types
+  // ==========================================================================
+
+  // Arrays of queues are indexed with exact-width unsigned values, because a
+  // simulator that range-checks a wider index applies queue methods to a copy.
+  typedef logic [1:0] column_index_t;
+  typedef logic [2:0] output_index_t;
+
+  typedef struct packed {
+    logic        invert;
+    logic        dict_en;
+    logic        eq1_en;
+    logic        eq0_en;
+    logic        range_en;
+    logic [4:0]  width_m1;
+    logic [31:0] lo;
+    logic [31:0] hi;
+    logic [31:0] eq0;
+    logic [31:0] eq1;
+  } column_config_t;
+
+  typedef struct packed {
+    column_config_t [COLUMNS-1:0] column;
+    logic [15:0]                  rows_m1;
+    logic [31:0]                  rid_base;
+    logic                         combine_or;
+    logic [3:0]                   col_en;
+  } group_config_t;
+
+  typedef struct packed {
+    logic [255:0] data;
+    logic         dict;
+    logic         last;
+    logic         first;
+    logic [15:0]  group;
+    logic [31:0]  block_first;
+    logic [31:0]  block_count;
+  } beat_t;
+
+  typedef struct packed {
+    logic [255:0] data;
+    logic [3:0]   count;
+    logic         last;
+    logic [15:0]  group;
+    logic [31:0]  block;
+  } expect_t;
+
+  typedef struct packed {
+    logic        sel;
+    logic [1:0]  trans;
+    logic        write;
+    logic [2:0]  size;
+    logic [11:0] addr;
+    logic [31:0] wdata;
+  } ahb_op_t;
+
+  // ==========================================================================
+  // Ports and design
+  // ==========================================================================
+
+  logic         clk;
+  logic         rst_n;
+  logic         hclk;
+  logic         hresetn;
+  logic         scan_en;
+  logic         scan_mode;
+  logic [8:0]   scan_in;
+  logic [8:0]   scan_out;
+
+  logic [255:0] in_data   [COLUMNS];
+  logic         in_valid  [COLUMNS];
+  logic         in_ready  [COLUMNS];
+  logic         in_dict   [COLUMNS];
+  logic         in_last   [COLUMNS];
+
+  logic [255:0] port_data  [OUTPUTS];
+  logic [3:0]   port_count [OUTPUTS];
+  logic         port_last  [OUTPUTS];
+  logic         port_valid [OUTPUTS];
+  logic         port_ready [OUTPUTS];
+
+  logic         ahb_hsel;
+  logic [11:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [2:0]   ahb_hburst;
+  logic [3:0]   ahb_hprot;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic [31:0]  ahb_hrdata;
+
+  // single slave, so the bus ready is the slave's own
+  assign ahb_hready = ahb_hreadyout;
+
+  pfr_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .in0_data      (in_data[0]),
+    .in0_valid     (in_valid[0]),
+    .in0_ready     (in_ready[0]),
+    .in0_dict      (in_dict[0]),
+    .in0_last      (in_last[0]),
+    .in1_data      (in_data[1]),
+    .in1_valid     (in_valid[1]),
+    .in1_ready     (in_ready[1]),
+    .in1_dict      (in_dict[1]),
+    .in1_last      (in_last[1]),
+    .in2_data      (in_data[2]),
+    .in2_valid     (in_valid[2]),
+    .in2_ready     (in_ready[2]),
+    .in2_dict      (in_dict[2]),
+    .in2_last      (in_last[2]),
+    .in3_data      (in_data[3]),
+    .in3_valid     (in_valid[3]),
+    .in3_ready     (in_ready[3]),
+    .in3_dict      (in_dict[3]),
+    .in3_last      (in_last[3]),
+    .out0_data     (port_data[0]),
+    .out0_count    (port_count[0]),
+    .out0_last     (port_last[0]),
+    .out0_valid    (port_valid[0]),
+    .out0_ready    (port_ready[0]),
+    .out1_data     (port_data[1]),
+    .out1_count    (port_count[1]),
+    .out1_last     (port_last[1]),
+    .out1_valid    (port_valid[1]),
+    .out1_ready    (port_ready[1]),
+    .out2_data     (port_data[2]),
+    .out2_count    (port_count[2]),
+    .out2_last     (port_last[2]),
+    .out2_valid    (port_valid[2]),
+    .out2_ready    (port_ready[2]),
+    .out3_data     (port_data[3]),
+    .out3_count    (port_count[3]),
+    .out3_last     (port_last[3]),
+    .out3_valid    (port_valid[3]),
+    .out3_ready    (port_ready[3]),
+    .rid_data      (port_data[RID]),
+    .rid_count     (port_count[RID]),
+    .rid_last      (port_last[RID]),
+    .rid_valid     (port_valid[RID]),
+    .rid_ready     (port_ready[RID]),
+    .bmp_data      (port_data[BMP]),
+    .bmp_last      (port_last[BMP]),
+    .bmp_valid     (port_valid[BMP]),
+    .bmp_ready     (port_ready[BMP]),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hburst    (ahb_hburst),
+    .ahb_hprot     (ahb_hprot),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  string   test_name;
+  int      seed;
+  real     period_ns;
+
+  int      errors;
+  bit      ending;
+  bit      checking;
+  longint  cycle;
+  longint  cycle_limit;
+  longint  last_progress;
+  int      stall_limit;
+
+  // run plan
+  group_config_t group_cfg        [MAX_GROUPS];
+  int            group_parity     [MAX_GROUPS];
+  longint        group_block_base [MAX_GROUPS];
+  bit            group_committed  [MAX_GROUPS];
+  int            last_fault       [MAX_GROUPS][COLUMNS];
+  int            group_alloc;
+  int            group_count;
+  int            epoch_first;
+  longint        block_total;
+
+  logic [31:0]   code_buf [COLUMNS][MAX_ROWS];
+  bit            sel_buf  [MAX_ROWS];
+
+  // dictionary model, in stream order
+  logic [2047:0] dict_bits   [COLUMNS][2];
+  logic [2047:0] dict_known  [COLUMNS][2];
+  int            dict_count  [COLUMNS];
+  int            dict_parity [COLUMNS];
+  int            dict_after  [COLUMNS][$];
+  logic [255:0]  dict_data   [COLUMNS][$];
+
+  // streams and scoreboard
+  beat_t         stream     [COLUMNS][$];
+  expect_t       expected   [8][$];
+  bit            inputs_enabled;
+  bit            hold_for_commit;
+  int            gap_pct    [COLUMNS];
+  bit            in_taken   [COLUMNS];
+  bit            in_waiting [COLUMNS];
+  int            ready_mode [OUTPUTS];
+  int            ready_pct  [OUTPUTS];
+  int            ready_burst[OUTPUTS];
+  bit            out_pending[OUTPUTS];
+  logic [260:0]  out_held   [OUTPUTS];
+  longint        beats_checked [OUTPUTS];
+
+  // latency and throughput
+  longint        block_start [longint];
+  longint        chain_start [COLUMNS];
+  longint        max_latency;
+  bit            report_latency;
+  bit            report_throughput;
+  int            window_first;
+  int            window_last;
+  longint        window_start;
+  longint        window_end;
+  longint        window_rows;
+
+  // planner and bus threads
+  bit            planner_seeded;
+  bit            driver_seeded  [COLUMNS];
+  bit            monitor_seeded [OUTPUTS];
+  bit            plan_busy;
+  int            plan_request;
+  int            plan_arg [6];
+  logic [255:0]  plan_data;
+  bit            bus_busy;
+  bit            bus_aligned;
+
+  // commit agent
+  bit            agent_run;
+  bit            agent_busy;
+  int            commit_next;
+
+  // register port
+  bit            ahb_lock;
+  ahb_op_t       ahb_ops   [$];
+  logic [31:0]   ahb_rdata [$];
+  logic          ahb_error [$];
+
+  logic [271:0]  vec [0:VEC_DEPTH-1];
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+
+  function automatic string port_name(int o);
+    case (o)
+      RID:     return "rid";
+      BMP:     return "bmp";
+      default: return $sformatf("out%0d", o);
+    endcase
+  endfunction
+
+  task automatic end_run();
+    if (ending)
+      return;
+    ending = 1;
+    $display("ended at cycle %0d", cycle);
+    for (int o = 0; o < OUTPUTS; o++)
+      $display("beats %s %0d", port_name(o), beats_checked[o]);
+    if (errors == 0 && report_throughput) begin
+      if (window_end > window_start && window_start >= 0)
+        $display("FIGURE rows_per_kcycle %0d", (window_rows * 1000) / (window_end - window_start));
+      else
+        fail("throughput window not closed");
+    end
+    if (errors == 0 && report_latency) begin
+      $display("FIGURE lanes %0d", LANES);
+      $display("FIGURE latency_cycles %0d", max_latency);
+    end
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors in %s", errors, test_name);
+    $finish;
+  endtask
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= MAX_ERRORS)
+      $display("BENCH FAIL t=%0t cycle=%0d %s", $realtime, cycle, message);
+  endfunction
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  initial begin : clock_core
+    real high;
+    real low;
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.909;
+    high = $floor(period_ns * 500.0) / 1000.0;
+    low  = period_ns - high;
+    forever begin
+      #(low);
+      clk = 1'b1;
+      #(high);
+      clk = 1'b0;
+    end
+  end
+
+  // 2.5 ns with an odd start so that the edges of the two clocks keep drifting
+  initial begin : clock_fabric
+    hclk = 1'b0;
+    #(HCLK_PHASE);
+    forever begin
+      hclk = 1'b1;
+      #(HCLK_HALF);
+      hclk = 1'b0;
+      #(HCLK_HALF);
+    end
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // ==========================================================================
+  // Helpers
+  // ==========================================================================
+
+  function automatic logic [31:0] width_mask(int width);
+    return (width >= 32) ? 32'hFFFF_FFFF : ((32'h1 << width) - 32'h1);
+  endfunction
+
+  function automatic logic [255:0] random_beat();
+    logic [255:0] value;
+    for (int i = 0; i < 8; i++)
+      value[32*i +: 32] = $urandom;
+    return value;
+  endfunction
+
+  function automatic bit percent(int chance);
+    return $urandom_range(99) < chance;
+  endfunction
+
+  function automatic logic [11:0] column_address(int c, int offset);
+    return ADDR_COLUMN + 12'(32 * c + offset);
+  endfunction
+
+  // ==========================================================================
+  // Reference model
+  // ==========================================================================
+
+  function automatic bit column_pred(column_config_t cc, int c, int parity, logic [31:0] code, bit used);
+    logic [31:0] x;
+    bit range_ok;
+    bit eq_ok;
+    bit dict_ok;
+    x = code & width_mask(int'(cc.width_m1) + 1);
+    range_ok = !cc.range_en || (cc.lo <= x && x <= cc.hi);
+    eq_ok    = !(cc.eq0_en || cc.eq1_en) || (cc.eq0_en && x == cc.eq0) || (cc.eq1_en && x == cc.eq1);
+    dict_ok  = 1'b1;
+    if (cc.dict_en) begin
+      if (x < 32'd2048) begin
+        if (used && dict_known[c][parity][x[10:0]] !== 1'b1)
+          fail($sformatf("bench plan reads unwritten dictionary bit, column %0d bank %0d code %0d", c, parity, x));
+        dict_ok = dict_bits[c][parity][x[10:0]];
+      end else begin
+        dict_ok = 1'b0;
+      end
+    end
+    return (range_ok && eq_ok && dict_ok) ^ cc.invert;
+  endfunction
+
+  function automatic void push_expected(int g, logic [255:0] data [5], int count, bit last, longint block);
+    for (int o = 0; o < 5; o++)
+      expected[output_index_t'(o)].push_back('{data: data[o], count: 4'(count), last: last, group: 16'(g), block: 32'(block)});
+  endfunction
+
+  function automatic void mark_last();
+    expect_t item;
+    for (int o = 0; o < 5; o++) begin
+      item = expected[output_index_t'(o)][expected[output_index_t'(o)].size() - 1];
+      item.last = 1'b1;
+      expected[output_index_t'(o)][expected[output_index_t'(o)].size() - 1] = item;
+    end
+  endfunction
+
+  // expected beats of every output for one group
+  function automatic void model_group(int g);
+    group_config_t cfg;
+    int            rows;
+    int            blocks;
+    int            parity;
+    int            fill;
+    int            emitted;
+    int            row;
+    int            words;
+    bit            any;
+    bit            all;
+    bit            pred;
+    logic [255:0]  slots [5];
+    logic [255:0]  word;
+
+    cfg    = group_cfg[g];
+    rows   = int'(cfg.rows_m1) + 1;
+    blocks = (rows + LANES - 1) / LANES;
+    parity = group_parity[g];
+
+    // selection
+    for (int r = 0; r < rows; r++) begin
+      any = 1'b0;
+      all = 1'b1;
+      for (int c = 0; c < COLUMNS; c++) begin
+        pred = column_pred(cfg.column[c], c, parity, code_buf[c][r], cfg.col_en[c]);
+        if (cfg.col_en[c]) begin
+          any = any | pred;
+          all = all & pred;
+        end
+      end
+      sel_buf[r] = cfg.combine_or ? any : all;
+    end
+
+    // packed survivors
+    fill = 0;
+    for (int o = 0; o < 5; o++)
+      slots[o] = '0;
+    for (int n = 0; n < blocks; n++) begin
+      emitted = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        row = n * LANES + lane;
+        if (row < rows && sel_buf[row]) begin
+          for (int c = 0; c < COLUMNS; c++)
+            slots[c][32*fill +: 32] = code_buf[c][row] & width_mask(int'(cfg.column[c].width_m1) + 1);
+          slots[RID][32*fill +: 32] = cfg.rid_base + 32'(row);
+          fill++;
+          if (fill == 8) begin
+            push_expected(g, slots, 8, 1'b0, group_block_base[g] + n);
+            for (int o = 0; o < 5; o++)
+              slots[o] = '0;
+            fill = 0;
+            emitted++;
+          end
+        end
+      end
+      if (n == blocks - 1) begin
+        if (fill > 0)
+          push_expected(g, slots, fill, 1'b1, group_block_base[g] + n);
+        else if (emitted > 0)
+          mark_last();
+        else
+          push_expected(g, slots, 0, 1'b1, group_block_base[g] + n);
+      end
+    end
+
+    // bitmap words
+    words = (rows + 255) / 256;
+    for (int j = 0; j < words; j++) begin
+      word = '0;
+      for (int i = 0; i < 256; i++)
+        if (256 * j + i < rows)
+          word[i] = sel_buf[256 * j + i];
+      expected[output_index_t'(BMP)].push_back('{data: word, count: 4'd0, last: (j == words - 1), group: 16'(g), block: '1});
+    end
+  endfunction
+
+  // ==========================================================================
+  // Stream planning
+  // ==========================================================================
+
+  function automatic void push_dict_beat(int c, logic [255:0] data);
+    int j;
+    j = dict_count[c] % 8;
+    dict_bits[c][dict_parity[c]][256*j +: 256]  = data;
+    dict_known[c][dict_parity[c]][256*j +: 256] = '1;
+    dict_count[c]++;
+    // in_last is ignored on dictionary beats, so it is driven at random
+    stream[column_index_t'(c)].push_back('{data: data, dict: 1'b1, last: 1'($urandom), first: 1'b0,
+                          group: '1, block_first: '0, block_count: '0});
+  endfunction
+
+  function automatic void preload_dictionary(int c, int beats, int density);
+    logic [255:0] data;
+    for (int j = 0; j < beats; j++) begin
+      data = random_beat();
+      if (density > 50)
+        data = data | random_beat();
+      else if (density < 50)
+        data = data & random_beat();
+      push_dict_beat(c, data);
+    end
+  endfunction
+
+  // dictionary beats for the next group, placed after code beat 'after' of the group planned next
+  function automatic void queue_dictionary(int c, int beats, int first_after, int spacing, int density);
+    logic [255:0] data;
+    for (int j = 0; j < beats; j++) begin
+      data = random_beat();
+      if (density > 50)
+        data = data | random_beat();
+      else if (density < 50)
+        data = data & random_beat();
+      dict_after[column_index_t'(c)].push_back(first_after + j * spacing);
+      dict_data[column_index_t'(c)].push_back(data);
+    end
+  endfunction
+
+  function automatic longint last_bit_beat(int row, int width);
+    return ((longint'(row) + 1) * width - 1) / 256;
+  endfunction
+
+  function automatic void plan_code_beats(int g, int c);
+    column_config_t cc;
+    int             rows;
+    int             width;
+    int             blocks;
+    longint         beats;
+    int             fill;
+    int             block;
+    int             first_block;
+    int             last_row;
+    longint         beat;
+    logic [287:0]   acc;
+    logic [255:0]   pad;
+    beat_t          item;
+
+    cc     = group_cfg[g].column[c];
+    rows   = int'(group_cfg[g].rows_m1) + 1;
+    width  = int'(cc.width_m1) + 1;
+    blocks = (rows + LANES - 1) / LANES;
+    beats  = (longint'(rows) * width + 255) / 256;
+    acc    = '0;
+    fill   = 0;
+    block  = 0;
+    beat   = 0;
+
+    for (int r = 0; r <= rows; r++) begin
+      if (r < rows) begin
+        acc  = acc | (288'(code_buf[c][r] & width_mask(width)) << fill);
+        fill = fill + width;
+      end else if (fill > 0) begin
+        // bits after the last code are ignored, so they carry noise
+        pad = random_beat();
+        for (int i = fill; i < 256; i++)
+          acc[i] = pad[i];
+        fill = 256;
+      end
+      while (fill >= 256) begin
+        first_block = block;
+        while (block < blocks) begin
+          last_row = (block * LANES + LANES - 1 < rows) ? block * LANES + LANES - 1 : rows - 1;
+          if (last_bit_beat(last_row, width) != beat)
+            break;
+          block++;
+        end
+        item.data        = acc[255:0];
+        item.dict        = 1'b0;
+        item.last        = (beat == beats - 1);
+        item.first       = (beat == 0);
+        item.group       = 16'(g);
+        item.block_first = 32'(group_block_base[g] + first_block);
+        item.block_count = 32'(block - first_block);
+        if (last_fault[g][c] == 1 && beat == beats - 1)
+          item.last = 1'b0;
+        if (last_fault[g][c] == 2 && beat == 0 && beats > 1)
+          item.last = 1'b1;
+        stream[column_index_t'(c)].push_back(item);
+        if (beat == 0) begin
+          dict_count[c]  = 0;
+          dict_parity[c] = group_parity[g] ^ 1;
+        end
+        while (dict_after[column_index_t'(c)].size() > 0 && dict_after[column_index_t'(c)][0] <= beat) begin
+          void'(dict_after[column_index_t'(c)].pop_front());
+          push_dict_beat(c, dict_data[column_index_t'(c)].pop_front());
+        end
+        acc  = acc >> 256;
+        fill = fill - 256;
+        beat++;
+      end
+    end
+
+    // dictionary beats that did not fit between the code beats
+    while (dict_after[column_index_t'(c)].size() > 0) begin
+      void'(dict_after[column_index_t'(c)].pop_front());
+      push_dict_beat(c, dict_data[column_index_t'(c)].pop_front());
+    end
+  endfunction
+
+  // model first, since the group's dictionary bank is read before the next one is written
+  function automatic void plan_group(int g);
+    int rows;
+    if (g != group_count)
+      fail($sformatf("bench plans group %0d out of order", g));
+    rows = int'(group_cfg[g].rows_m1) + 1;
+    group_parity[g]     = (g - epoch_first) % 2;
+    group_block_base[g] = block_total;
+    block_total         = block_total + (rows + LANES - 1) / LANES;
+    model_group(g);
+    for (int c = 0; c < COLUMNS; c++)
+      plan_code_beats(g, c);
+    if (g >= window_first && g <= window_last)
+      window_rows = window_rows + rows;
+    group_count = g + 1;
+  endfunction
+
+  // ==========================================================================
+  // Planner thread
+  // ==========================================================================
+
+  // Every planning step runs in this one thread, called through the small
+  // tasks below, so that its code exists once in a compiled bench.
+  task automatic run_planner(int request);
+    plan_request = request;
+    plan_busy    = 1'b1;
+    wait (!plan_busy);
+  endtask
+
+  // Each process draws from its own generator, so every process that draws
+  // is seeded from the run's seed the first time it runs.
+  initial begin : planner
+    int widths [COLUMNS];
+    plan_busy = 1'b0;
+    forever begin
+      wait (plan_busy);
+      if (!planner_seeded) begin
+        void'($urandom(seed + 1000));
+        planner_seeded = 1'b1;
+      end
+      case (plan_request)
+        PLAN_GROUP:
+          plan_group(plan_arg[0]);
+        PLAN_PRELOAD:
+          for (int c = 0; c < COLUMNS; c++)
+            preload_dictionary(c, plan_arg[0], plan_arg[1]);
+        PLAN_SCHEDULE:
+          for (int c = 0; c < COLUMNS; c++)
+            if (plan_arg[0] < 0 || plan_arg[0] == c)
+              queue_dictionary(c, plan_arg[1], plan_arg[2], plan_arg[3], plan_arg[4]);
+        PLAN_CONFIG: begin
+          for (int c = 0; c < COLUMNS; c++)
+            widths[c] = plan_arg[1 + c];
+          randomize_group(plan_arg[0], widths, 1'(plan_arg[5]));
+        end
+        PLAN_CODES:
+          for (int c = 0; c < COLUMNS; c++)
+            if (plan_arg[1] < 0 || plan_arg[1] == c)
+              generate_codes(plan_arg[0], c, plan_arg[2]);
+        PLAN_DICT_BEAT:
+          push_dict_beat(plan_arg[0], plan_data);
+        default:
+          fail("unknown planner request");
+      endcase
+      plan_busy = 1'b0;
+    end
+  end
+
+  task automatic plan(int g);
+    plan_arg[0] = g;
+    run_planner(PLAN_GROUP);
+  endtask
+
+  task automatic preload_all(int beats, int density);
+    plan_arg[0] = beats;
+    plan_arg[1] = density;
+    run_planner(PLAN_PRELOAD);
+  endtask
+
+  task automatic schedule_dictionary(int c, int beats, int first_after, int spacing, int density);
+    plan_arg[0] = c;
+    plan_arg[1] = beats;
+    plan_arg[2] = first_after;
+    plan_arg[3] = spacing;
+    plan_arg[4] = density;
+    run_planner(PLAN_SCHEDULE);
+  endtask
+
+  task automatic schedule_all(int first_after, int spacing, int density);
+    schedule_dictionary(-1, 8, first_after, spacing, density);
+  endtask
+
+  task automatic random_group(int g, int widths [COLUMNS], bit allow_dict);
+    plan_arg[0] = g;
+    for (int c = 0; c < COLUMNS; c++)
+      plan_arg[1 + c] = widths[c];
+    plan_arg[5] = int'(allow_dict);
+    run_planner(PLAN_CONFIG);
+  endtask
+
+  task automatic fill_codes(int g, int c, int style);
+    plan_arg[0] = g;
+    plan_arg[1] = c;
+    plan_arg[2] = style;
+    run_planner(PLAN_CODES);
+  endtask
+
+  task automatic random_codes(int g);
+    fill_codes(g, -1, CODES_MIXED);
+  endtask
+
+  task automatic dictionary_beat(int c, logic [255:0] data);
+    plan_arg[0] = c;
+    plan_data   = data;
+    run_planner(PLAN_DICT_BEAT);
+  endtask
+
+  // ==========================================================================
+  // Group configurations and codes
+  // ==========================================================================
+
+  function automatic int new_group(int rows);
+    int g;
+    g = group_alloc;
+    if (g >= MAX_GROUPS - 1)
+      fail("too many groups planned");
+    group_alloc++;
+    group_cfg[g]         = '0;
+    group_cfg[g].rows_m1 = 16'(rows - 1);
+    for (int c = 0; c < COLUMNS; c++) begin
+      group_cfg[g].column[c].width_m1 = 5'd31;
+      last_fault[g][c] = 0;
+    end
+    group_committed[g] = 1'b0;
+    return g;
+  endfunction
+
+  function automatic column_config_t random_column(int width, bit allow_dict);
+    column_config_t cc;
+    logic [31:0]    mask;
+    logic [31:0]    a;
+    logic [31:0]    b;
+    mask        = width_mask(width);
+    a           = $urandom & mask;
+    b           = $urandom & mask;
+    cc          = '0;
+    cc.width_m1 = 5'(width - 1);
+    cc.lo       = (a < b) ? a : b;
+    cc.hi       = (a < b) ? b : a;
+    if (percent(10)) begin
+      cc.lo = (a < b) ? b : a;
+      cc.hi = (a < b) ? a : b;
+    end
+    cc.eq0      = $urandom & mask;
+    cc.eq1      = $urandom & mask;
+    cc.range_en = 1'(percent(50));
+    cc.eq0_en   = 1'(percent(25));
+    cc.eq1_en   = 1'(percent(25));
+    cc.dict_en  = allow_dict ? 1'(percent(40)) : 1'b0;
+    cc.invert   = 1'(percent(20));
+    return cc;
+  endfunction
+
+  function automatic void randomize_group(int g, int widths [COLUMNS], bit allow_dict);
+    for (int c = 0; c < COLUMNS; c++)
+      group_cfg[g].column[c] = random_column(widths[c], allow_dict);
+    group_cfg[g].combine_or = 1'(percent(30));
+    group_cfg[g].col_en     = 4'($urandom);
+    group_cfg[g].rid_base   = percent(15) ? (32'hFFFF_FF00 | 32'($urandom_range(255))) : $urandom;
+  endfunction
+
+  function automatic logic [31:0] interesting_code(column_config_t cc);
+    logic [31:0] mask;
+    mask = width_mask(int'(cc.width_m1) + 1);
+    case ($urandom_range(11))
+      0:       return 32'd0;
+      1:       return mask;
+      2:       return cc.lo & mask;
+      3:       return (cc.lo - 1) & mask;
+      4:       return (cc.lo + 1) & mask;
+      5:       return cc.hi & mask;
+      6:       return (cc.hi - 1) & mask;
+      7:       return (cc.hi + 1) & mask;
+      8:       return cc.eq0 & mask;
+      9:       return cc.eq1 & mask;
+      10:      return 32'd2047 & mask;
+      default: return 32'd2048 & mask;
+    endcase
+  endfunction
+
+  function automatic void generate_codes(int g, int c, int style);
+    column_config_t cc;
+    logic [31:0]    mask;
+    logic [31:0]    dict_top;
+    int             rows;
+    cc       = group_cfg[g].column[c];
+    mask     = width_mask(int'(cc.width_m1) + 1);
+    dict_top = (mask < 32'd2047) ? mask : 32'd2047;
+    rows     = int'(group_cfg[g].rows_m1) + 1;
+    for (int r = 0; r < rows; r++) begin
+      case (style)
+        CODES_MIXED:
+          if (percent(35))
+            code_buf[c][r] = interesting_code(cc);
+          else if (cc.dict_en && percent(70))
+            code_buf[c][r] = $urandom_range(dict_top);
+          else
+            code_buf[c][r] = $urandom & mask;
+        CODES_DICT:
+          if (percent(85))
+            code_buf[c][r] = $urandom_range(dict_top);
+          else
+            code_buf[c][r] = $urandom & mask;
+        default:
+          code_buf[c][r] = $urandom & mask;
+      endcase
+    end
+  endfunction
+
+
+  // ==========================================================================
+  // Epochs (every core reset starts a new one)
+  // ==========================================================================
+
+  function automatic void start_epoch();
+    epoch_first = group_count;
+    commit_next = group_count;
+    for (int c = 0; c < COLUMNS; c++) begin
+      stream[column_index_t'(c)].delete();
+      dict_after[column_index_t'(c)].delete();
+      dict_data[column_index_t'(c)].delete();
+      dict_count[c]    = 0;
+      dict_parity[c]   = 0;
+      dict_known[c][0] = '0;
+      dict_known[c][1] = '0;
+      chain_start[c]   = -1_000_000;
+      in_waiting[c]    = 1'b0;
+    end
+    for (int o = 0; o < OUTPUTS; o++) begin
+      expected[output_index_t'(o)].delete();
+      out_pending[o] = 1'b0;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Column drivers
+  // ==========================================================================
+
+  // The unpacker start of a block is not seen at the ports. It is taken as the
+  // acceptance of the beat that holds the block's last bit, and no earlier than
+  // one cycle after the column's previous block. That is never later than the
+  // real start, so the measured latency is an upper bound.
+  function automatic void accept_beat(int c);
+    beat_t  item;
+    longint start;
+    longint block;
+    if (stream[column_index_t'(c)].size() == 0) begin
+      fail($sformatf("in%0d accepted a beat the bench did not present", c));
+      return;
+    end
+    item = stream[column_index_t'(c)].pop_front();
+    if (!item.dict) begin
+      if (item.first && int'(item.group) == window_first && window_start < 0)
+        window_start = cycle;
+      for (int k = 0; k < int'(item.block_count); k++) begin
+        block = longint'(item.block_first) + k;
+        start = (cycle > chain_start[c] + 1) ? cycle : chain_start[c] + 1;
+        chain_start[c] = start;
+        block_start[block * COLUMNS + c] = start;
+      end
+    end
+  endfunction
+
+  // handshakes are sampled half a cycle ahead of the edge that takes them
+  function automatic void sample_input(int c);
+    logic handshake;
+    handshake = in_valid[c] & in_ready[c];
+    in_taken[c] = 1'b0;
+    if (!checking)
+      return;
+    if (in_ready[c] === 1'bx || in_ready[c] === 1'bz) begin
+      fail($sformatf("in%0d_ready is unknown", c));
+      return;
+    end
+    if (!rst_n) begin
+      if (handshake === 1'b1)
+        fail($sformatf("in%0d handshake while rst_n is low", c));
+      return;
+    end
+    if (handshake === 1'b1) begin
+      in_taken[c] = 1'b1;
+      accept_beat(c);
+    end
+  endfunction
+
+  function automatic void present_input(int c);
+    beat_t item;
+    if (!driver_seeded[c]) begin
+      void'($urandom(seed + 100 + c));
+      driver_seeded[c] = 1'b1;
+    end
+    if (in_taken[c])
+      in_waiting[c] = 1'b0;
+    if (in_waiting[c] && stream[column_index_t'(c)].size() > 0) begin
+      item         = stream[column_index_t'(c)][0];
+      in_valid[c]  = 1'b1;
+      in_data[c]   = item.data;
+      in_dict[c]   = item.dict;
+      in_last[c]   = item.last;
+      return;
+    end
+    in_waiting[c] = 1'b0;
+    in_valid[c]   = 1'b0;
+    if (!inputs_enabled || stream[column_index_t'(c)].size() == 0)
+      return;
+    item = stream[column_index_t'(c)][0];
+    if (item.first && hold_for_commit && !group_committed[item.group])
+      return;
+    if (gap_pct[c] > 0 && percent(gap_pct[c]))
+      return;
+    in_valid[c]   = 1'b1;
+    in_data[c]    = item.data;
+    in_dict[c]    = item.dict;
+    in_last[c]    = item.last;
+    in_waiting[c] = 1'b1;
+  endfunction
+
+  for (genvar c = 0; c < COLUMNS; c++) begin : column_driver
+    always @(negedge clk)
+      sample_input(c);
+
+    always @(posedge clk) begin
+      #(DRIVE_DELAY);
+      present_input(c);
+    end
+  end
+
+  // ==========================================================================
+  // Output monitors and scoreboard
+  // ==========================================================================
+
+  function automatic void check_beat(int o);
+    expect_t want;
+    if (expected[output_index_t'(o)].size() == 0) begin
+      fail($sformatf("%s extra beat count=%0d last=%0d data=%h", port_name(o), port_count[o],
+                     port_last[o], port_data[o]));
+      return;
+    end
+    want = expected[output_index_t'(o)].pop_front();
+    beats_checked[o]++;
+    if (o != BMP && port_count[o] !== want.count)
+      fail($sformatf("%s group %0d count %0d, expected %0d", port_name(o), want.group, port_count[o],
+                     want.count));
+    if (port_last[o] !== want.last)
+      fail($sformatf("%s group %0d last %0d, expected %0d", port_name(o), want.group, port_last[o],
+                     want.last));
+    if (port_data[o] !== want.data)
+      fail($sformatf("%s group %0d data %h, expected %h", port_name(o), want.group, port_data[o],
+                     want.data));
+    if (o == 0 && want.last && int'(want.group) == window_last)
+      window_end = cycle;
+  endfunction
+
+  function automatic void measure_latency(int o);
+    longint block;
+    longint start;
+    longint latency;
+    if (expected[output_index_t'(o)].size() == 0 || o == BMP)
+      return;
+    if (expected[output_index_t'(o)][0].block == '1)
+      return;
+    block = longint'(expected[output_index_t'(o)][0].block);
+    start = -1;
+    for (int c = 0; c < COLUMNS; c++) begin
+      if (!block_start.exists(block * COLUMNS + c)) begin
+        fail($sformatf("%s group %0d beat valid before its input was taken on in%0d", port_name(o),
+                       expected[output_index_t'(o)][0].group, c));
+        return;
+      end
+      if (block_start[block * COLUMNS + c] > start)
+        start = block_start[block * COLUMNS + c];
+    end
+    latency = cycle - start;
+    if (latency > max_latency)
+      max_latency = latency;
+  endfunction
+
+  function automatic void sample_output(int o);
+    logic [260:0] beat;
+    logic         valid;
+    logic         ready;
+    valid = port_valid[o];
+    ready = port_ready[o];
+    beat  = {port_data[o], (o == BMP) ? 4'd0 : port_count[o], port_last[o]};
+    if (!checking)
+      return;
+    if (!rst_n) begin
+      if ((valid & ready) === 1'b1)
+        fail($sformatf("%s handshake while rst_n is low", port_name(o)));
+      out_pending[o] = 1'b0;
+      return;
+    end
+    if (valid !== 1'b1) begin
+      if (valid !== 1'b0)
+        fail($sformatf("%s_valid is unknown", port_name(o)));
+      else if (out_pending[o])
+        fail($sformatf("%s_valid fell before the beat was taken", port_name(o)));
+      out_pending[o] = 1'b0;
+      return;
+    end
+    if (!out_pending[o]) begin
+      out_pending[o] = 1'b1;
+      out_held[o]    = beat;
+      measure_latency(o);
+    end else if (beat !== out_held[o]) begin
+      fail($sformatf("%s beat changed while waiting for ready", port_name(o)));
+      out_held[o] = beat;
+    end
+    if (ready) begin
+      check_beat(o);
+      out_pending[o] = 1'b0;
+      last_progress  = cycle;
+    end
+  endfunction
+
+  function automatic void drive_ready(int o);
+    if (!monitor_seeded[o]) begin
+      void'($urandom(seed + 200 + o));
+      monitor_seeded[o] = 1'b1;
+    end
+    case (ready_mode[o])
+      READY_NEVER:
+        port_ready[o] = 1'b0;
+      READY_RANDOM: begin
+        // long stalls now and then, so that the output FIFO fills
+        if (ready_burst[o] > 0) begin
+          ready_burst[o]--;
+          port_ready[o] = 1'b0;
+        end else if (percent(2)) begin
+          ready_burst[o] = $urandom_range(200, 20);
+          port_ready[o]  = 1'b0;
+        end else begin
+          port_ready[o] = 1'(percent(ready_pct[o]));
+        end
+      end
+      default:
+        port_ready[o] = 1'b1;
+    endcase
+  endfunction
+
+  for (genvar o = 0; o < OUTPUTS; o++) begin : output_monitor
+    always @(negedge clk)
+      sample_output(o);
+
+    always @(posedge clk) begin
+      #(DRIVE_DELAY);
+      drive_ready(o);
+    end
+  end
+
+  // ==========================================================================
+  // Watchdogs
+  // ==========================================================================
+
+  function automatic bit outstanding();
+    for (int c = 0; c < COLUMNS; c++)
+      if (stream[column_index_t'(c)].size() > 0)
+        return 1'b1;
+    for (int o = 0; o < OUTPUTS; o++)
+      if (expected[output_index_t'(o)].size() > 0)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  always @(negedge clk) begin
+    if (checking && !ending) begin
+      if (!outstanding() || !inputs_enabled)
+        last_progress = cycle;
+      if (cycle - last_progress > stall_limit) begin
+        fail($sformatf("no output beat for %0d cycles with beats outstanding, %0d of %0d groups committed",
+                       stall_limit, commit_next, group_count));
+        for (int o = 0; o < OUTPUTS; o++)
+          if (expected[output_index_t'(o)].size() > 0)
+            fail($sformatf("%s still expects %0d beats, next of group %0d", port_name(o),
+                           expected[output_index_t'(o)].size(), expected[output_index_t'(o)][0].group));
+        for (int c = 0; c < COLUMNS; c++)
+          if (stream[column_index_t'(c)].size() > 0)
+            fail($sformatf("in%0d still holds %0d beats", c, stream[column_index_t'(c)].size()));
+        end_run();
+      end
+      if (cycle > cycle_limit) begin
+        fail($sformatf("watchdog: run exceeded %0d cycles", cycle_limit));
+        end_run();
+      end
+      if (errors > MAX_ERRORS) begin
+        $display("BENCH FAIL error limit reached");
+        end_run();
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Register port
+  // ==========================================================================
+
+  function automatic void drive_address(ahb_op_t op);
+    ahb_hsel   = op.sel;
+    ahb_haddr  = op.addr;
+    ahb_htrans = op.trans;
+    ahb_hwrite = op.write;
+    ahb_hsize  = op.size;
+    ahb_hburst = 3'd0;
+    ahb_hprot  = 4'b0011;
+  endfunction
+
+  function automatic void drive_idle();
+    ahb_hsel   = 1'b0;
+    ahb_haddr  = 12'($urandom);
+    ahb_htrans = HTRANS_IDLE;
+    ahb_hwrite = 1'b0;
+    ahb_hsize  = 3'd2;
+  endfunction
+
+  // Runs ahb_ops back to back with standard pipelining. With 'aligned' set the
+  // first address phase goes out at once, which the caller uses right after an edge.
+  task automatic ahb_execute(input bit aligned);
+    bus_aligned = aligned;
+    bus_busy    = 1'b1;
+    wait (!bus_busy);
+  endtask
+
+  initial begin : bus_master
+    bus_busy = 1'b0;
+    forever begin
+      wait (bus_busy);
+      bus_transfers(bus_aligned);
+      bus_busy = 1'b0;
+    end
+  end
+
+  task automatic bus_transfers(input bit aligned);
+    int          addr_op;
+    int          data_op;
+    int          waits;
+    logic        ready;
+    logic        resp;
+    logic [31:0] rdata;
+
+    ahb_rdata.delete();
+    ahb_error.delete();
+    if (!aligned) begin
+      @(posedge hclk);
+      #(DRIVE_DELAY);
+    end
+    addr_op = 0;
+    data_op = -1;
+    waits   = 0;
+    drive_address(ahb_ops[0]);
+
+    forever begin
+      @(negedge hclk);
+      ready = ahb_hreadyout;
+      resp  = ahb_hresp;
+      rdata = ahb_hrdata;
+      @(posedge hclk);
+      #(DRIVE_DELAY);
+
+      // wait state, allowed only as the first cycle of an ERROR response
+      if (ready !== 1'b1) begin
+        waits++;
+        if (data_op < 0)
+          fail("hreadyout low with no transfer in its data phase");
+        else if (resp !== 1'b1)
+          fail($sformatf("wait state without ERROR on address %h", ahb_ops[data_op].addr));
+        if (waits > 4) begin
+          fail("register port stuck in wait states");
+          break;
+        end
+        continue;
+      end
+
+      if (data_op >= 0) begin
+        ahb_rdata.push_back(rdata);
+        ahb_error.push_back(resp);
+        if (resp === 1'b1 && waits != 1)
+          fail($sformatf("ERROR response on address %h is not two cycles", ahb_ops[data_op].addr));
+        if (resp !== 1'b1 && resp !== 1'b0)
+          fail("hresp is unknown");
+      end else if (resp !== 1'b0) begin
+        fail("hresp high with no transfer in its data phase");
+      end
+      waits = 0;
+
+      data_op = addr_op;
+      if (data_op >= 0)
+        ahb_hwdata = ahb_ops[data_op].write ? ahb_ops[data_op].wdata : $urandom;
+      if (addr_op >= 0 && addr_op + 1 < ahb_ops.size()) begin
+        addr_op++;
+        drive_address(ahb_ops[addr_op]);
+      end else begin
+        addr_op = -1;
+        drive_idle();
+      end
+      if (data_op < 0)
+        break;
+    end
+  endtask
+
+  task automatic ahb_acquire();
+    while (ahb_lock)
+      @(posedge hclk);
+    ahb_lock = 1'b1;
+    ahb_ops.delete();
+  endtask
+
+  task automatic ahb_release();
+    ahb_lock = 1'b0;
+  endtask
+
+  function automatic void op_write(logic [11:0] addr, logic [31:0] data);
+    ahb_ops.push_back('{sel: 1'b1, trans: HTRANS_NONSEQ, write: 1'b1, size: 3'd2, addr: addr, wdata: data});
+  endfunction
+
+  function automatic void op_read(logic [11:0] addr);
+    ahb_ops.push_back('{sel: 1'b1, trans: HTRANS_NONSEQ, write: 1'b0, size: 3'd2, addr: addr, wdata: '0});
+  endfunction
+
+  function automatic void op_raw(logic sel, logic [1:0] trans, logic write, logic [2:0] size,
+                                 logic [11:0] addr, logic [31:0] data);
+    ahb_ops.push_back('{sel: sel, trans: trans, write: write, size: size, addr: addr, wdata: data});
+  endfunction
+
+  function automatic void expect_okay(string what);
+    for (int i = 0; i < ahb_error.size(); i++)
+      if (ahb_error[i] !== 1'b0)
+        fail($sformatf("%s: transfer %0d got ERROR", what, i));
+    if (ahb_error.size() != ahb_ops.size())
+      fail($sformatf("%s: %0d of %0d transfers completed", what, ahb_error.size(), ahb_ops.size()));
+  endfunction
+
+  task automatic reg_write(logic [11:0] addr, logic [31:0] data);
+    ahb_acquire();
+    op_write(addr, data);
+    ahb_execute(1'b0);
+    expect_okay($sformatf("write %h", addr));
+    ahb_release();
+  endtask
+
+  task automatic reg_read(logic [11:0] addr, output logic [31:0] data);
+    ahb_acquire();
+    op_read(addr);
+    ahb_execute(1'b0);
+    expect_okay($sformatf("read %h", addr));
+    data = ahb_rdata.size() > 0 ? ahb_rdata[0] : 'x;
+    ahb_release();
+  endtask
+
+  task automatic reg_check(logic [11:0] addr, logic [31:0] want, string what);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if (data !== want)
+      fail($sformatf("%s: register %h reads %h, expected %h", what, addr, data, want));
+  endtask
+
+  task automatic wait_not_busy();
+    logic [31:0] status;
+    for (int i = 0; i < 200; i++) begin
+      reg_read(ADDR_STATUS, status);
+      if (!status[0])
+        return;
+    end
+    fail("STATUS.BUSY did not fall");
+  endtask
+
+  task automatic command(logic [31:0] cmd);
+    reg_write(ADDR_CMD, cmd);
+    wait_not_busy();
+  endtask
+
+  // status and error bits cross through two flops each, so give them time to settle
+  task automatic settle();
+    repeat (6)
+      @(posedge hclk);
+  endtask
+
+  // staging writes carry noise in the unused bits
+  function automatic void stage_ops(int g);
+    group_config_t cfg;
+    column_config_t cc;
+    cfg = group_cfg[g];
+    op_write(ADDR_ROWS, {16'($urandom), cfg.rows_m1});
+    op_write(ADDR_RID_BASE, cfg.rid_base);
+    op_write(ADDR_COMBINE, {24'($urandom), cfg.col_en, 3'($urandom), cfg.combine_or});
+    for (int c = 0; c < COLUMNS; c++) begin
+      cc = cfg.column[c];
+      op_write(column_address(c, 'h00), {19'($urandom), cc.invert, cc.dict_en, cc.eq1_en, cc.eq0_en,
+                                         cc.range_en, 3'($urandom), cc.width_m1});
+      op_write(column_address(c, 'h04), cc.lo);
+      op_write(column_address(c, 'h08), cc.hi);
+      op_write(column_address(c, 'h0C), cc.eq0);
+      op_write(column_address(c, 'h10), cc.eq1);
+    end
+  endfunction
+
+  task automatic stage_group(int g);
+    ahb_acquire();
+    stage_ops(g);
+    ahb_execute(1'b0);
+    expect_okay($sformatf("staging group %0d", g));
+    ahb_release();
+  endtask
+
+  task automatic check_staged(int g, string what);
+    group_config_t cfg;
+    column_config_t cc;
+    cfg = group_cfg[g];
+    reg_check(ADDR_ROWS, {16'd0, cfg.rows_m1}, what);
+    reg_check(ADDR_RID_BASE, cfg.rid_base, what);
+    reg_check(ADDR_COMBINE, {24'd0, cfg.col_en, 3'd0, cfg.combine_or}, what);
+    for (int c = 0; c < COLUMNS; c++) begin
+      cc = cfg.column[c];
+      reg_check(column_address(c, 'h00), {19'd0, cc.invert, cc.dict_en, cc.eq1_en, cc.eq0_en,
+                                          cc.range_en, 3'd0, cc.width_m1}, what);
+      reg_check(column_address(c, 'h04), cc.lo, what);
+      reg_check(column_address(c, 'h08), cc.hi, what);
+      reg_check(column_address(c, 'h0C), cc.eq0, what);
+      reg_check(column_address(c, 'h10), cc.eq1, what);
+    end
+  endtask
+
+  // ==========================================================================
+  // Commit agent
+  // ==========================================================================
+
+  // A bank seen free in STATUS cannot be taken by anyone else, so every commit
+  // made here succeeds.
+  task automatic wait_bank_free(int g, output bit free);
+    logic [31:0] status;
+    int          bank;
+    bank = group_parity[g];
+    free = 1'b0;
+    while (agent_run) begin
+      reg_read(ADDR_STATUS, status);
+      if (!status[1 + bank]) begin
+        if (status[3] !== 1'(bank))
+          fail($sformatf("STATUS.NEXT_BANK %0d before the commit of group %0d to bank %0d", status[3],
+                         g, bank));
+        free = 1'b1;
+        return;
+      end
+      repeat (2)
+        @(posedge hclk);
+    end
+  endtask
+
+  task automatic commit_agent();
+    int g;
+    bit free;
+    forever begin
+      @(posedge hclk);
+      if (agent_run && commit_next < group_count) begin
+        agent_busy = 1'b1;
+        g = commit_next;
+        stage_group(g);
+        wait_bank_free(g, free);
+        if (free) begin
+          command(CMD_COMMIT);
+          group_committed[g] = 1'b1;
+          commit_next = g + 1;
+        end
+        agent_busy = 1'b0;
+      end
+    end
+  endtask
+
+  task automatic stop_agent();
+    agent_run = 1'b0;
+    while (agent_busy)
+      @(posedge hclk);
+  endtask
+
+  task automatic wait_committed(int g);
+    while (!group_committed[g])
+      @(posedge hclk);
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic assert_core_reset();
+    @(posedge clk);
+    #(RESET_DELAY);
+    rst_n = 1'b0;
+  endtask
+
+  task automatic release_core_reset();
+    @(posedge clk);
+    #(RESET_DELAY);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic initial_reset();
+    rst_n   = 1'b0;
+    hresetn = 1'b0;
+    repeat (4)
+      @(posedge hclk);
+    #(DRIVE_DELAY);
+    hresetn = 1'b1;
+    repeat (6)
+      @(posedge clk);
+    checking = 1'b1;
+    release_core_reset();
+    repeat (8)
+      @(posedge clk);
+  endtask
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+
+  task automatic wait_drained(int limit);
+    longint start;
+    start = cycle;
+    while (outstanding()) begin
+      @(negedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("traffic did not drain in %0d cycles", limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_stream_below(int c, int beats);
+    while (stream[column_index_t'(c)].size() >= beats)
+      @(negedge clk);
+  endtask
+
+  task automatic finish_traffic(logic [31:0] want_error);
+    wait_drained(int'(cycle_limit));
+    repeat (64)
+      @(negedge clk);
+    settle();
+    reg_check(ADDR_ERROR, want_error, "ERROR after traffic");
+    reg_check(ADDR_STATUS, {28'd0, 1'(commit_next - epoch_first), 3'd0}, "STATUS after traffic");
+  endtask
+
+  function automatic void set_window(int first, int last);
+    window_first      = first;
+    window_last       = last;
+    window_start      = -1;
+    window_end        = -1;
+    window_rows       = 0;
+    report_throughput = 1'b1;
+  endfunction
+
+
+  // ==========================================================================
+  // Sustained workload
+  // ==========================================================================
+
+  task automatic test_workload();
+    int widths [COLUMNS];
+    int g;
+
+    widths = '{32, 17, 8, 5};
+    hold_for_commit = 1'b1;
+    report_latency  = 1'b1;
+    set_window(0, 1);
+    preload_all(8, 75);
+
+    // about half of the rows survive an AND over four columns
+    g = new_group(MAX_ROWS);
+    for (int c = 0; c < COLUMNS; c++)
+      group_cfg[g].column[c].width_m1 = 5'(widths[c] - 1);
+    group_cfg[g].col_en            = 4'b1111;
+    group_cfg[g].rid_base          = 32'h0001_0000;
+    group_cfg[g].column[0].range_en = 1'b1;
+    group_cfg[g].column[0].lo       = 32'h0400_0000;
+    group_cfg[g].column[0].hi       = 32'hF000_0000;
+    group_cfg[g].column[1].dict_en  = 1'b1;
+    group_cfg[g].column[2].eq0_en   = 1'b1;
+    group_cfg[g].column[2].eq1_en   = 1'b1;
+    group_cfg[g].column[2].eq0      = 32'h5A;
+    group_cfg[g].column[2].eq1      = 32'hA5;
+    group_cfg[g].column[2].invert   = 1'b1;
+    group_cfg[g].column[3].range_en = 1'b1;
+    group_cfg[g].column[3].lo       = 32'd3;
+    group_cfg[g].column[3].hi       = 32'd30;
+    group_cfg[g].column[3].dict_en  = 1'b1;
+    fill_codes(g, 0, CODES_UNIFORM);
+    fill_codes(g, 1, CODES_DICT);
+    fill_codes(g, 2, CODES_UNIFORM);
+    fill_codes(g, 3, CODES_UNIFORM);
+    schedule_all(8, 8, 50);
+    plan(g);
+
+    // second group ORs two columns against the reloaded dictionaries
+    g = new_group(MAX_ROWS);
+    for (int c = 0; c < COLUMNS; c++)
+      group_cfg[g].column[c].width_m1 = 5'(widths[c] - 1);
+    group_cfg[g].combine_or         = 1'b1;
+    group_cfg[g].col_en             = 4'b0101;
+    group_cfg[g].rid_base           = 32'hFFFF_8000;
+    group_cfg[g].column[0].range_en = 1'b1;
+    group_cfg[g].column[0].hi       = 32'h3FFF_FFFF;
+    group_cfg[g].column[1].dict_en  = 1'b1;
+    group_cfg[g].column[2].dict_en  = 1'b1;
+    group_cfg[g].column[3].eq0_en   = 1'b1;
+    group_cfg[g].column[3].eq0      = 32'd7;
+    fill_codes(g, 0, CODES_UNIFORM);
+    fill_codes(g, 1, CODES_DICT);
+    fill_codes(g, 2, CODES_UNIFORM);
+    fill_codes(g, 3, CODES_UNIFORM);
+    plan(g);
+
+    // the preload is written while both groups are committed, ahead of the first code beat
+    agent_run      = 1'b1;
+    inputs_enabled = 1'b1;
+    finish_traffic('0);
+  endtask
+
+  // ==========================================================================
+  // Selectivity
+  // ==========================================================================
+
+  task automatic test_select();
+    int widths [COLUMNS];
+    int g;
+
+    hold_for_commit = 1'b1;
+
+    // no row
+    widths = '{32, 9, 20, 3};
+    g = new_group(4000);
+    random_group(g, widths, 1'b0);
+    group_cfg[g].combine_or         = 1'b0;
+    group_cfg[g].col_en             = 4'b0001;
+    group_cfg[g].column[0].range_en = 1'b1;
+    group_cfg[g].column[0].eq0_en   = 1'b0;
+    group_cfg[g].column[0].eq1_en   = 1'b0;
+    group_cfg[g].column[0].invert   = 1'b0;
+    group_cfg[g].column[0].lo       = 32'd5;
+    group_cfg[g].column[0].hi       = 32'd4;
+    random_codes(g);
+    plan(g);
+
+    // about one row in a hundred
+    g = new_group(8000);
+    random_group(g, widths, 1'b0);
+    group_cfg[g].combine_or         = 1'b0;
+    group_cfg[g].col_en             = 4'b0001;
+    group_cfg[g].column[0]          = '0;
+    group_cfg[g].column[0].width_m1 = 5'd31;
+    group_cfg[g].column[0].range_en = 1'b1;
+    group_cfg[g].column[0].hi       = 32'h028F_5C28;
+    random_codes(g);
+    fill_codes(g, 0, CODES_UNIFORM);
+    plan(g);
+
+    // every row, no column enabled
+    widths = '{1, 32, 7, 13};
+    g = new_group(3001);
+    random_group(g, widths, 1'b0);
+    group_cfg[g].combine_or = 1'b0;
+    group_cfg[g].col_en     = 4'b0000;
+    random_codes(g);
+    plan(g);
+
+    // no row, OR with no column enabled
+    g = new_group(1000);
+    random_group(g, widths, 1'b0);
+    group_cfg[g].combine_or = 1'b1;
+    group_cfg[g].col_en     = 4'b0000;
+    random_codes(g);
+    plan(g);
+
+    // every row through an inverted empty range
+    widths = '{32, 32, 32, 32};
+    g = new_group(2000);
+    random_group(g, widths, 1'b0);
+    group_cfg[g].combine_or         = 1'b1;
+    group_cfg[g].col_en             = 4'b1000;
+    group_cfg[g].column[3]          = '0;
+    group_cfg[g].column[3].width_m1 = 5'd31;
+    group_cfg[g].column[3].range_en = 1'b1;
+    group_cfg[g].column[3].lo       = 32'd1;
+    group_cfg[g].column[3].invert   = 1'b1;
+    random_codes(g);
+    plan(g);
+
+    // half of the rows over one whole group, which measures the rate
+    g = new_group(MAX_ROWS);
+    random_group(g, widths, 1'b0);
+    group_cfg[g].combine_or         = 1'b0;
+    group_cfg[g].col_en             = 4'b0001;
+    group_cfg[g].column[0]          = '0;
+    group_cfg[g].column[0].width_m1 = 5'd31;
+    group_cfg[g].column[0].range_en = 1'b1;
+    group_cfg[g].column[0].hi       = 32'h7FFF_FFFF;
+    random_codes(g);
+    fill_codes(g, 0, CODES_UNIFORM);
+    set_window(g, g);
+    plan(g);
+
+    agent_run = 1'b1;
+    inputs_enabled = 1'b1;
+    finish_traffic('0);
+  endtask
+
+  // ==========================================================================
+  // Code widths and latency
+  // ==========================================================================
+
+  task automatic test_widths();
+    int widths [COLUMNS];
+    int sets [7][COLUMNS];
+    int g;
+
+    hold_for_commit = 1'b1;
+    report_latency  = 1'b1;
+    sets = '{'{32, 32, 32, 32}, '{1, 1, 1, 1}, '{5, 5, 5, 5}, '{8, 8, 8, 8},
+             '{17, 17, 17, 17}, '{1, 5, 17, 32}, '{32, 8, 17, 1}};
+    preload_all(8, 50);
+
+    for (int i = 0; i < 7; i++) begin
+      widths = sets[i];
+      g = new_group((i == 6) ? 2047 : 2048);
+      random_group(g, widths, 1'b1);
+      if (i == 1 || i == 4) begin
+        group_cfg[g].combine_or = 1'b0;
+        group_cfg[g].col_en     = 4'b0000;
+      end
+      random_codes(g);
+      if (i == 0)
+        schedule_all(4, 6, 50);
+      plan(g);
+    end
+
+    agent_run = 1'b1;
+    inputs_enabled = 1'b1;
+    finish_traffic('0);
+  endtask
+
+  // ==========================================================================
+  // Short groups
+  // ==========================================================================
+
+  task automatic test_short();
+    int rows [18];
+    int widths [COLUMNS];
+    int g;
+
+    rows = '{1, 1, 7, 9, 8, 15, 16, 17, 100, 257, 255, 256, 513, 1000, 1, 3, 31, 65};
+    hold_for_commit = 1'b0;
+    preload_all(8, 50);
+
+    for (int i = 0; i < 18; i++) begin
+      for (int c = 0; c < COLUMNS; c++)
+        widths[c] = percent(30) ? 32 : $urandom_range(32, 1);
+      g = new_group(rows[i]);
+      random_group(g, widths, 1'b1);
+      random_codes(g);
+      if (i == 0)
+        schedule_all(0, 1, 50);
+      plan(g);
+    end
+
+    // groups arrive faster than commits, so the cursor waits for each bank
+    agent_run = 1'b1;
+    inputs_enabled = 1'b1;
+    wait_stream_below(0, 40);
+    gap_pct[2] = 20;
+    finish_traffic('0);
+  endtask
+
+  // ==========================================================================
+  // Output backpressure
+  // ==========================================================================
+
+  task automatic test_stall();
+    int widths [COLUMNS];
+    int order [6];
+    int g;
+
+    hold_for_commit = 1'b0;
+    order = '{2, RID, BMP, 0, 3, 1};
+    preload_all(8, 50);
+
+    for (int i = 0; i < 6; i++) begin
+      for (int c = 0; c < COLUMNS; c++)
+        widths[c] = percent(40) ? 32 : $urandom_range(32, 1);
+      g = new_group($urandom_range(6000, 1500));
+      random_group(g, widths, 1'b1);
+      random_codes(g);
+      if (i == 0)
+        schedule_all(2, 5, 50);
+      plan(g);
+    end
+
+    agent_run = 1'b1;
+    inputs_enabled = 1'b1;
+
+    // one output at a time is throttled
+    for (int i = 0; i < 6 && outstanding(); i++) begin
+      ready_mode[order[(i + seed) % 6]] = READY_RANDOM;
+      ready_pct[order[(i + seed) % 6]]  = 35;
+      repeat (1500)
+        @(posedge clk);
+      ready_mode[order[(i + seed) % 6]] = READY_ALWAYS;
+    end
+    finish_traffic('0);
+  endtask
+
+  // ==========================================================================
+  // Dictionary cases
+  // ==========================================================================
+
+  task automatic test_dict();
+    int           widths [COLUMNS];
+    int           g;
+    int           rows;
+    logic [255:0] old_word;
+
+    hold_for_commit = 1'b0;
+    widths = '{32, 11, 12, 16};
+
+    // back-to-back preload, closer than the source spacing
+    preload_all(8, 50);
+
+    // group 0 on bank 0, bank 1 loaded behind its first code beat
+    g = new_group(2048);
+    random_group(g, widths, 1'b1);
+    for (int c = 0; c < COLUMNS; c++)
+      group_cfg[g].column[c].dict_en = 1'b1;
+    group_cfg[g].combine_or = 1'b0;
+    group_cfg[g].col_en     = 4'b0011;
+    for (int c = 0; c < COLUMNS; c++)
+      fill_codes(g, c, CODES_DICT);
+    schedule_all(0, 4, 50);
+    plan(g);
+
+    // group 1 on bank 1, with bank 0 reloaded in bursts of ten beats that wrap onto words 0 and 1
+    g = new_group(1024);
+    random_group(g, widths, 1'b1);
+    for (int c = 0; c < COLUMNS; c++)
+      group_cfg[g].column[c].dict_en = 1'b1;
+    group_cfg[g].column[1].invert = 1'b1;
+    group_cfg[g].col_en           = 4'b1110;
+    group_cfg[g].combine_or       = 1'b1;
+    for (int c = 0; c < COLUMNS; c++) begin
+      fill_codes(g, c, CODES_DICT);
+      schedule_dictionary(c, 10, 3 * c, 1, 50);
+    end
+    plan(g);
+
+    // group 2 on bank 0, with three beats for bank 1 whose other words stay
+    g = new_group(512);
+    random_group(g, widths, 1'b1);
+    for (int c = 0; c < COLUMNS; c++) begin
+      group_cfg[g].column[c].dict_en = 1'b1;
+      fill_codes(g, c, CODES_DICT);
+      schedule_dictionary(c, 3, 1, 4, 50);
+    end
+    group_cfg[g].col_en = 4'b0101;
+    plan(g);
+
+    // group 3 on bank 1, with beats 0 to 6 for bank 0 inside and beat 7 right before group 4
+    g = new_group(700);
+    random_group(g, widths, 1'b1);
+    for (int c = 0; c < COLUMNS; c++) begin
+      group_cfg[g].column[c].dict_en = 1'b1;
+      fill_codes(g, c, CODES_DICT);
+      schedule_dictionary(c, 7, 0, 4, 50);
+    end
+    group_cfg[g].col_en = 4'b1010;
+    plan(g);
+    for (int c = 0; c < COLUMNS; c++) begin
+      old_word = dict_bits[c][0][256*7 +: 256];
+      dictionary_beat(c, ~old_word);
+    end
+
+    // group 4 opens with codes 1984 to 2047, read from the word written last
+    rows = 300;
+    g = new_group(rows);
+    random_group(g, widths, 1'b1);
+    for (int c = 0; c < COLUMNS; c++) begin
+      group_cfg[g].column[c].dict_en  = 1'b1;
+      group_cfg[g].column[c].range_en = 1'b0;
+      group_cfg[g].column[c].eq0_en   = 1'b0;
+      group_cfg[g].column[c].eq1_en   = 1'b0;
+      fill_codes(g, c, CODES_DICT);
+      for (int r = 0; r < LANES; r++)
+        code_buf[c][r] = 32'd1984 + 32'($urandom_range(63));
+    end
+    group_cfg[g].col_en     = 4'b1111;
+    group_cfg[g].combine_or = 1'b1;
+    code_buf[0][8]  = 32'd2048;
+    code_buf[0][9]  = 32'hFFFF_FFFF;
+    code_buf[2][10] = 32'd4095;
+    plan(g);
+
+    // group 5 on bank 1 again, inverted codes above the dictionary
+    g = new_group(600);
+    random_group(g, widths, 1'b1);
+    for (int c = 0; c < COLUMNS; c++) begin
+      group_cfg[g].column[c].dict_en = 1'b1;
+      group_cfg[g].column[c].invert  = 1'(c % 2);
+      fill_codes(g, c, CODES_DICT);
+    end
+    group_cfg[g].col_en = 4'b1111;
+    plan(g);
+
+    agent_run = 1'b1;
+    inputs_enabled = 1'b1;
+    finish_traffic('0);
+  endtask
+
+  // ==========================================================================
+  // Core reset alone
+  // ==========================================================================
+
+  // every group of the new epoch reads dictionaries written after the reset
+  task automatic plan_after_reset(int groups, int rows);
+    int widths [COLUMNS];
+    int g;
+    start_epoch();
+    preload_all(8, 50);
+    for (int i = 0; i < groups; i++) begin
+      for (int c = 0; c < COLUMNS; c++)
+        widths[c] = percent(50) ? 32 : $urandom_range(32, 1);
+      g = new_group(rows);
+      random_group(g, widths, 1'b1);
+      random_codes(g);
+      if (i == 0)
+        schedule_all(1, 4, 50);
+      plan(g);
+    end
+  endtask
+
+  task automatic test_core_reset();
+    int          widths [COLUMNS];
+    int          g;
+    int          words;
+
+    hold_for_commit = 1'b0;
+    widths = '{32, 32, 32, 32};
+    preload_all(8, 50);
+    for (int i = 0; i < 2; i++) begin
+      g = new_group(i == 0 ? 16384 : 4096);
+      random_group(g, widths, 1'b1);
+      group_cfg[g].combine_or = 1'b0;
+      group_cfg[g].col_en     = 4'b0000;
+      random_codes(g);
+      if (i == 0)
+        schedule_all(0, 4, 50);
+      plan(g);
+    end
+
+    // out1 stalled until its FIFO and the pipeline fill
+    ready_mode[1] = READY_NEVER;
+    agent_run = 1'b1;
+    inputs_enabled = 1'b1;
+    wait_committed(1);
+    stop_agent();
+    while (port_valid[1] !== 1'b1)
+      @(posedge clk);
+    repeat (200)
+      @(posedge clk);
+
+    // a commit refused now sets a clk flag that the reset must clear
+    command(CMD_COMMIT);
+    settle();
+    reg_check(ADDR_ERROR, ERROR_REFUSED, "ERROR after a commit to a loaded bank");
+
+    // a register write in the cycle that rst_n asserts still lands
+    ahb_acquire();
+    op_write(ADDR_RID_BASE, 32'hC0DE_0001);
+    fork
+      ahb_execute(1'b0);
+      begin
+        repeat (2)
+          @(posedge hclk);
+        @(posedge clk);
+        #(RESET_DELAY);
+        rst_n = 1'b0;
+      end
+    join
+    expect_okay("write as rst_n asserts");
+    ahb_release();
+
+    // inputs stay valid through the reset and every output is ready
+    plan_after_reset(3, 3000);
+    repeat (5)
+      @(posedge clk);
+    ready_mode[1] = READY_ALWAYS;
+    settle();
+    reg_check(ADDR_RID_BASE, 32'hC0DE_0001, "write as rst_n asserts");
+    reg_check(ADDR_STATUS, STATUS_CORE, "STATUS in core reset");
+    reg_check(ADDR_ERROR, '0, "ERROR in core reset");
+
+    // a commit held across the reset is aborted
+    stage_group(epoch_first);
+    reg_write(ADDR_CMD, CMD_COMMIT);
+    reg_check(ADDR_STATUS, STATUS_CORE | STATUS_BUSY, "STATUS with a command held in core reset");
+    repeat (30)
+      @(posedge clk);
+    release_core_reset();
+    wait_not_busy();
+    settle();
+    reg_check(ADDR_ERROR, ERROR_ABORTED, "ERROR after a commit held in core reset");
+    reg_check(ADDR_STATUS, '0, "STATUS after core reset");
+    check_staged(epoch_first, "staging registers across core reset");
+    command(CMD_CLEAR);
+    settle();
+    reg_check(ADDR_ERROR, '0, "ERROR after CLEAR_ERRORS");
+
+    // traffic of the new epoch, then a second reset in mid-traffic
+    agent_run = 1'b1;
+    wait_committed(epoch_first + 1);
+    words = expected[output_index_t'(BMP)].size();
+    while (expected[output_index_t'(BMP)].size() > words / 2)
+      @(posedge clk);
+    stop_agent();
+    assert_core_reset();
+    plan_after_reset(2, 2500);
+    repeat (20)
+      @(posedge clk);
+
+    // register access in the first hclk cycle after rst_n rises
+    @(posedge clk);
+    #(RESET_DELAY);
+    rst_n = 1'b1;
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+    ahb_acquire();
+    op_write(ADDR_COMBINE, 32'h0000_00A1);
+    op_read(ADDR_COMBINE);
+    ahb_execute(1'b1);
+    expect_okay("access in the first cycle after rst_n");
+    if (ahb_rdata.size() > 1 && ahb_rdata[1] !== 32'h0000_00A1)
+      fail($sformatf("GROUP_COMBINE read %h in the first cycle after rst_n", ahb_rdata[1]));
+    ahb_release();
+
+    agent_run = 1'b1;
+    finish_traffic('0);
+
+    // both resets once more with the synchronizers bypassed, then one more group
+    stop_agent();
+    scan_mode = 1'b1;
+    assert_core_reset();
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+    hresetn = 1'b0;
+    ahb_acquire();
+    pulse_fabric_reset(4);
+    ahb_release();
+    repeat (4)
+      @(posedge clk);
+    release_core_reset();
+    repeat (4)
+      @(posedge clk);
+    scan_mode = 1'b0;
+    settle();
+    reg_check(ADDR_STATUS, '0, "STATUS after resets in scan mode");
+    reg_check(ADDR_ERROR, '0, "ERROR after resets in scan mode");
+    plan_after_reset(1, 500);
+    agent_run = 1'b1;
+    finish_traffic('0);
+  endtask
+
+  // ==========================================================================
+  // Fabric reset alone
+  // ==========================================================================
+
+  task automatic pulse_fabric_reset(int cycles);
+    drive_idle();
+    for (int i = 0; i < cycles; i++)
+      @(posedge hclk);
+    #(DRIVE_DELAY);
+    hresetn = 1'b1;
+  endtask
+
+  task automatic test_fabric_reset();
+    int          widths [COLUMNS];
+    int          g;
+    logic [31:0] status;
+    logic [31:0] error;
+
+    hold_for_commit = 1'b0;
+    widths = '{32, 32, 32, 32};
+    preload_all(8, 50);
+    for (int i = 0; i < 4; i++) begin
+      g = new_group(i < 2 ? 16384 : 3000);
+      random_group(g, widths, 1'b1);
+      random_codes(g);
+      if (i < 3)
+        schedule_all(2, 4, 50);
+      // in_last of column 3 is wrong on the last beat of group 0
+      if (i == 0)
+        last_fault[g][3] = 1;
+      plan(g);
+    end
+
+    agent_run = 1'b1;
+    inputs_enabled = 1'b1;
+    wait_committed(1);
+    stop_agent();
+
+    // WRITE_WHILE_BUSY is an hclk flag and must not survive
+    ahb_acquire();
+    op_write(ADDR_CMD, CMD_CLEAR);
+    op_write(ADDR_ROWS, 32'h0000_0123);
+    ahb_execute(1'b0);
+    expect_okay("write while busy");
+    ahb_release();
+    wait_not_busy();
+    settle();
+    reg_check(ADDR_ERROR, ERROR_BUSY, "ERROR after a write while busy");
+
+    // a commit cut by hresetn in the middle of group 1
+    while (stream[0].size() > 1500 + 400)
+      @(posedge clk);
+    reg_check(ADDR_ERROR, ERROR_BUSY | 32'h80, "ERROR after the last-beat mismatch");
+    stage_group(2);
+    ahb_acquire();
+    op_write(ADDR_CMD, CMD_COMMIT);
+    ahb_execute(1'b0);
+    expect_okay("commit cut by hresetn");
+    // hresetn falls before the request can have crossed to clk
+    #(0.2);
+    hresetn = 1'b0;
+    pulse_fabric_reset(16);
+    ahb_ops.delete();
+
+    // write and read in the first hclk cycle after hresetn rises
+    op_write(ADDR_RID_BASE, 32'h5EED_0002);
+    op_read(ADDR_RID_BASE);
+    ahb_execute(1'b1);
+    expect_okay("access in the first cycle after hresetn");
+    if (ahb_rdata.size() > 1 && ahb_rdata[1] !== 32'h5EED_0002)
+      fail($sformatf("GROUP_RID_BASE read %h in the first cycle after hresetn", ahb_rdata[1]));
+    ahb_release();
+
+    // the core either carried out the commit or dropped it with a flag, never both
+    settle();
+    reg_read(ADDR_STATUS, status);
+    reg_read(ADDR_ERROR, error);
+    if (status == 32'h0E && error == 32'h80) begin
+      $display("commit cut by hresetn was carried out");
+      group_committed[2] = 1'b1;
+      commit_next = 3;
+    end else if (status == 32'h04 && error == (ERROR_ABORTED | 32'h80)) begin
+      $display("commit cut by hresetn was aborted");
+    end else begin
+      fail($sformatf("STATUS %h and ERROR %h after a commit cut by hresetn", status, error));
+    end
+
+    // registers at reset values, clk state kept
+    reg_check(ADDR_ID, ID_VALUE, "ID after hresetn");
+    reg_check(ADDR_CMD, '0, "CMD after hresetn");
+    reg_check(ADDR_ROWS, '0, "GROUP_ROWS after hresetn");
+    reg_check(ADDR_COMBINE, '0, "GROUP_COMBINE after hresetn");
+    for (int c = 0; c < COLUMNS; c++)
+      for (int offset = 0; offset <= 'h10; offset += 4)
+        reg_check(column_address(c, offset), '0, "column register after hresetn");
+    if (stream[0].size() == 0 || expected[0].size() == 0)
+      fail("group 1 ended before the fabric reset checks; the test lost its point");
+
+    // CMD in the first hclk cycle after a second hresetn
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+    hresetn = 1'b0;
+    ahb_acquire();
+    pulse_fabric_reset(4);
+    op_write(ADDR_CMD, CMD_CLEAR);
+    ahb_execute(1'b1);
+    expect_okay("CMD in the first cycle after hresetn");
+    ahb_release();
+    wait_not_busy();
+    settle();
+    reg_check(ADDR_ERROR, '0, "ERROR after CLEAR_ERRORS behind hresetn");
+    commit_next = group_committed[2] ? 3 : 2;
+
+    // groups 2 and 3 are held at the cursor until their banks are loaded
+    agent_run = 1'b1;
+    finish_traffic('0);
+  endtask
+
+  // ==========================================================================
+  // Registers
+  // ==========================================================================
+
+  task automatic check_reset_values(string what);
+    reg_check(ADDR_ID, ID_VALUE, what);
+    reg_check(ADDR_CMD, '0, what);
+    reg_check(ADDR_STATUS, '0, what);
+    reg_check(ADDR_ERROR, '0, what);
+    reg_check(ADDR_ROWS, '0, what);
+    reg_check(ADDR_RID_BASE, '0, what);
+    reg_check(ADDR_COMBINE, '0, what);
+    for (int c = 0; c < COLUMNS; c++)
+      for (int offset = 0; offset <= 'h10; offset += 4)
+        reg_check(column_address(c, offset), '0, what);
+  endtask
+
+  function automatic logic [31:0] rw_mask(logic [11:0] addr);
+    case (addr)
+      ADDR_ROWS:     return 32'h0000_FFFF;
+      ADDR_RID_BASE: return 32'hFFFF_FFFF;
+      ADDR_COMBINE:  return 32'h0000_00F1;
+      default:       return (addr[4:0] == 5'h00) ? 32'h0000_1F1F : 32'hFFFF_FFFF;
+    endcase
+  endfunction
+
+  task automatic test_registers();
+    logic [11:0] rw [23];
+    logic [11:0] unmapped [12];
+    logic [31:0] value [23];
+    int          n;
+    int          g;
+    int          widths [COLUMNS];
+
+    check_reset_values("reset value");
+
+    n = 0;
+    rw[n++] = ADDR_ROWS;
+    rw[n++] = ADDR_RID_BASE;
+    rw[n++] = ADDR_COMBINE;
+    for (int c = 0; c < COLUMNS; c++)
+      for (int offset = 0; offset <= 'h10; offset += 4)
+        rw[n++] = column_address(c, offset);
+
+    // read and write with unused bits
+    for (int pass = 0; pass < 3; pass++) begin
+      ahb_acquire();
+      for (int i = 0; i < 23; i++) begin
+        value[i] = (pass == 0) ? 32'hFFFF_FFFF : (pass == 1) ? 32'h0 : $urandom;
+        op_write(rw[i], value[i]);
+      end
+      for (int i = 0; i < 23; i++)
+        op_read(rw[i]);
+      ahb_execute(1'b0);
+      expect_okay("RW registers");
+      for (int i = 0; i < 23; i++)
+        if (ahb_rdata[23 + i] !== (value[i] & rw_mask(rw[i])))
+          fail($sformatf("register %h reads %h after writing %h", rw[i], ahb_rdata[23 + i], value[i]));
+      ahb_release();
+    end
+
+    // read-only, write-only and unmapped addresses
+    unmapped = '{12'h01C, 12'h020, 12'h0FC, 12'h114, 12'h118, 12'h11C, 12'h134, 12'h17C, 12'h180,
+                 12'h200, 12'h800, 12'hFFC};
+    reg_write(ADDR_ID, 32'h0);
+    reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    reg_write(ADDR_ERROR, 32'hFFFF_FFFF);
+    for (int i = 0; i < 12; i++) begin
+      reg_write(unmapped[i], 32'hFFFF_FFFF);
+      reg_check(unmapped[i], '0, "unmapped address");
+    end
+    reg_check(ADDR_ID, ID_VALUE, "ID after a write");
+    settle();
+    reg_check(ADDR_STATUS, '0, "STATUS after a write");
+    reg_check(ADDR_ERROR, '0, "ERROR after a write");
+    for (int i = 0; i < 23; i++)
+      reg_check(rw[i], value[i] & rw_mask(rw[i]), "RW register after unmapped writes");
+
+    // non-word transfers get a two-cycle ERROR and change nothing
+    ahb_acquire();
+    op_raw(1'b1, HTRANS_NONSEQ, 1'b1, 3'd0, ADDR_ROWS, 32'h0000_1111);
+    op_raw(1'b1, HTRANS_NONSEQ, 1'b1, 3'd1, ADDR_ROWS, 32'h0000_2222);
+    op_raw(1'b1, HTRANS_NONSEQ, 1'b1, 3'd2, ADDR_ROWS + 12'd1, 32'h0000_3333);
+    op_raw(1'b1, HTRANS_NONSEQ, 1'b1, 3'd2, ADDR_ROWS + 12'd2, 32'h0000_4444);
+    op_raw(1'b1, HTRANS_SEQ,    1'b1, 3'd2, ADDR_ROWS + 12'd3, 32'h0000_5555);
+    op_raw(1'b1, HTRANS_NONSEQ, 1'b1, 3'd3, ADDR_ROWS, 32'h0000_6666);
+    op_raw(1'b1, HTRANS_NONSEQ, 1'b0, 3'd0, ADDR_ID, 32'h0);
+    op_raw(1'b1, HTRANS_SEQ,    1'b1, 3'd1, ADDR_CMD, CMD_COMMIT);
+    op_read(ADDR_ROWS);
+    ahb_execute(1'b0);
+    for (int i = 0; i < 8; i++)
+      if (ahb_error[i] !== 1'b1)
+        fail($sformatf("non-word transfer %0d got OKAY", i));
+    if (ahb_error[8] !== 1'b0 || ahb_rdata[8] !== (value[0] & rw_mask(ADDR_ROWS)))
+      fail($sformatf("GROUP_ROWS reads %h after non-word writes", ahb_rdata[8]));
+    ahb_release();
+
+    // IDLE, BUSY and unselected transfers change nothing
+    ahb_acquire();
+    op_raw(1'b1, HTRANS_IDLE, 1'b1, 3'd2, ADDR_ROWS, 32'h0000_7777);
+    op_raw(1'b1, HTRANS_BUSY, 1'b1, 3'd2, ADDR_ROWS, 32'h0000_8888);
+    op_raw(1'b0, HTRANS_NONSEQ, 1'b1, 3'd2, ADDR_ROWS, 32'h0000_9999);
+    op_raw(1'b0, HTRANS_NONSEQ, 1'b1, 3'd2, ADDR_CMD, CMD_COMMIT);
+    op_read(ADDR_ROWS);
+    ahb_execute(1'b0);
+    expect_okay("IDLE and BUSY transfers");
+    if (ahb_rdata[4] !== (value[0] & rw_mask(ADDR_ROWS)))
+      fail($sformatf("GROUP_ROWS reads %h after IDLE, BUSY and unselected writes", ahb_rdata[4]));
+    ahb_release();
+
+    // back to back: a read sees the write just before it
+    ahb_acquire();
+    op_write(ADDR_RID_BASE, 32'h1357_9BDF);
+    op_read(ADDR_RID_BASE);
+    op_read(ADDR_ROWS);
+    op_write(ADDR_ROWS, 32'h0000_0042);
+    op_read(ADDR_ROWS);
+    ahb_execute(1'b0);
+    expect_okay("back-to-back transfers");
+    if (ahb_rdata[1] !== 32'h1357_9BDF)
+      fail($sformatf("read after write returned %h", ahb_rdata[1]));
+    if (ahb_rdata[2] !== (value[0] & rw_mask(ADDR_ROWS)))
+      fail($sformatf("read before write returned %h", ahb_rdata[2]));
+    if (ahb_rdata[4] !== 32'h0000_0042)
+      fail($sformatf("read after write returned %h", ahb_rdata[4]));
+    ahb_release();
+    settle();
+    reg_check(ADDR_STATUS, '0, "STATUS after transfers that must not commit");
+
+    // writes while BUSY are dropped and flagged, and CLEAR_ERRORS takes the hclk flag at once
+    ahb_acquire();
+    op_write(ADDR_CMD, CMD_CLEAR);
+    op_write(ADDR_ROWS, 32'h0000_0077);
+    op_read(ADDR_STATUS);
+    op_write(ADDR_CMD, CMD_COMMIT);
+    op_read(ADDR_ERROR);
+    ahb_execute(1'b0);
+    expect_okay("writes while busy");
+    if (!ahb_rdata[2][0])
+      fail("STATUS.BUSY low right after a CMD write");
+    if (!ahb_rdata[4][0])
+      fail("WRITE_WHILE_BUSY not set");
+    ahb_release();
+    wait_not_busy();
+    settle();
+    reg_check(ADDR_ROWS, 32'h0000_0042, "GROUP_ROWS after a write while busy");
+    reg_check(ADDR_STATUS, '0, "STATUS after a commit while busy");
+    ahb_acquire();
+    op_write(ADDR_CMD, CMD_CLEAR);
+    op_read(ADDR_ERROR);
+    ahb_execute(1'b0);
+    expect_okay("CLEAR_ERRORS");
+    if (ahb_rdata[1][0] !== 1'b0)
+      fail("WRITE_WHILE_BUSY still set in the cycle after CLEAR_ERRORS");
+    ahb_release();
+    wait_not_busy();
+
+    // CMD without bits starts nothing, and read-only or unmapped writes while BUSY raise no flag
+    ahb_acquire();
+    op_write(ADDR_CMD, 32'hFFFF_FFFC);
+    op_read(ADDR_STATUS);
+    op_write(ADDR_CMD, CMD_CLEAR);
+    op_write(ADDR_ID, 32'h0);
+    op_write(ADDR_STATUS, 32'h0);
+    op_write(12'h0FC, 32'h0);
+    op_read(ADDR_STATUS);
+    op_read(ADDR_ERROR);
+    ahb_execute(1'b0);
+    expect_okay("writes to read-only registers while busy");
+    if (ahb_rdata[1][0] !== 1'b0)
+      fail("CMD without COMMIT or CLEAR_ERRORS raised BUSY");
+    if (ahb_rdata[6][0] !== 1'b1)
+      fail("STATUS.BUSY low two cycles after a CMD write");
+    if (ahb_rdata[7][0] !== 1'b0)
+      fail("write to a read-only or unmapped address while busy set WRITE_WHILE_BUSY");
+    ahb_release();
+    wait_not_busy();
+
+    // two banks loaded, a third commit is refused and changes nothing
+    widths = '{32, 6, 19, 2};
+    preload_all(8, 50);
+    for (int i = 0; i < 3; i++) begin
+      g = new_group(i == 0 ? 900 : 1200);
+      random_group(g, widths, 1'b1);
+    end
+    for (int i = 0; i < 2; i++) begin
+      stage_group(i);
+      command(CMD_COMMIT);
+      settle();
+      reg_check(ADDR_STATUS, i == 0 ? 32'h0A : 32'h06, "STATUS after a commit");
+    end
+    stage_group(2);
+    command(CMD_COMMIT);
+    settle();
+    reg_check(ADDR_STATUS, 32'h06, "STATUS after a refused commit");
+    reg_check(ADDR_ERROR, ERROR_REFUSED, "ERROR after a refused commit");
+    command(CMD_CLEAR | CMD_COMMIT);
+    settle();
+    reg_check(ADDR_ERROR, ERROR_REFUSED, "ERROR after CLEAR_ERRORS with a refused commit");
+    command(CMD_CLEAR);
+    settle();
+    reg_check(ADDR_ERROR, '0, "ERROR after CLEAR_ERRORS");
+
+    // traffic on the two committed banks, with in_last wrong on columns 0 and 2
+    last_fault[0][0] = 2;
+    last_fault[1][2] = 1;
+    schedule_all(0, 4, 50);
+    random_codes(0);
+    plan(0);
+    random_codes(1);
+    plan(1);
+    group_committed[0] = 1'b1;
+    group_committed[1] = 1'b1;
+    commit_next = 2;
+    inputs_enabled = 1'b1;
+    finish_traffic(32'h50);
+    command(CMD_CLEAR);
+    settle();
+    reg_check(ADDR_ERROR, '0, "ERROR after CLEAR_ERRORS");
+  endtask
+
+  // ==========================================================================
+  // Model-generated vectors
+  // ==========================================================================
+
+  task automatic test_vectors();
+    int           fd;
+    logic [7:0]   tag;
+    logic [7:0]   aux;
+    logic [255:0] payload;
+    bit           done;
+    int           inputs;
+    longint       start;
+
+    fd = $fopen("tests/cases/vectors.hex", "r");
+    if (fd == 0) begin
+      fail("tests/cases/vectors.hex cannot be opened");
+      return;
+    end
+    $fclose(fd);
+    for (int i = 0; i < VEC_DEPTH; i++)
+      vec[i] = 'x;
+    $readmemh("tests/cases/vectors.hex", vec);
+
+    done   = 1'b0;
+    inputs = 0;
+    for (int i = 0; i < VEC_DEPTH && !done; i++) begin
+      tag     = vec[i][271:264];
+      aux     = vec[i][263:256];
+      payload = vec[i][255:0];
+      if ($isunknown(tag)) begin
+        fail($sformatf("vector file ends at line %0d without an end record", i + 1));
+        return;
+      end
+      casez (tag)
+        8'h01: begin
+          if (inputs > 0)
+            fail("register record after an input record");
+          reg_write(payload[43:32], payload[31:0]);
+        end
+        8'h02: begin
+          if (inputs > 0)
+            fail("commit record after an input record");
+          command(CMD_COMMIT);
+        end
+        8'h1?: begin
+          if (tag[3:0] >= COLUMNS)
+            fail($sformatf("bad input record tag %h", tag));
+          else
+            stream[tag[1:0]].push_back('{data: payload, dict: aux[1], last: aux[0], first: 1'b0,
+                                         group: '0, block_first: '0, block_count: '0});
+          inputs++;
+        end
+        8'h2?: begin
+          if (tag[3:0] >= COLUMNS)
+            fail($sformatf("bad output record tag %h", tag));
+          else
+            expected[output_index_t'(tag[1:0])].push_back('{data: payload, count: aux[3:0], last: aux[4], group: '0,
+                                           block: '1});
+        end
+        8'h30:
+          expected[output_index_t'(RID)].push_back('{data: payload, count: aux[3:0], last: aux[4], group: '0, block: '1});
+        8'h40:
+          expected[output_index_t'(BMP)].push_back('{data: payload, count: 4'd0, last: aux[4], group: '0, block: '1});
+        8'hFF:
+          done = 1'b1;
+        default:
+          fail($sformatf("unknown record tag %h at line %0d", tag, i + 1));
+      endcase
+    end
+    if (!done)
+      fail("vector file has no end record");
+    $display("vectors: %0d input beats, %0d out0 beats expected", inputs, expected[0].size());
+
+    hold_for_commit = 1'b0;
+    inputs_enabled  = 1'b1;
+    for (int c = 0; c < COLUMNS; c++)
+      while (stream[column_index_t'(c)].size() > 0)
+        @(negedge clk);
+
+    // every expected beat within 2,000 cycles of the last input
+    start = cycle;
+    while (outstanding() && cycle - start < 2000)
+      @(negedge clk);
+    for (int o = 0; o < OUTPUTS; o++)
+      if (expected[output_index_t'(o)].size() > 0)
+        fail($sformatf("%s: %0d expected beats missing 2000 cycles after the last input", port_name(o),
+                       expected[output_index_t'(o)].size()));
+    repeat (64)
+      @(negedge clk);
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin : main
+    init_bench();
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    $display("run %s seed %0d", test_name, seed);
+
+    fork
+      commit_agent();
+    join_none
+
+    // watchdog at about three times each run's length
+    case (test_name)
+      "workload":     cycle_limit = 50_000;
+      "select":       cycle_limit = 35_000;
+      "stall":        cycle_limit = 30_000;
+      "fabric_reset": cycle_limit = 16_000;
+      default:        cycle_limit = 10_000;
+    endcase
+
+    initial_reset();
+    case (test_name)
+      "workload":     test_workload();
+      "select":       test_select();
+      "widths":       test_widths();
+      "short":        test_short();
+      "stall":        test_stall();
+      "dict":         test_dict();
+      "core_reset":   test_core_reset();
+      "fabric_reset": test_fabric_reset();
+      "registers":    test_registers();
+      "vectors":      test_vectors();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    end_run();
+  end
+
+  // every bench variable gets a value, also where a simulator starts them at random
+  task automatic init_bench();
+    errors            = 0;
+    ending            = 1'b0;
+    checking          = 1'b0;
+    cycle             = 0;
+    cycle_limit       = 200_000;
+    last_progress     = 0;
+    stall_limit       = 6000;
+    planner_seeded    = 1'b0;
+    group_alloc       = 0;
+    group_count       = 0;
+    epoch_first       = 0;
+    block_total       = 0;
+    commit_next       = 0;
+    agent_run         = 1'b0;
+    agent_busy        = 1'b0;
+    ahb_lock          = 1'b0;
+    inputs_enabled    = 1'b0;
+    hold_for_commit   = 1'b0;
+    max_latency       = 0;
+    report_latency    = 1'b0;
+    report_throughput = 1'b0;
+    window_first      = -1;
+    window_last       = -1;
+    window_start      = -1;
+    window_end        = -1;
+    window_rows       = 0;
+    block_start.delete();
+    for (int g = 0; g < MAX_GROUPS; g++) begin
+      group_committed[g] = 1'b0;
+      group_parity[g]    = 0;
+      for (int c = 0; c < COLUMNS; c++)
+        last_fault[g][c] = 0;
+    end
+    for (int c = 0; c < COLUMNS; c++) begin
+      in_data[c]     = '0;
+      in_valid[c]    = 1'b0;
+      in_dict[c]     = 1'b0;
+      in_last[c]     = 1'b0;
+      in_taken[c]    = 1'b0;
+      gap_pct[c]     = 0;
+      driver_seeded[c] = 1'b0;
+      dict_bits[c][0] = '0;
+      dict_bits[c][1] = '0;
+    end
+    for (int o = 0; o < OUTPUTS; o++) begin
+      port_ready[o]    = 1'b1;
+      ready_mode[o]    = READY_ALWAYS;
+      ready_pct[o]     = 100;
+      ready_burst[o]   = 0;
+      beats_checked[o] = 0;
+      monitor_seeded[o] = 1'b0;
+      out_held[o]      = '0;
+    end
+    start_epoch();
+    rst_n      = 1'b0;
+    hresetn    = 1'b0;
+    scan_en    = 1'b0;
+    scan_mode  = 1'b0;
+    scan_in    = '0;
+    ahb_hwdata = '0;
+    drive_idle();
+    ahb_hburst = 3'd0;
+    ahb_hprot  = 4'b0011;
+  endtask
+
+endmodule
