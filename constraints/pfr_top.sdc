@@ -104,6 +104,11 @@ set_output_delay {*}$hclk_ref -min 0                 $scan_out_hclk
 if {$scan_free} {
     set_input_delay {*}$clk_ref -max $scan_budget [get_ports scan_en]
     set_input_delay {*}$clk_ref -min 0            [get_ports scan_en]
+
+    # Free scan enable is held at 0 in functional mode and changes only
+    # between 10 ns shift cycles, so the flow leaves its own paths untimed
+    # and repairs only their slew and load. The scan data paths stay timed.
+    set_false_path -from [get_ports scan_en]
 }
 
 # ----------------------------------------------------------------------------
