@@ -1,16 +1,13 @@
 # ----------------------------------------------------------------------------
-# 4_place.tcl : timing-driven placement, repair and legalization
+# 4_place.tcl : placement repair and legalization after scan
 # ----------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/setup.tcl
 
-read_db $build_dir/3_pdn.odb
+read_db $build_dir/4_2_scan.odb
 read_checked_sdc $build_dir/1_synth.sdc
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
-
-# ---- global placement -------------------------------------------------------
-global_placement -timing_driven -density $place_density
 
 # ---- repair -----------------------------------------------------------------
 estimate_parasitics -placement

@@ -17,6 +17,8 @@ from floorplan import natural_key, turn_side  # noqa: E402
 DEF_ORIENTS = {"N": "R0", "W": "R90", "S": "R180", "E": "R270",
                "FN": "MY", "FS": "MX", "FW": "MXR90", "FE": "MYR90"}
 TOLERANCE = 0.005
+# A macro row may rise by less than one M4 pitch to put its pins on tracks.
+PIN_LIFT = 0.048
 
 
 # ---- inputs -----------------------------------------------------------------
@@ -71,11 +73,19 @@ def read_def(path):
             box = [int(v) / scale for v in match.groups()[3:]]
             blockages.append({"layer": match.group(2), "soft": "SOFT" in match.group(3), "box": box})
 
+    nets = {}
+    for entry in section("NETS"):
+        if not entry.startswith("- "):
+            continue
+        head = entry.split(" + ")[0]
+        nets[head.split()[1]] = re.findall(r"\( (\S+) (\S+) \)", head)
+
     rows = []
     for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \w+ DO (\d+) BY \d+ STEP (\d+)", text, re.M):
         x, y, count, step = (int(v) for v in match.groups())
         rows.append((x / scale, y / scale, (x + count * step) / scale))
-    return {"die": die, "components": components, "pins": pins, "blockages": blockages, "rows": rows}
+    return {"die": die, "components": components, "pins": pins, "blockages": blockages, "rows": rows,
+            "nets": nets}
 
 
 def macro_size_and_pin_side(lef):
@@ -145,7 +155,7 @@ def check_pins(check, level, design):
         check.expect(side == expected_side(level, name), f"pin {name} is on side {side}, not {expected_side(level, name)}")
 
 
-def check_macro_row(check, design, master, lef, wanted_side, row_y, label):
+def check_macro_row(check, design, master, lef, wanted_side, lying, row_y, label):
     width, height, side = macro_size_and_pin_side(lef)
     macros = sorted(((name, c) for name, c in design["components"].items() if c["master"] == master),
                     key=lambda item: natural_key(item[0]))
@@ -155,10 +165,13 @@ def check_macro_row(check, design, master, lef, wanted_side, row_y, label):
             check.expect(False, f"{label} {name} is not placed")
             continue
         turned = macro["orient"] in ("R90", "R270", "MXR90", "MYR90")
-        check.expect(turned == (height > width), f"{label} {name} does not lie on its long side ({macro['orient']})")
+        if lying:
+            check.expect(turned == (height > width), f"{label} {name} does not lie on its long side ({macro['orient']})")
+        else:
+            check.expect(turned != (height > width), f"{label} {name} does not stand on its short side ({macro['orient']})")
         check.expect(turn_side(side, macro["orient"]) == wanted_side,
                      f"{label} {name} has its pins on side {turn_side(side, macro['orient'])}, not {wanted_side}")
-        check.expect(abs(macro["y"] - row_y) < TOLERANCE, f"{label} {name} is off the row at y = {row_y:.3f} um")
+        check.expect(-TOLERANCE < macro["y"] - row_y < PIN_LIFT, f"{label} {name} is off the row at y = {row_y:.3f} um")
     xs = [macro["x"] for _, macro in macros if macro["x"] is not None]
     check.expect(xs == sorted(xs), f"{label}s are not in lane order from west to east")
     return macros, max(width, height), min(width, height)
@@ -172,6 +185,85 @@ def check_scan(check, settings, design):
     check.expect(not plain, f"{len(plain)} plain flops left off the scan chains, such as {plain[:3]}")
     check.expect(scan > 0, "no scan flops in the design")
     return scan
+
+
+# Cells that a chain may pass through on its way to the next scan input
+PASSING = re.compile(r"^(BUF|INV|HB)")
+
+
+def chain_stops(design, net, by_pin):
+    """The scan inputs, lockups, block inputs and ports that a chain reaches
+    from a net, through buffers and inverters."""
+    stops = []
+    queue = [net]
+    seen = set()
+    while queue:
+        name = queue.pop()
+        if name in seen:
+            continue
+        seen.add(name)
+        for inst, pin in design["nets"].get(name, []):
+            master = design["components"].get(inst, {}).get("master", "")
+            if inst == "PIN":
+                if pin.startswith("scan_out"):
+                    stops.append(("port", pin))
+            elif master.startswith("SDFH") and pin == "SI":
+                stops.append(("flop", inst))
+            elif master.startswith("DLL") and pin == "D":
+                stops.append(("lockup", inst))
+            elif master == "pfr_slice" and pin.startswith("scan_in"):
+                stops.append(("block", (inst, pin)))
+            elif PASSING.match(master) and pin == "A" and (inst, "Y") in by_pin:
+                queue.append(by_pin[(inst, "Y")])
+    return stops
+
+
+def check_chains(check, settings, design):
+    by_pin = {}
+    for name, pins in design["nets"].items():
+        for inst, pin in pins:
+            by_pin[(inst, pin)] = name
+    exclude = settings.get("scan_exclude", [])
+    count = int(settings["scan_chain_count"]) + (1 if settings.get("scan_extra_clock") else 0)
+    visited = set()
+    lengths = []
+    for index in range(count):
+        port = f"scan_in[{index}]"
+        net = by_pin.get(("PIN", port))
+        flops = 0
+        blocks = 0
+        last = None
+        while net is not None:
+            stops = chain_stops(design, net, by_pin)
+            if len(stops) != 1:
+                check.expect(False, f"chain {index} forks or stops after {last or port} ({len(stops)} next stops)")
+                break
+            kind, stop = stops[0]
+            if kind == "port":
+                check.expect(stop == f"scan_out[{index}]", f"chain {index} ends on {stop}")
+                break
+            if kind == "flop":
+                check.expect(stop not in visited, f"flop {stop} is on two chains")
+                visited.add(stop)
+                flops += 1
+                last = stop
+                net = by_pin.get((stop, "QN"))
+            elif kind == "lockup":
+                net = by_pin.get((stop, "Q"))
+            else:
+                inst, pin = stop
+                blocks += 1
+                net = by_pin.get((inst, pin.replace("scan_in", "scan_out")))
+        else:
+            check.expect(False, f"chain {index} has no way on after {last or port}")
+        check.expect(last is None or not any(fnmatch.fnmatchcase(last, p) for p in exclude),
+                     f"chain {index} ends on a synchronizer stage ({last})")
+        wanted = len(settings.get("scan_blocks", [])) if index < int(settings["scan_chain_count"]) else 0
+        check.expect(blocks == wanted, f"chain {index} passes {blocks} blocks, not {wanted}")
+        lengths.append(flops)
+    scan = {name for name, c in design["components"].items() if c["master"].startswith("SDFH")}
+    check.expect(visited == scan, f"{len(scan - visited)} scan flops are on no chain")
+    return lengths
 
 
 def check_slvt(check, settings, design):
@@ -191,7 +283,8 @@ def check_slice(check, settings, design, plan, platform):
     gap = plan["figures"]["supply_gap_um"]
     check.expect(gap >= float(settings["macro_edge_gap"]), f"supply gap {gap} um is under {settings['macro_edge_gap']} um")
     lef = platform / "lef" / f"{settings['macro_master']}.lef"
-    check_macro_row(check, design, settings["macro_master"], lef, settings["macro_pin_side"], design["die"][1] + gap, "regfile")
+    check_macro_row(check, design, settings["macro_master"], lef, settings["macro_pin_side"],
+                    int(settings["macro_lying"]) == 1, design["die"][1] + gap, "regfile")
     return {"utilization": utilization}
 
 
@@ -243,7 +336,8 @@ def check_top(check, settings, design, plan, platform):
     rams = [c for c in design["components"].values() if c["master"] == settings["macro_master"]]
     row_y = min((c["y"] for c in rams if c["y"] is not None), default=band[0])
     check.expect(band[0] + gap - TOLERANCE <= row_y < band[1], "bitmap macros lie outside the band")
-    _, length, _ = check_macro_row(check, design, settings["macro_master"], lef, settings["macro_pin_side"], row_y, "bitmap macro")
+    _, length, _ = check_macro_row(check, design, settings["macro_master"], lef, settings["macro_pin_side"],
+                                   int(settings["macro_lying"]) == 1, row_y, "bitmap macro")
     check.expect(all(c["x"] >= keepout[2] for c in rams if c["x"] is not None), "bitmap macros are not east of the keep-out")
 
     for name, component in design["components"].items():
@@ -275,6 +369,7 @@ def main():
     check_pins(check, args.level, design)
     figures = (check_slice if args.level == "pfr_slice" else check_top)(check, settings, design, plan, platform)
     figures["scan_flops"] = check_scan(check, settings, design)
+    figures["chain_flops"] = check_chains(check, settings, design)
     figures["slvt_share"] = round(check_slvt(check, settings, design), 4)
 
     for fault in check.faults:

@@ -153,27 +153,65 @@ def turn_side(side, orient):
     return side
 
 
-def lying_orient(macro, side):
-    """A rotation that lays the macro on its long side with its pins on the
-    given side."""
+def macro_orient(macro, side, lying):
+    """A rotation that puts the macro's pins on the given side, with the
+    macro lying on its long side or standing on its short one."""
+    tall = macro["height"] > macro["width"]
     for orient in ORIENTS:
         turned = orient in ("R90", "R270", "MXR90", "MYR90")
-        long_side_down = macro["height"] > macro["width"]
-        if turned == long_side_down and turn_side(macro["pin_side"], orient) == side:
+        if (turned == tall) == lying and turn_side(macro["pin_side"], orient) == side:
             return orient
     sys.exit(f"no orientation puts the pins of {macro['master']} on side {side}")
 
 
-def macro_row(macros, side, x_start, y, step):
+def placed_y(point, width, height, orient):
+    """The y of a point of the macro once it is placed with its lower left
+    corner at the origin, as DEF orientations place it."""
+    x, y = point
+    return {"R0": y, "R180": height - y, "R90": x, "R270": width - x,
+            "MX": height - y, "MY": y, "MXR90": x, "MYR90": width - x}[orient]
+
+
+def pin_lift(macro, orient, y, grid, layer):
+    """The least rise, under one track pitch, that puts the centres of the
+    macro's pins on the tracks of their layer. A via of the router's own
+    library is centred on its track, so a pin off the tracks can only be
+    reached with patches that break the spacing rules."""
+    offset, pitch = grid.tracks[layer]
+    width, height = nm(macro["width"]), nm(macro["height"])
+    centres = {placed_y(((box[0] + box[2]) * NM / 2, (box[1] + box[3]) * NM / 2), width, height, orient)
+               for box in macro["pins"].values()}
+    centre = round(min(centres))
+    return (offset - (y + centre)) % pitch
+
+
+def macro_row(macros, settings, x_start, y, grid):
+    """Macros in lane order from west to east, each with its channel on the
+    side of its pins."""
+    side = settings["macro_pin_side"]
+    lying = int(settings["macro_lying"]) == 1
+    channel = nm(settings["macro_channel"])
+    step = nm(settings["macro_stripe_period"])
     placed = []
     x = x_start
     for macro in macros:
-        orient = lying_orient(macro, side)
-        length = nm(max(macro["width"], macro["height"]))
-        placed.append({"name": macro["name"], "x": x, "y": y, "orient": orient,
-                       "width": length, "height": nm(min(macro["width"], macro["height"]))})
-        x += snap_up(length, step)
+        orient = macro_orient(macro, side, lying)
+        long_side, short_side = nm(max(macro["width"], macro["height"])), nm(min(macro["width"], macro["height"]))
+        width, height = (long_side, short_side) if lying else (short_side, long_side)
+        lift = pin_lift(macro, orient, y, grid, settings["pin_layer_h"])
+        left = x + (channel if side == "W" else 0)
+        placed.append({"name": macro["name"], "x": left, "y": y + lift, "orient": orient,
+                       "width": width, "height": height})
+        x += snap_up(width + channel, step)
     return placed
+
+
+def row_span(macros, settings):
+    lying = int(settings["macro_lying"]) == 1
+    channel = nm(settings["macro_channel"])
+    step = nm(settings["macro_stripe_period"])
+    size = max if lying else min
+    return sum(snap_up(nm(size(m["width"], m["height"])) + channel, step) for m in macros)
 
 
 # ---- pins -------------------------------------------------------------------
@@ -205,10 +243,12 @@ def plan_slice(facts, settings, grid):
 
     # Macros stand on the period of their own supply stripes, so that one
     # strap pattern of the slice meets the stripes of all of them.
-    step = nm(settings["macro_stripe_period"])
-    span = sum(snap_up(nm(max(m["width"], m["height"])), step) for m in macros)
+    span = row_span(macros, settings)
     x_start = snap_down((width - span) // 2, grid.x)
-    placed = macro_row(macros, settings["macro_pin_side"], x_start, gap, step)
+    placed = macro_row(macros, settings, x_start, gap, grid)
+    tallest = max(m["y"] + m["height"] for m in placed)
+    if tallest > height - grid.row:
+        sys.exit("the macros stand above the slice's core")
 
     ports = [p["name"] for p in facts["ports"]]
     west = sort_ports([p for p in ports if p.startswith("in_")])
@@ -283,10 +323,9 @@ def plan_top(facts, settings, grid):
 
     gap = snap_up(nm(settings["macro_edge_gap"]), grid.y)
     margin = nm(settings["edge_margin"])
-    step = nm(settings["macro_stripe_period"])
-    span = sum(snap_up(nm(max(m["width"], m["height"])), step) for m in rams)
+    span = row_span(rams, settings)
     x_start = snap_down(width - margin - span, grid.x)
-    ram_row = macro_row(rams, settings["macro_pin_side"], x_start, chip["band"][0] + gap, step)
+    ram_row = macro_row(rams, settings, x_start, chip["band"][0] + gap, grid)
     placed += ram_row
     ram_top = max(m["y"] + m["height"] for m in ram_row)
 

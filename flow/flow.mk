@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# flow.mk : floorplan, power grid, placement and slice views
+# flow.mk : layout stages from floorplan to hand-off views
 # ----------------------------------------------------------------------------
 # Included by the root Makefile after tools/tools.mk, which names the router
 # as PNR (a shell that takes OpenROAD's -exit SCRIPT).
@@ -13,23 +13,45 @@ PNR_THREADS ?= $(if $(filter-out -j1,$(filter -j%,$(MAKEFLAGS))),4,8)
 # ----------------------------------------------------------------------------
 # Stage inputs
 # ----------------------------------------------------------------------------
-FLOW_COMMON := $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/settings/common.tcl \
+FLOW_COMMON := $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/settings/common.tcl $(FLOW_DIR)/report.tcl \
                $(FLOW_DIR)/tech/asap7.tcl $(FLOW_DIR)/tech/cells.tcl $(FLOW_DIR)/tech/gates.tcl
 
-# The top reads the slice through its placed views.
+# The top reads the slice through its routed hand-off views. With
+# SLICE_VIEWS=placed it reads views of the placed slice instead, to work on
+# the top before the slice is routed; their clock latency is no final one.
+SLICE_VIEWS ?= handoff
+BLOCK_VIEW_DIR        := $(if $(filter placed,$(SLICE_VIEWS)),placed_views,handoff)
 BLOCK_VIEWS.pfr_slice :=
-BLOCK_VIEWS.pfr_top   := $(BUILD)/pfr_slice/pfr_slice.lef \
-                         $(BUILD)/pfr_slice/pfr_slice_ss.lib $(BUILD)/pfr_slice/pfr_slice_ff.lib
+BLOCK_VIEWS.pfr_top   := $(foreach view,.lef _ss.lib _ff.lib,$(BUILD)/pfr_slice/$(BLOCK_VIEW_DIR)/pfr_slice$(view))
+
+# The top's chains run through the slices, whose lengths its report adds.
+BLOCK_CHAINS.pfr_slice :=
+BLOCK_CHAINS.pfr_top   := $(BUILD)/pfr_slice/4_2_scan.chains.rpt
 
 FLOORPLAN_INPUTS = $(BUILD)/$(1)/1_synth.v $(BUILD)/$(1)/1_synth.sdc $(FLOW_COMMON) \
                    $(FLOW_DIR)/settings/$(1).tcl $(FLOW_DIR)/2_floorplan.tcl \
                    $(FLOW_DIR)/floorplan.py $(FLOW_DIR)/scan_swap.tcl $(BLOCK_VIEWS.$(1))
 PDN_INPUTS       = $(BUILD)/$(1)/2_floorplan.odb $(BUILD)/$(1)/1_synth.sdc $(FLOW_COMMON) \
                    $(FLOW_DIR)/settings/$(1).tcl $(FLOW_DIR)/3_pdn.tcl $(FLOW_DIR)/grid_$(1).tcl
-PLACE_INPUTS     = $(BUILD)/$(1)/3_pdn.odb $(BUILD)/$(1)/1_synth.sdc $(FLOW_COMMON) \
+GLOBAL_INPUTS    = $(BUILD)/$(1)/3_pdn.odb $(BUILD)/$(1)/1_synth.sdc $(FLOW_COMMON) \
+                   $(FLOW_DIR)/settings/$(1).tcl $(FLOW_DIR)/4_1_global.tcl
+SCAN_INPUTS      = $(BUILD)/$(1)/4_1_global.odb $(FLOW_COMMON) $(FLOW_DIR)/settings/$(1).tcl \
+                   $(FLOW_DIR)/4_2_scan.tcl $(BLOCK_CHAINS.$(1))
+PLACE_INPUTS     = $(BUILD)/$(1)/4_2_scan.odb $(BUILD)/$(1)/1_synth.sdc $(FLOW_COMMON) \
                    $(FLOW_DIR)/settings/$(1).tcl $(FLOW_DIR)/4_place.tcl
-VIEW_INPUTS      = $(BUILD)/$(1)/4_place.odb $(BUILD)/$(1)/1_synth.sdc $(FLOW_COMMON) \
-                   $(FLOW_DIR)/settings/$(1).tcl $(FLOW_DIR)/abstract.tcl
+CTS_INPUTS       = $(BUILD)/$(1)/4_place.odb $(BUILD)/$(1)/1_synth.sdc $(FLOW_COMMON) \
+                   $(FLOW_DIR)/settings/$(1).tcl $(FLOW_DIR)/5_cts.tcl
+GRT_INPUTS       = $(BUILD)/$(1)/5_cts.odb $(BUILD)/$(1)/1_synth.sdc $(FLOW_COMMON) \
+                   $(FLOW_DIR)/settings/$(1).tcl $(FLOW_DIR)/6_1_global_route.tcl
+ROUTE_INPUTS     = $(BUILD)/$(1)/6_1_global_route.odb $(BUILD)/$(1)/1_synth.sdc $(FLOW_COMMON) \
+                   $(FLOW_DIR)/settings/$(1).tcl $(FLOW_DIR)/6_2_detail_route.tcl
+ECO_INPUTS       = $(BUILD)/$(1)/6_2_detail_route.odb $(BUILD)/$(1)/6_2_detail_route.spef \
+                   $(BUILD)/$(1)/1_synth.sdc $(FLOW_COMMON) $(FLOW_DIR)/settings/$(1).tcl \
+                   $(FLOW_DIR)/6_3_eco.tcl
+FINAL_INPUTS     = $(BUILD)/$(1)/6_3_eco.odb $(BUILD)/$(1)/1_synth.sdc $(FLOW_COMMON) \
+                   $(FLOW_DIR)/settings/$(1).tcl $(FLOW_DIR)/6_final.tcl
+HANDOFF_INPUTS   = $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef $(BUILD)/$(1)/1_synth.sdc \
+                   $(FLOW_COMMON) $(FLOW_DIR)/settings/$(1).tcl $(FLOW_DIR)/handoff.tcl
 
 FLOW_SETTINGS = $(PNR_VERSION) $(FLOW_HOME)
 
@@ -38,7 +60,8 @@ FLOW_SETTINGS = $(PNR_VERSION) $(FLOW_HOME)
 define run_stage
 	$(if $(PNR),,$(error PNR is not set: tools/tools.mk names the router))
 	LEVEL=$* FLOW_DIR=$(FLOW_DIR) BUILD_DIR=$(BUILD)/$* THREADS=$(PNR_THREADS) \
-	  PYTHON=$(PYTHON) FLOW_HOME=$(FLOW_HOME) \
+	  PYTHON=$(PYTHON) FLOW_HOME=$(FLOW_HOME) $(if $(2),CORNERS='$(2)') CTS_ARGS='$(PNR_CTS_ARGS)' \
+	  BLOCK_VIEW_DIR=$(BLOCK_VIEW_DIR) \
 	  $(PNR) -exit $(FLOW_DIR)/$(1).tcl > $(BUILD)/$*/$(1).log 2>&1 \
 	  || { tail -30 $(BUILD)/$*/$(1).log; exit 1; }
 endef
@@ -68,6 +91,20 @@ $(BUILD)/%/3_pdn.sum: $$(call PDN_INPUTS,$$*) FORCE
 $(BUILD)/%/3_pdn.odb: $(BUILD)/%/3_pdn.sum
 	$(call run_stage,3_pdn)
 
+$(BUILD)/%/4_1_global.sum: $$(call GLOBAL_INPUTS,$$*) FORCE
+	$(call content_stamp,$(FLOW_SETTINGS))
+
+$(BUILD)/%/4_1_global.odb: $(BUILD)/%/4_1_global.sum
+	$(call run_stage,4_1_global)
+
+$(BUILD)/%/4_2_scan.sum: $$(call SCAN_INPUTS,$$*) FORCE
+	$(call content_stamp,$(FLOW_SETTINGS))
+
+$(BUILD)/%/4_2_scan.odb: $(BUILD)/%/4_2_scan.sum
+	$(call run_stage,4_2_scan)
+
+$(BUILD)/%/4_2_scan.chains.rpt: $(BUILD)/%/4_2_scan.odb ;
+
 $(BUILD)/%/4_place.sum: $$(call PLACE_INPUTS,$$*) FORCE
 	$(call content_stamp,$(FLOW_SETTINGS))
 
@@ -78,37 +115,145 @@ $(BUILD)/%/4_place.def: $(BUILD)/%/4_place.sum
 
 $(BUILD)/%/4_place.odb: $(BUILD)/%/4_place.def ;
 
+# From the clock tree on, every stage times the slow and the fast corner.
+TIMING_CORNERS := SS FF
+
+$(BUILD)/%/5_cts.sum: $$(call CTS_INPUTS,$$*) FORCE
+	$(call content_stamp,$(FLOW_SETTINGS) $(TIMING_CORNERS) $(PNR_CTS_ARGS))
+
+$(BUILD)/%/5_cts.odb: $(BUILD)/%/5_cts.sum
+	$(call run_stage,5_cts,$(TIMING_CORNERS))
+
+$(BUILD)/%/6_1_global_route.sum: $$(call GRT_INPUTS,$$*) FORCE
+	$(call content_stamp,$(FLOW_SETTINGS) $(TIMING_CORNERS))
+
+$(BUILD)/%/6_1_global_route.odb: $(BUILD)/%/6_1_global_route.sum
+	$(call run_stage,6_1_global_route,$(TIMING_CORNERS))
+
+$(BUILD)/%/6_2_detail_route.sum: $$(call ROUTE_INPUTS,$$*) FORCE
+	$(call content_stamp,$(FLOW_SETTINGS) $(TIMING_CORNERS))
+
+# The stage writes the database first and the extracted parasitics last.
+$(BUILD)/%/6_2_detail_route.spef: $(BUILD)/%/6_2_detail_route.sum
+	$(call run_stage,6_2_detail_route,$(TIMING_CORNERS))
+
+$(BUILD)/%/6_2_detail_route.odb: $(BUILD)/%/6_2_detail_route.spef ;
+
+$(BUILD)/%/6_3_eco.sum: $$(call ECO_INPUTS,$$*) FORCE
+	$(call content_stamp,$(FLOW_SETTINGS) $(TIMING_CORNERS))
+
+$(BUILD)/%/6_3_eco.odb: $(BUILD)/%/6_3_eco.sum
+	$(call run_stage,6_3_eco,$(TIMING_CORNERS))
+
+$(BUILD)/%/6_final.sum: $$(call FINAL_INPUTS,$$*) FORCE
+	$(call content_stamp,$(FLOW_SETTINGS) $(TIMING_CORNERS))
+
+# The stage writes the database, DEF, netlist and SDC, and the parasitics last.
+$(BUILD)/%/6_final.spef: $(BUILD)/%/6_final.sum
+	$(call run_stage,6_final,$(TIMING_CORNERS))
+
+$(BUILD)/%/6_final.odb $(BUILD)/%/6_final.def $(BUILD)/%/6_final.v $(BUILD)/%/6_final.sdc: \
+  $(BUILD)/%/6_final.spef ;
+
 # ----------------------------------------------------------------------------
-# Slice views for the top
+# GDS
+# ----------------------------------------------------------------------------
+# Each level is streamed from its DEF and merged with the kit's cells and the
+# GDS of the blocks it holds. The memories have no layout in the kit and stay
+# empty, as black boxes.
+KLAYOUT     ?= klayout
+KIT_GDS     := $(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+KIT_LEFS    := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+               $(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+               $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef
+EMPTY_CELLS := fakeregfile_* fakeram7_*
+
+BLOCK_GDS.pfr_slice :=
+BLOCK_GDS.pfr_top   := $(BUILD)/pfr_slice/6_final.gds
+
+STREAM_INPUTS = $(BUILD)/$(1)/6_final.def $(FLOW_DIR)/stream.py $(LAYER_MAP) $(KIT_GDS) $(KIT_LEFS) \
+                $(BLOCK_GDS.$(1)) $(filter %.lef,$(BLOCK_VIEWS.$(1)))
+
+$(BUILD)/%/6_final.gds.sum: $$(call STREAM_INPUTS,$$*) FORCE
+	$(call content_stamp,$(EMPTY_CELLS))
+
+$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.gds.sum
+	$(KLAYOUT) -zz -r $(FLOW_DIR)/stream.py -rd def_file=$(BUILD)/$*/6_final.def -rd output=$@.new \
+	  -rd layer_map=$(LAYER_MAP) -rd lefs='$(KIT_LEFS) $(filter %.lef,$(BLOCK_VIEWS.$*))' \
+	  -rd gds_files='$(BLOCK_GDS.$*) $(KIT_GDS)' -rd empty_cells='$(EMPTY_CELLS)' \
+	  > $(BUILD)/$*/stream.log 2>&1 || { tail -20 $(BUILD)/$*/stream.log; exit 1; }
+	mv $@.new $@
+
+# ----------------------------------------------------------------------------
+# Hand-off views
 # ----------------------------------------------------------------------------
 # One corner a session, since a session with several corners loaded gives
-# every view the slow clock-to-output.
+# every view the slow clock-to-output. The slow session writes the LEF too.
+VIEW_CORNERS := SS TT FF
+
 define run_view
 	$(if $(PNR),,$(error PNR is not set: tools/tools.mk names the router))
-	LEVEL=pfr_slice FLOW_DIR=$(FLOW_DIR) BUILD_DIR=$(BUILD)/pfr_slice THREADS=$(PNR_THREADS) \
-	  PYTHON=$(PYTHON) FLOW_HOME=$(FLOW_HOME) CORNER=$(1) \
-	  $(PNR) -exit $(FLOW_DIR)/abstract.tcl > $(BUILD)/pfr_slice/abstract_$(1).log 2>&1 \
-	  || { tail -30 $(BUILD)/pfr_slice/abstract_$(1).log; exit 1; }
+	LEVEL=$(2) FLOW_DIR=$(FLOW_DIR) BUILD_DIR=$(BUILD)/$(2) THREADS=$(PNR_THREADS) \
+	  PYTHON=$(PYTHON) FLOW_HOME=$(FLOW_HOME) CORNER=$(1) VIEW_STAGE=$(3) VIEW_DIR=$(4) \
+	  $(PNR) -exit $(FLOW_DIR)/handoff.tcl > $(BUILD)/$(2)/$(4)_$(1).log 2>&1 \
+	  || { tail -30 $(BUILD)/$(2)/$(4)_$(1).log; exit 1; }
+
 endef
 
-$(BUILD)/pfr_slice/abstract.sum: $(call VIEW_INPUTS,pfr_slice) FORCE
+define handoff_rules
+$(BUILD)/$(1)/handoff.sum: $(call HANDOFF_INPUTS,$(1)) FORCE
+	$$(call content_stamp,$(FLOW_SETTINGS) $(VIEW_CORNERS))
+
+$(BUILD)/$(1)/handoff/$(1)_ff.lib: $(BUILD)/$(1)/handoff.sum
+	mkdir -p $$(@D)
+	$$(foreach corner,$(VIEW_CORNERS),$$(call run_view,$$(corner),$(1),6_final,handoff))
+
+$(BUILD)/$(1)/handoff/$(1).lef $(BUILD)/$(1)/handoff/$(1)_ss.lib $(BUILD)/$(1)/handoff/$(1)_tt.lib: \
+  $(BUILD)/$(1)/handoff/$(1)_ff.lib ;
+
+$(BUILD)/$(1)/handoff/$(1).gds: $(BUILD)/$(1)/6_final.gds
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(BUILD)/$(1)/handoff/$(1).v: $(BUILD)/$(1)/6_final.v
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(BUILD)/$(1)/handoff/$(1).spef: $(BUILD)/$(1)/6_final.spef
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(BUILD)/$(1)/handoff/$(1).sdc: $(BUILD)/$(1)/6_final.sdc
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+HANDOFF.$(1) := $(foreach view,.gds .lef _ss.lib _tt.lib _ff.lib .v .spef .sdc,$(BUILD)/$(1)/handoff/$(1)$(view))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+
+# Views of the placed slice, at the slow and the fast corner
+PLACED_VIEW_INPUTS = $(BUILD)/pfr_slice/4_place.odb $(BUILD)/pfr_slice/1_synth.sdc $(FLOW_COMMON) \
+                     $(FLOW_DIR)/settings/pfr_slice.tcl $(FLOW_DIR)/handoff.tcl
+
+$(BUILD)/pfr_slice/placed_views.sum: $(PLACED_VIEW_INPUTS) FORCE
 	$(call content_stamp,$(FLOW_SETTINGS))
 
-# The slow session writes the LEF too, and the fast one comes last.
-$(BUILD)/pfr_slice/pfr_slice_ff.lib: $(BUILD)/pfr_slice/abstract.sum
-	$(call run_view,ss)
-	$(call run_view,ff)
+$(BUILD)/pfr_slice/placed_views/pfr_slice_ff.lib: $(BUILD)/pfr_slice/placed_views.sum
+	mkdir -p $(@D)
+	$(foreach corner,SS FF,$(call run_view,$(corner),pfr_slice,4_place,placed_views))
 
-$(BUILD)/pfr_slice/pfr_slice.lef $(BUILD)/pfr_slice/pfr_slice_ss.lib: $(BUILD)/pfr_slice/pfr_slice_ff.lib ;
+$(BUILD)/pfr_slice/placed_views/pfr_slice.lef $(BUILD)/pfr_slice/placed_views/pfr_slice_ss.lib: \
+  $(BUILD)/pfr_slice/placed_views/pfr_slice_ff.lib ;
 
 # ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
-$(BUILD)/%/4_place.png: $(BUILD)/%/4_place.def $(FLOW_DIR)/picture.tcl $$(filter %.lef,$$(BLOCK_VIEWS.$$*))
-	DEF=$< PICTURE=$@ BLOCK_LEFS='$(filter %.lef,$(BLOCK_VIEWS.$*))' \
+$(BUILD)/%.png: $(BUILD)/%.def $(FLOW_DIR)/picture.tcl $$(filter %.lef,$$(BLOCK_VIEWS.$$(*D)))
+	DEF=$< PICTURE=$@ BLOCK_LEFS='$(filter %.lef,$(BLOCK_VIEWS.$(*D)))' \
 	  FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
-	  $(VIEWER) -exit $(FLOW_DIR)/picture.tcl > $(BUILD)/$*/picture.log 2>&1 \
-	  || { tail -20 $(BUILD)/$*/picture.log; exit 1; }
+	  $(VIEWER) -exit $(FLOW_DIR)/picture.tcl > $(BUILD)/$*.picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*.picture.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Floorplan check
@@ -130,10 +275,20 @@ tech:      $(LAYER_MAP)
 floorplan: $(BUILD)/pfr_slice/2_floorplan.odb $(BUILD)/pfr_top/2_floorplan.odb
 pdn:       $(BUILD)/pfr_slice/3_pdn.odb $(BUILD)/pfr_top/3_pdn.odb
 place:     $(BUILD)/pfr_slice/4_place.def $(BUILD)/pfr_top/4_place.def
+cts:       $(BUILD)/pfr_slice/5_cts.odb $(BUILD)/pfr_top/5_cts.odb
+route:     $(BUILD)/pfr_slice/6_2_detail_route.odb $(BUILD)/pfr_top/6_2_detail_route.odb
+final:     $(BUILD)/pfr_slice/6_final.spef $(BUILD)/pfr_top/6_final.spef
+gds:       $(BUILD)/pfr_slice/6_final.gds $(BUILD)/pfr_top/6_final.gds
+handoff:   $(HANDOFF.pfr_slice) $(HANDOFF.pfr_top)
 views:     $(BLOCK_VIEWS.pfr_top)
-pictures:  $(BUILD)/pfr_slice/4_place.png $(BUILD)/pfr_top/4_place.png
+pictures:  $(foreach level,$(LEVELS),$(BUILD)/$(level)/4_place.png $(BUILD)/$(level)/6_final.png)
 check-floorplan: check-floorplan-pfr_slice check-floorplan-pfr_top check-floorplan-bad
 
-.PRECIOUS: $(BUILD)/%/2_floorplan.sum $(BUILD)/%/3_pdn.sum $(BUILD)/%/4_place.sum \
-           $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_pdn.odb $(BUILD)/%/4_place.odb $(BUILD)/%/4_place.def
-.PHONY: tech floorplan pdn place views pictures check-floorplan check-floorplan-bad
+# One level alone, to its hand-off views
+slice: $(HANDOFF.pfr_slice)
+top:   $(HANDOFF.pfr_top)
+
+.PRECIOUS: $(BUILD)/%.sum $(BUILD)/%.odb $(BUILD)/%.def $(BUILD)/%.spef $(BUILD)/%.v $(BUILD)/%.sdc \
+           $(BUILD)/%.gds $(BUILD)/%/4_2_scan.chains.rpt
+.PHONY: tech floorplan pdn place cts route final gds handoff views pictures slice top \
+        check-floorplan check-floorplan-bad

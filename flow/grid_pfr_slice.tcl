@@ -9,8 +9,9 @@ set regfiles [lsearch -all -inline -exact -index 1 \
 set regfiles [lmap item $regfiles {lindex $item 0}]
 
 # ---- strap phase ------------------------------------------------------------
-# The M5 straps run over the turned regfiles along their M4 supply stripes.
-# Their phase is taken from the first VSS stripe of the first regfile.
+# The M5 straps cross the regfiles' M4 supply stripes, or run along them when
+# the regfiles lie. Their phase is taken from the first VSS stripe of the
+# first regfile.
 set first [lindex $regfiles 0]
 set transform [odb::dbTransform]
 $transform setOrient [$first getOrient]
@@ -50,10 +51,11 @@ add_pdn_connect -grid core -layers {M4 M5}
 define_pdn_grid -name regfile -macro -cells $macro_master -voltage_domains CORE -halo 0
 add_pdn_connect -grid regfile -layers {M4 M5}
 
-# The straps must stop short of the regfiles' pin edge. An M5 blockage over
-# that edge cuts them while the grid is built, and is removed after it.
+# Where the pins face north, the straps must stop short of the regfiles' pin
+# edge. An M5 blockage over that edge cuts them while the grid is built, and
+# is removed after it.
 set pin_edge_blockages {}
-foreach inst $regfiles {
+foreach inst [expr {$macro_pin_side eq "N" ? $regfiles : {}}] {
   set box [$inst getBBox]
   set top [expr {[$box yMax] / double($micron)}]
   lappend pin_edge_blockages [create_obstruction -layer M5 -region [list \

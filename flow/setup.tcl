@@ -22,10 +22,12 @@ set block_lefs {}
 set block_libs {}
 if {[info exists block_master]} {
   set block_dir [file dirname $build_dir]/$block_master
-  set block_lefs [list $block_dir/$block_master.lef]
-  set block_libs [list $block_dir/${block_master}_@CORNER@.lib]
+  set view_dir [expr {[info exists ::env(BLOCK_VIEW_DIR)] ? $::env(BLOCK_VIEW_DIR) : "handoff"}]
+  set block_lefs [list $block_dir/$view_dir/$block_master.lef]
+  set block_libs [list $block_dir/$view_dir/${block_master}_@CORNER@.lib]
 }
 
 source $flow_dir/tech/cells.tcl
 source $flow_dir/tech/asap7.tcl
 source $flow_dir/tech/gates.tcl
+source $flow_dir/report.tcl

@@ -26,3 +26,12 @@ set macro_halo           2.0
 
 # ---- scan -------------------------------------------------------------------
 set scan_enable_port     scan_en
+set scan_chain_count     8
+set scan_clock_port      clk
+set scan_lane_width      5.0
+
+# ---- clock tree and repair --------------------------------------------------
+set cts_setup_margin     10
+set hold_margin          8
+set hold_buffer_percent  40
+set route_setup_margin   5

@@ -5,17 +5,25 @@
 # ---- floorplan --------------------------------------------------------------
 set macro_master         fakeregfile_64x64
 set macro_pin_side       N
+set macro_lying          1
+set macro_channel        0.0
 set macro_stripe_period  1.536
 set pin_layer_h          M4
 set pin_layer_v          M5
 set spine_span           60.0
 
+# ---- clock tree -------------------------------------------------------------
+set macro_clock_pins     {rclk wclk}
+
 # ---- routing layers ---------------------------------------------------------
 set signal_layers        M2-M5
+set route_adjustments    {}
 set clock_layers         M4-M5
 
 # ---- scan -------------------------------------------------------------------
 set scan_exclude         {}
+set scan_extra_clock     {}
+set scan_blocks          {}
 
 # ---- placement --------------------------------------------------------------
 set place_density        0.62

@@ -6,19 +6,27 @@
 set block_master         pfr_slice
 set macro_master         fakeram7_256x256
 set macro_pin_side       N
+set macro_lying          1
+set macro_channel        0.0
 set macro_stripe_period  0.768
 set pin_layer_h          M4
 set pin_layer_wide       M6
 set pin_layer_v          M5
 set south_pin_start      20.0
 
+# ---- clock tree -------------------------------------------------------------
+set macro_clock_pins     {clk}
+
 # ---- routing layers ---------------------------------------------------------
 set signal_layers        M2-M7
+set route_adjustments    {}
 set clock_layers         M4-M7
 
 # ---- scan -------------------------------------------------------------------
 # The two stages of every synchronizer stay off the chains.
 set scan_exclude         {*sync.stage?$*}
+set scan_extra_clock     hclk
+set scan_blocks          {u_slice0 u_slice1 u_slice2 u_slice3}
 
 # ---- placement --------------------------------------------------------------
 set place_density        0.45

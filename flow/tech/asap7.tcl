@@ -1,8 +1,17 @@
 # ----------------------------------------------------------------------------
-# asap7.tcl : technology, libraries and layer RC for one corner
+# asap7.tcl : technology, libraries and layer RC by corner
 # ----------------------------------------------------------------------------
 
-set corner [string toupper [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]]
+# CORNERS names the corners of a session (SS FF), CORNER a single one.
+if {[info exists ::env(CORNERS)]} {
+  set corners [string toupper $::env(CORNERS)]
+} else {
+  set corners [string toupper [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]]
+}
+set corner [lindex $corners 0]
+if {[llength $corners] > 1} {
+  define_corners {*}[string tolower $corners]
+}
 set lef_dir $platform_dir/lef
 set lib_dir $platform_dir/lib/NLDM
 
@@ -21,18 +30,28 @@ foreach lef $block_lefs {
 # ---- timing views -----------------------------------------------------------
 # Each group has one release per corner, except SIMPLE at FF, where the
 # earlier release is the one the platform uses.
-foreach flavour $vt_flavours {
-  foreach group {SEQ INVBUF SIMPLE AO OA} {
-    set views [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavour}VT_${corner}_nldm_*]]
-    read_liberty [lindex $views 0]
+proc read_corner_liberty {file corner} {
+  if {[llength $::corners] > 1} {
+    read_liberty -corner [string tolower $corner] $file
+  } else {
+    read_liberty $file
   }
 }
-# The macros have a typical view only, read at every corner.
-foreach macro {fakeregfile_64x64 fakeram7_256x256} {
-  read_liberty $lib_dir/$macro.lib
-}
-foreach lib $block_libs {
-  read_liberty [string map [list @CORNER@ [string tolower $corner]] $lib]
+
+foreach view_corner $corners {
+  foreach flavour $vt_flavours {
+    foreach group {SEQ INVBUF SIMPLE AO OA} {
+      set views [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavour}VT_${view_corner}_nldm_*]]
+      read_corner_liberty [lindex $views 0] $view_corner
+    }
+  }
+  # The macros have a typical view only, read at every corner.
+  foreach macro {fakeregfile_64x64 fakeram7_256x256} {
+    read_corner_liberty $lib_dir/$macro.lib $view_corner
+  }
+  foreach lib $block_libs {
+    read_corner_liberty [string map [list @CORNER@ [string tolower $view_corner]] $lib] $view_corner
+  }
 }
 
 # ---- layer RC ---------------------------------------------------------------

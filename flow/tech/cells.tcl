@@ -13,14 +13,24 @@ foreach flavour $vt_flavours {
     lappend filler_cells ${base}_ASAP7_75t_$flavour
   }
 }
+set final_fill_cells {}
+foreach flavour $vt_flavours {
+  lappend final_fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+set physical_cells  {TAPCELL* FILLER* DECAP*}
 
 # ---- clock tree -------------------------------------------------------------
 set clock_root_buffer  BUFx16f_ASAP7_75t_R
 set clock_buffers      {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_tree_buffers {BUFx12_ASAP7_75t_R}
 set clock_gate_cell    ICGx1_ASAP7_75t_R
+set memory_gate_cell   ICGx4_ASAP7_75t_R
 
 # ---- repair buffers ---------------------------------------------------------
 set hold_buffer        BUFx2_ASAP7_75t_R
+# The delay cells are fractional drives, barred below, and are let back for
+# hold repair from the clock tree on: they need a third of the buffers.
+set hold_delay_cells   */HB*xp67_ASAP7_75t_R
 
 # ---- scan -------------------------------------------------------------------
 # Plain flops and their scan twins, by drive. SDFHx4 has no plain twin in use.
@@ -29,6 +39,11 @@ set scan_twins {
   DFFHQNx2 SDFHx2
   DFFHQNx3 SDFHx3
 }
+set scan_flop_pattern SDFH*
+set scan_enable_pin   SE
+# Lockups hold during the high phase, for chains of rising-edge flops
+set lockup_cell       DLLx1_ASAP7_75t_R
+set scan_buffer_cell  BUFx2_ASAP7_75t_R
 
 # ---- barred cells -----------------------------------------------------------
 # The fractional drives crowd the pins. DFFHQx4 has no scan twin, and clock

@@ -1,0 +1,89 @@
+# ----------------------------------------------------------------------------
+# 5_cts.tcl : clock trees, timing and hold repair at both corners
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/setup.tcl
+
+read_db $build_dir/4_place.odb
+read_checked_sdc $build_dir/1_synth.sdc
+set_dont_use $dont_use_cells
+unset_dont_use [get_lib_cells $hold_delay_cells]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+
+# ---- memory clock pins ------------------------------------------------------
+# The tree builder would give the memories a tree of their own, clocked well
+# before the registers. Their clock pins are taken off for the build and
+# hung back on the register tree after it.
+set block [ord::get_db_block]
+set memory_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $macro_master} {
+    continue
+  }
+  foreach pin $macro_clock_pins {
+    set iterm [$inst findITerm $pin]
+    lappend memory_clocks $iterm [$iterm getNet]
+    $iterm disconnect
+  }
+}
+
+# ---- tree -------------------------------------------------------------------
+# The router's own options, such as its bound on skew, come from tools/.
+set tool_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_tree_buffers {*}$tool_args
+
+# A memory clock pin loads its gate with 25 fF, which the single-drive gate of
+# the RTL passes with a 400 ps edge. The gate is sized up and fed from one
+# level higher in the tree, which brings the memory near the register mean.
+foreach {iterm net} $memory_clocks {
+  $iterm connect $net
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} {
+      continue
+    }
+    set gate [$driver getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    $gate swapMaster [[ord::get_db] findMaster $memory_gate_cell]
+    set gate_clock [$gate findITerm CLK]
+    foreach leaf [[$gate_clock getNet] getITerms] {
+      set buffer [$leaf getInst]
+      if {[$leaf isOutputSignal] && [[$buffer getMaster] getName] in $clock_tree_buffers} {
+        $gate_clock disconnect
+        $gate_clock connect [[$buffer findITerm A] getNet]
+      }
+    }
+  }
+}
+
+# ---- constraints behind the tree --------------------------------------------
+# Port budgets count from the mean clock arrival, so the SDC is read again
+# now that the tree is built.
+set ::clock_tree_built 1
+read_checked_sdc $build_dir/1_synth.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+slack_lines tree
+report_clocks 5_cts
+
+# ---- repair -----------------------------------------------------------------
+repair_design
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+check_placement -verbose
+
+# ---- reports ----------------------------------------------------------------
+estimate_parasitics -placement
+report_stage 5_cts
+
+# ---- gates ------------------------------------------------------------------
+gate_macros
+gate_supplies placed
+gate_unconstrained
+gate_slvt $slvt_pattern $slvt_cap
+gate_close cts
+
+write_db $build_dir/5_cts.odb

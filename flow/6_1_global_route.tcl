@@ -1,0 +1,50 @@
+# ----------------------------------------------------------------------------
+# 6_1_global_route.tcl : global routes and repair on their parasitics
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/setup.tcl
+
+read_db $build_dir/5_cts.odb
+set ::clock_tree_built 1
+read_checked_sdc $build_dir/1_synth.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+unset_dont_use [get_lib_cells $hold_delay_cells]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ---- routes -----------------------------------------------------------------
+foreach {layer share} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $share
+}
+global_route -congestion_iterations 100 -verbose \
+  -congestion_report_file $build_dir/6_1_global_route.congestion.rpt
+estimate_parasitics -global_routing
+slack_lines routes
+
+# ---- repair -----------------------------------------------------------------
+# Each repair moves cells, and only the nets that they touch are routed again.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+
+# ---- reports ----------------------------------------------------------------
+estimate_parasitics -global_routing
+report_stage 6_1_global_route
+
+# ---- gates ------------------------------------------------------------------
+gate_macros
+gate_supplies placed
+gate_unconstrained
+gate_slvt $slvt_pattern $slvt_cap
+gate_close global_route
+
+write_db $build_dir/6_1_global_route.odb

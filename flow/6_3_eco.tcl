@@ -1,0 +1,79 @@
+# ----------------------------------------------------------------------------
+# 6_3_eco.tcl : incremental repair of the routed layout
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/setup.tcl
+
+read_db $build_dir/6_2_detail_route.odb
+set ::clock_tree_built 1
+read_checked_sdc $build_dir/1_synth.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+unset_dont_use [get_lib_cells $hold_delay_cells]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+read_spef $build_dir/6_2_detail_route.spef
+slack_lines routed
+
+# ---- connections ------------------------------------------------------------
+# Each net is described by its pins with their cells' masters and places, so
+# a net whose cells were added, resized or moved reads differently after.
+proc net_states {} {
+  set states {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
+        [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    dict set states [$net getName] [lsort $pins]
+  }
+  return $states
+}
+
+set before [net_states]
+
+# ---- repair -----------------------------------------------------------------
+# A hold margin just under zero keeps the repair to the ends that miss,
+# where a margin of zero would also pad every end that meets narrowly.
+global_route -start_incremental
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin -1 -max_buffer_percent $hold_buffer_percent
+detailed_placement
+
+set touched {}
+dict for {name pins} [net_states] {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    lappend touched $name
+  }
+}
+foreach name $touched {
+  set wire [[[ord::get_db_block] findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+puts "eco: [llength $touched] nets touched"
+
+# ---- routes -----------------------------------------------------------------
+if {[llength $touched] > 0} {
+  lassign [split $signal_layers -] bottom_layer top_layer
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $build_dir/6_3_eco.drc.rpt -verbose 1
+} else {
+  file delete $build_dir/6_3_eco.drc.rpt
+}
+
+# ---- gates ------------------------------------------------------------------
+set violations [detailed_route_violations $build_dir/6_3_eco.drc.rpt]
+puts "router violations: $violations"
+if {$violations > 0} {
+  gate_fault "$violations router violation(s)"
+}
+gate_close eco
+
+write_db $build_dir/6_3_eco.odb

@@ -1,0 +1,76 @@
+# ----------------------------------------------------------------------------
+# report.tcl : slack, clock and area reports of a stage
+# ----------------------------------------------------------------------------
+
+# ---- slack by corner --------------------------------------------------------
+# One line per corner, in ps, also printed to the log as "slack:".
+proc slack_lines {stage} {
+  set lines {}
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    set values {}
+    foreach side {max min} {
+      lappend values [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+      lappend values [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+    }
+    lassign $values setup_wns setup_tns hold_wns hold_tns
+    set line [format "slack: %-14s %-4s setup %8.1f tns %10.1f  hold %8.1f tns %10.1f" \
+      $stage $name $setup_wns $setup_tns $hold_wns $hold_tns]
+    puts $line
+    lappend lines $line
+  }
+  return $lines
+}
+
+proc report_stage {stage} {
+  set report $::build_dir/$stage.timing.rpt
+  set channel [open $report w]
+  puts $channel [join [slack_lines $stage] \n]
+  close $channel
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 >> $report
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 >> $report
+  report_checks -path_delay max -group_path_count 20 -format end >> $report
+  report_checks -path_delay min -group_path_count 20 -format end >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+  report_design_area > $::build_dir/$stage.area.rpt
+  set cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set physical 0
+    foreach pattern $::physical_cells {
+      set physical [expr {$physical || [string match $pattern [$master getName]]}]
+    }
+    if {![$master isBlock] && !$physical} {
+      incr cells
+    }
+  }
+  puts "cells: $cells, taps, fill and macros aside"
+}
+
+# ---- clock tree -------------------------------------------------------------
+proc report_clocks {stage} {
+  set report $::build_dir/$stage.clock.rpt
+  report_clock_latency -digits 1 > $report
+  report_clock_skew -setup -digits 1 >> $report
+  report_clock_skew -hold -digits 1 >> $report
+  foreach scene [sta::scenes] {
+    report_clock_latency -scenes [$scene name] -digits 1 >> $report
+    report_clock_skew -scenes [$scene name] -digits 1 >> $report
+  }
+  report_check_types -max_slew -violators -scenes [lindex [sta::scenes] 0] >> $report
+}
+
+# ---- router violations ------------------------------------------------------
+# The router's report holds one block per violation, each opening with the
+# rule's name on a line of its own.
+proc detailed_route_violations {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set channel [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  return $count
+}

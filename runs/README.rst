@@ -1,0 +1,50 @@
+Layout runs
+===========
+
+Each decisive layout run of the slice and the top has a row below and a
+record of its own in this folder. Slack is in ps at the slow corner (SS)
+unless a column names the fast one (FF), hold is the worse of the two
+corners, and area is the standard-cell area with the core utilization.
+
+1 Run table
+-----------
+
+The table lists every decisive run in the order it was made.
+
+=====================  =====  ============  ======  ========  ==========  ========  =====  =================
+Run                    Level  Stage         WNS     TNS       Hold        Overflow  DRC    Area
+=====================  =====  ============  ======  ========  ==========  ========  =====  =================
+slice-01-memory-clock  slice  clock tree    -28.0   -1,553    -28.9       n/a       n/a    not kept
+slice-02-hold-cells    slice  global route  -58.8   -9,024    +8.0 (FF)   0         n/a    57.8% at the tree
+slice-03-regfile-pins  slice  detail route  -44.0   -1,248    +8.0 (FF)   0         6,721  7,658 um2, 58.8%
+slice-04-standing      slice  global route  -52.2   -20,352   +8.1 (FF)   120       n/a    n/a
+top-01-trial           top    global route  -1,008  -619,961  +8.7 (FF)   0         n/a    68.9%
+slice-05-standing-low  slice  hand-off      -49.3   -10,861   +1.8 (FF)   0         4      7,718 um2, 30%
+top-02-ram-pins        top    detail route  -823.9  -506,617  -26.9 (FF)  0         2,238  68%
+slice-06-scan-enable   slice  global route  -26.7   -913      +8.1 (FF)   0         n/a    7,681 um2, 55%
+top-03-scan-enable     top    global route  -46.1   -638      -23.3 (SS)  0         n/a    68.9%
+=====================  =====  ============  ======  ========  ==========  ========  =====  =================
+
+The router's count in slice-03 is the one it ended with after 12 rounds, and
+its WNS and TNS are those of its global route. The area of slice-03 is that
+of its global route. slice-04 stopped at global route with the overflow
+shown, and its slack is that of its clock tree stage. top-01 ran on slice
+views from an unfinished slice route, and top-02 and top-03 on views of the
+placed slice. The worst paths of top-01 and top-02 start at scan enable, which
+the constraints left timed until slice-06.
+
+2 Records
+---------
+
+* ``slice-01-memory-clock.rst``: memory clock pins behind single-drive gates.
+* ``slice-02-hold-cells.rst``: hold repair with the delay cells let back.
+* ``slice-03-regfile-pins.rst``: the lying regfiles' pins cannot be routed.
+* ``slice-04-standing.rst``: standing regfiles overflow the strip.
+* ``top-01-trial.rst``: the top's stages on provisional slice views.
+* ``slice-05-standing-low.rst``: every stage on a routable but oversized slice.
+* ``top-02-ram-pins.rst``: the lying bitmap macros cannot be reached either.
+* ``slice-06-scan-enable.rst``: both levels with scan enable untimed, covering
+  top-03 too.
+
+The pictures ``slice-03-route.png`` and ``slice-05-route.png`` show the
+slices of those runs as the router left them.
