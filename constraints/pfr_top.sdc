@@ -106,9 +106,11 @@ if {$scan_free} {
     set_input_delay {*}$clk_ref -min 0            [get_ports scan_en]
 
     # Free scan enable is held at 0 in functional mode and changes only
-    # between 10 ns shift cycles, so the flow leaves its own paths untimed
-    # and repairs only their slew and load. The scan data paths stay timed.
-    set_false_path -from [get_ports scan_en]
+    # between shift cycles, so the flow bounds its own paths by the 10 ns
+    # shift period and checks no hold on them. The scan data paths keep
+    # their full timing.
+    set_max_delay 10000 -from [get_ports scan_en]
+    set_false_path -hold -from [get_ports scan_en]
 }
 
 # ----------------------------------------------------------------------------
