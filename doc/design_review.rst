@@ -73,7 +73,7 @@ only. The results stand in the run records.
        pointer, and rises at each pop.
      - Bench run +test=select at 0%, 1%, 50% and 100% selectivity, which
        must complete every group, including a long run at 50%. Bench run
-       +test=backpressure with stalled outputs.
+       +test=stall with stalled outputs.
    * - 5
      - AHB access lost in the first cycle after ``hresetn``. When
        ``hresetn`` rises and a NONSEQ write follows at once, a synchronized
@@ -100,7 +100,7 @@ only. The results stand in the run records.
        holds the first code beat until the bank is loaded. Loaded bits and
        flags survive ``hresetn``.
      - Bench run +test=short with back-to-back short groups faster than the
-       commits. Bench run +test=regs with a commit to a loaded bank. Bench
+       commits. Bench run +test=registers with a commit to a loaded bank. Bench
        run +test=core_reset with ``rst_n`` mid-group and then a new commit.
        Bench run +test=fabric_reset with ``hresetn`` during a commit.
    * - 7

@@ -25,8 +25,8 @@ this specification.
 
 ``LANES`` is the number of rows handled per cycle per column. The RTL is
 parameterised by it where that is natural, and only 8 is built and tested.
-Values of 6 to 8 are allowed, and throughput scales with it. The decision
-stands in the table below until the first synthesis has been measured.
+Values of 6 to 8 are allowed, and throughput scales with it. The first
+synthesis decided the value given in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -37,8 +37,10 @@ stands in the table below until the first synthesis has been measured.
      - State
    * - ``LANES``
      - 8
-     - Planned. To be measured against the cell targets of section 10 and
-       confirmed after the first synthesis.
+     - Fixed. At 8 the slice has 25,501 cells against its estimate of
+       27,000, which is 5.6% under. Fewer lanes would take it further under,
+       because every lane-wide unit scales with ``LANES``, so 8 comes nearest.
+       The top has 15,446 cells against 16,000.
 
 
 Units
@@ -441,7 +443,7 @@ c       Channel between slices 0 and 1, 2 and 3      12 um
 k       Monitor keep-out, square                     18 um
 g       Margin between keep-out and band edge        1 um
 u       Slice starting utilization                   0.47
-A       Cell and macro area of one slice             to be measured
+A       Cell and macro area of one slice             6,132 + 1,873 um\ :sup:`2`
 ======  ===========================================  ==================
 
 A slice's area is A / u, and its width is W - 2m, so its height is
@@ -623,8 +625,9 @@ At 100 MHz a load of the longest chain takes about 44 us.
 Budgets
 =======
 
-The budgets of the design are listed below. Rows marked "to be measured" are
-filled from the first synthesis.
+The budgets of the design are listed below, with the figures measured so far.
+Timing at placement uses estimated wires, and every figure that includes a
+macro rests on its typical-only view, so both are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -635,40 +638,40 @@ filled from the first synthesis.
      - Measured
    * - Cells, slice
      - 27,000 (limit 54,000)
-     - to be measured
+     - 25,501 after synthesis (20,677 logic)
    * - Cells, top without slices
      - 16,000 (limit 32,000)
-     - to be measured
+     - 15,446 after synthesis (11,326 logic)
    * - ``LANES``
      - 8 (6 to 8 allowed)
-     - to be measured
+     - 8
    * - Macros
      - 34
      - 34
    * - Slice starting utilization
      - 47%
-     - to be measured
+     - 46.98%
    * - Channels
      - 12 um at most
-     - 12 um
+     - 11.96 um
    * - Die (first estimate)
      - 368 x 245 um
-     - to be measured
+     - 382.3 x 254.9 um after synthesis
    * - SLVT cells
      - 32% at most
-     - to be measured
+     - 3.5% slice, 1.3% top after synthesis
    * - Setup and hold
      - met at SS with 5% OCV, hold also at FF
-     - to be measured
+     - +15.6 ps slice, -10.1 ps top at placement (SS)
    * - Static IR drop
      - 1% slice plus 2% top
-     - to be measured
+     - not measured before routing
    * - Latency
      - 16 cycles at most (11 in the pipeline)
-     - to be measured
+     - 12 cycles (testbench)
    * - Throughput
      - 99% of ``LANES`` rows per cycle per column
-     - to be measured
+     - 99.9% (7,989 rows per 1,000 cycles, testbench)
    * - Routing layers
      - slice M1 to M5, top M1 to M7
      - by construction
