@@ -57,6 +57,8 @@ BLACKBOXES.pfr_top   := pfr_slice
 
 include tools/tools.mk
 include flow/flow.mk
+include tools/sim.mk
+include tests/tests.mk
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -135,6 +137,10 @@ test-model:
 # Continuous integration
 # ----------------------------------------------------------------------------
 # Checks of every landing
-ci: test-model bench early equivalence check-floorplan-pfr_slice check-floorplan-bad
+ci: test-model bench early equivalence check-floorplan-pfr_slice check-floorplan-bad \
+    check-xprop check-xprop-bad check-scan-pfr_slice check-scan-bad
+
+# The scan checks read the placed slice, which CI builds for them.
+check-scan-pfr_slice check-scan-bad: | $(BUILD)/pfr_slice/4_place.v
 
 .PHONY: ci

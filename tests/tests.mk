@@ -1,0 +1,131 @@
+# ----------------------------------------------------------------------------
+# tests.mk : scan shift and reset X-propagation checks
+# ----------------------------------------------------------------------------
+# Included by the root Makefile after tools/sim.mk. The checks read the
+# netlists and chain reports that the layout flow leaves and build nothing
+# of the flow themselves.
+
+CHECK_DIR     := $(BUILD)/checks
+CHECK_STAGE   ?= 4_place
+CHECK_TIMEOUT ?= 180
+
+NETLIST.pfr_slice ?= $(BUILD)/pfr_slice/$(CHECK_STAGE).v
+NETLIST.pfr_top   ?= $(BUILD)/pfr_top/$(CHECK_STAGE).v
+CHAINS.pfr_slice  ?= $(BUILD)/pfr_slice/4_2_scan.chains.rpt
+CHAINS.pfr_top    ?= $(BUILD)/pfr_top/4_2_scan.chains.rpt
+
+# The top's netlist instantiates the slice, whose netlist comes with it
+GATES.pfr_slice = $(NETLIST.pfr_slice)
+GATES.pfr_top   = $(NETLIST.pfr_slice) $(NETLIST.pfr_top)
+
+CELL_MODELS  := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
+MACRO_MODELS := rtl/macros/fakeregfile_64x64.sv rtl/macros/fakeram7_256x256.sv
+SEQ_MODEL    := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# ----------------------------------------------------------------------------
+# Helpers
+# ----------------------------------------------------------------------------
+# $(call need_files,FILES)
+need_files = for file in $(1); do \
+	  [ -s "$$file" ] || { echo "$@: FAIL, $$file is missing"; exit 1; }; done
+
+# Plus-arguments of every chain in a stitch report
+chain_args = $$(awk 'NR > 1 {printf "+length%s=%s +clock%s=%s ", $$1, $$5, $$1, $$2} \
+	END {printf "+chains=%d", NR - 1}' $(1))
+
+# Wrappers that give the LVT and SLVT cells the RVT models
+# $(call cell_aliases,OUTPUT,NETLISTS)
+cell_aliases = $(PYTHON) tests/scan/cell_aliases.py $(foreach model,$(CELL_MODELS),--model $(model)) \
+	--output $(1) $(2) > /dev/null
+
+# A check passes on its bench's PASS line and a zero exit, and prints that
+# line alone.
+# $(call run_check,NAME,LOG,COMMAND)
+run_check = status=0; timeout $(CHECK_TIMEOUT) $(3) || status=$$?; \
+	line=$$(grep -Eo "$(1) [^ ]+: (PASS|FAIL).*" $(2) | tail -1 || true); \
+	if [ -z "$$line" ]; then line="$(1) $*: FAIL, no result (exit $$status), see $(2)"; status=1; fi; \
+	echo "$$line"; \
+	case "$$line" in *": PASS"*) exit $$status ;; *) exit 1 ;; esac
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain
+# ----------------------------------------------------------------------------
+SCAN_TB = tests/scan/$(1)_scan_dut.sv tests/scan/pfr_scan_tb.sv
+
+check-scan-pfr_slice check-scan-pfr_top: check-scan-%:
+	@$(call need_files,$(GATES.$*) $(CHAINS.$*))
+	@mkdir -p $(CHECK_DIR)/scan_$*
+	@$(call cell_aliases,$(CHECK_DIR)/scan_$*/aliases.v,$(GATES.$*))
+	@$(call run_check,scan-shift,$(CHECK_DIR)/scan_$*/sim.log,\
+	  $(call simulate_gates,pfr_scan_tb,$(GATES.$*) $(call SCAN_TB,$*),\
+	  $(CELL_MODELS) $(CHECK_DIR)/scan_$*/aliases.v $(MACRO_MODELS),\
+	  +level=$* $(call chain_args,$(CHAINS.$*)),$(CHECK_DIR)/scan_$*/sim.log))
+
+check-scan: check-scan-pfr_slice check-scan-pfr_top
+
+# A copy of the slice netlist has one flop looped on itself and its
+# successor linked past it, which leaves one chain a flop short. The target
+# passes only when the bench reports that chain.
+SCAN_BAD_DIR := $(CHECK_DIR)/scan_bad
+
+check-scan-bad:
+	@$(call need_files,$(NETLIST.pfr_slice) $(CHAINS.pfr_slice))
+	@mkdir -p $(SCAN_BAD_DIR)
+	@$(PYTHON) tests/scan/break_chain.py $(NETLIST.pfr_slice) $(SCAN_BAD_DIR)/pfr_slice.v > $(SCAN_BAD_DIR)/break.log
+	@$(call cell_aliases,$(SCAN_BAD_DIR)/aliases.v,$(SCAN_BAD_DIR)/pfr_slice.v)
+	@status=0; timeout $(CHECK_TIMEOUT) \
+	  $(call simulate_gates,pfr_scan_tb,$(SCAN_BAD_DIR)/pfr_slice.v $(call SCAN_TB,pfr_slice),\
+	  $(CELL_MODELS) $(SCAN_BAD_DIR)/aliases.v $(MACRO_MODELS),\
+	  +level=pfr_slice.bad $(call chain_args,$(CHAINS.pfr_slice)),$(SCAN_BAD_DIR)/sim.log) || status=$$?; \
+	grep -h "measured" $(SCAN_BAD_DIR)/sim.log || true; \
+	if [ $$status -ne 0 ] && grep -q "scan-shift pfr_slice.bad: FAIL, .* chains wrong" $(SCAN_BAD_DIR)/sim.log; \
+	then echo "check-scan-bad: PASS, the broken chain was detected"; \
+	else echo "check-scan-bad: FAIL, the broken chain was not detected (exit $$status)"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# X-propagation after reset
+# ----------------------------------------------------------------------------
+check-xprop-pfr_slice check-xprop-pfr_top: check-xprop-%:
+	@mkdir -p $(CHECK_DIR)/xprop_$*
+	@$(call run_check,x-propagation,$(CHECK_DIR)/xprop_$*/sim.log,\
+	  $(call simulate,$*_xprop_tb,$(RTL.$*) tests/xprop/$*_xprop_tb.sv,$(SEQ_MODEL),\
+	  +level=$*,$(CHECK_DIR)/xprop_$*/sim.log))
+
+check-xprop-netlist-pfr_slice check-xprop-netlist-pfr_top: check-xprop-netlist-%:
+	@$(call need_files,$(GATES.$*))
+	@mkdir -p $(CHECK_DIR)/xprop_netlist_$*
+	@$(call cell_aliases,$(CHECK_DIR)/xprop_netlist_$*/aliases.v,$(GATES.$*))
+	@$(call run_check,x-propagation,$(CHECK_DIR)/xprop_netlist_$*/sim.log,\
+	  $(call simulate_gates,$*_xprop_tb,$(GATES.$*) tests/xprop/$*_xprop_tb.sv,\
+	  $(CELL_MODELS) $(CHECK_DIR)/xprop_netlist_$*/aliases.v $(MACRO_MODELS),\
+	  +level=$*.$(CHECK_STAGE),$(CHECK_DIR)/xprop_netlist_$*/sim.log))
+
+check-xprop: check-xprop-pfr_top check-xprop-pfr_slice
+
+# A copy of the RTL loses the reset of the output FIFO's occupancy. The
+# target passes only when the bench reports unknown control outputs.
+XPROP_BAD_DIR := $(CHECK_DIR)/xprop_bad
+XPROP_PATCH   := tests/cases/xprop_bad/out_fifo_no_reset.patch
+
+check-xprop-bad:
+	@rm -rf $(XPROP_BAD_DIR)
+	@mkdir -p $(XPROP_BAD_DIR)
+	@cp -r rtl $(XPROP_BAD_DIR)/rtl
+	@patch -s -p1 -d $(XPROP_BAD_DIR) < $(XPROP_PATCH)
+	@status=0; timeout $(CHECK_TIMEOUT) \
+	  $(call simulate,pfr_top_xprop_tb,$(addprefix $(XPROP_BAD_DIR)/,$(RTL.pfr_top)) \
+	  tests/xprop/pfr_top_xprop_tb.sv,$(SEQ_MODEL),+level=pfr_top.bad,$(XPROP_BAD_DIR)/sim.log) || status=$$?; \
+	grep -Eo "x-propagation pfr_top.bad: FAIL.*" $(XPROP_BAD_DIR)/sim.log || true; \
+	if [ $$status -ne 0 ] && grep -q "x-propagation pfr_top.bad: FAIL, control outputs unknown" $(XPROP_BAD_DIR)/sim.log; \
+	then echo "check-xprop-bad: PASS, the missing reset was detected"; \
+	else echo "check-xprop-bad: FAIL, the missing reset was not detected (exit $$status)"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Entry points
+# ----------------------------------------------------------------------------
+checks: check-xprop check-xprop-bad check-scan check-scan-bad check-xprop-netlist-pfr_slice \
+        check-xprop-netlist-pfr_top
+
+.PHONY: checks check-scan check-scan-pfr_slice check-scan-pfr_top check-scan-bad check-xprop \
+        check-xprop-pfr_slice check-xprop-pfr_top check-xprop-netlist-pfr_slice \
+        check-xprop-netlist-pfr_top check-xprop-bad

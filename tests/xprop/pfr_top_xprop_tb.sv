@@ -1,0 +1,322 @@
+// ----------------------------------------------------------------------------
+// pfr_top_xprop_tb.sv : unknown control outputs after reset, top level
+// ----------------------------------------------------------------------------
+
+module pfr_top_xprop_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam real CLK_HALF     = 0.4545;
+  localparam real HCLK_HALF    = 1.25;
+  localparam real HCLK_PHASE   = 0.3;
+  localparam real DRIVE_DELAY  = 0.05;
+  localparam int  RESET_CYCLES = 12;
+  localparam int  SETTLE       = 2;
+  localparam int  IDLE_CYCLES  = 240;
+  localparam int  DRAIN_LIMIT  = 2000;
+  localparam int  COLUMNS      = 4;
+  localparam int  BEATS        = 2;
+  localparam int  REPORT_LIMIT = 10;
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+
+  logic         clk;
+  logic         rst_n;
+  logic         hclk;
+  logic         hresetn;
+  logic [8:0]   scan_out;
+
+  logic [255:0] in_data  [COLUMNS];
+  logic         in_valid [COLUMNS];
+  logic         in_ready [COLUMNS];
+  logic         in_last  [COLUMNS];
+  logic [3:0]   out_count [COLUMNS];
+  logic         out_last  [COLUMNS];
+  logic         out_valid [COLUMNS];
+
+  logic [3:0]   rid_count;
+  logic         rid_last;
+  logic         rid_valid;
+  logic         bmp_last;
+  logic         bmp_valid;
+
+  logic         ahb_hsel;
+  logic [11:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic [31:0]  ahb_hrdata;
+
+  pfr_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .scan_en       (1'b0),
+    .scan_mode     (1'b0),
+    .scan_in       (9'd0),
+    .scan_out      (scan_out),
+    .in0_data      (in_data[0]),
+    .in0_valid     (in_valid[0]),
+    .in0_ready     (in_ready[0]),
+    .in0_dict      (1'b0),
+    .in0_last      (in_last[0]),
+    .in1_data      (in_data[1]),
+    .in1_valid     (in_valid[1]),
+    .in1_ready     (in_ready[1]),
+    .in1_dict      (1'b0),
+    .in1_last      (in_last[1]),
+    .in2_data      (in_data[2]),
+    .in2_valid     (in_valid[2]),
+    .in2_ready     (in_ready[2]),
+    .in2_dict      (1'b0),
+    .in2_last      (in_last[2]),
+    .in3_data      (in_data[3]),
+    .in3_valid     (in_valid[3]),
+    .in3_ready     (in_ready[3]),
+    .in3_dict      (1'b0),
+    .in3_last      (in_last[3]),
+    .out0_data     (),
+    .out0_count    (out_count[0]),
+    .out0_last     (out_last[0]),
+    .out0_valid    (out_valid[0]),
+    .out0_ready    (1'b1),
+    .out1_data     (),
+    .out1_count    (out_count[1]),
+    .out1_last     (out_last[1]),
+    .out1_valid    (out_valid[1]),
+    .out1_ready    (1'b1),
+    .out2_data     (),
+    .out2_count    (out_count[2]),
+    .out2_last     (out_last[2]),
+    .out2_valid    (out_valid[2]),
+    .out2_ready    (1'b1),
+    .out3_data     (),
+    .out3_count    (out_count[3]),
+    .out3_last     (out_last[3]),
+    .out3_valid    (out_valid[3]),
+    .out3_ready    (1'b1),
+    .rid_data      (),
+    .rid_count     (rid_count),
+    .rid_last      (rid_last),
+    .rid_valid     (rid_valid),
+    .rid_ready     (1'b1),
+    .bmp_data      (),
+    .bmp_last      (bmp_last),
+    .bmp_valid     (bmp_valid),
+    .bmp_ready     (1'b1),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (3'b010),
+    .ahb_hburst    (3'b000),
+    .ahb_hprot     (4'b0011),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hreadyout),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata)
+  );
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  initial begin
+    clk = 1'b0;
+    forever #(CLK_HALF) clk = !clk;
+  end
+
+  initial begin
+    hclk = 1'b0;
+    #(HCLK_PHASE);
+    forever #(HCLK_HALF) hclk = !hclk;
+  end
+
+  // ==========================================================================
+  // Control outputs
+  // ==========================================================================
+
+  logic [46:0] controls;
+  string       names [47];
+  bit          checking;
+  bit          start_unknown;
+  int          cycles_checked;
+  int          unknown_cycles;
+  int          reported;
+
+  initial begin
+    for (int c = 0; c < COLUMNS; c++) begin
+      names[c]      = $sformatf("in%0d_ready", c);
+      names[4 + c]  = $sformatf("out%0d_valid", c);
+      names[8 + c]  = $sformatf("out%0d_last", c);
+      for (int b = 0; b < 4; b++)
+        names[12 + 4 * c + b] = $sformatf("out%0d_count[%0d]", c, b);
+    end
+    names[28] = "rid_valid";
+    names[29] = "rid_last";
+    for (int b = 0; b < 4; b++)
+      names[30 + b] = $sformatf("rid_count[%0d]", b);
+    names[34] = "bmp_valid";
+    names[35] = "bmp_last";
+    names[36] = "ahb_hreadyout";
+    names[37] = "ahb_hresp";
+    for (int b = 0; b < 9; b++)
+      names[38 + b] = $sformatf("scan_out[%0d]", b);
+  end
+
+  assign controls = {scan_out, ahb_hresp, ahb_hreadyout, bmp_last, bmp_valid, rid_count, rid_last,
+                     rid_valid, out_count[3], out_count[2], out_count[1], out_count[0], out_last[3],
+                     out_last[2], out_last[1], out_last[0], out_valid[3], out_valid[2], out_valid[1],
+                     out_valid[0], in_ready[3], in_ready[2], in_ready[1], in_ready[0]};
+
+  always @(negedge clk) begin
+    if (!checking && cycles_checked == 0 && $isunknown(controls))
+      start_unknown = 1'b1;
+    if (checking) begin
+      cycles_checked++;
+      if ($isunknown(controls)) begin
+        unknown_cycles++;
+        for (int b = 0; b < 47; b++) begin
+          if ($isunknown(controls[b]) && reported < REPORT_LIMIT) begin
+            reported++;
+            $display("%0.3f ns: %s is %b", $realtime, names[b], controls[b]);
+          end
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Traffic
+  // ==========================================================================
+
+  task automatic ahb_write(input logic [11:0] address, input logic [31:0] data);
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+    ahb_hsel   = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b1;
+    ahb_haddr  = address;
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+    ahb_hsel   = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = data;
+  endtask
+
+  task automatic send_column(input int c);
+    for (int beat = 0; beat < BEATS; beat++) begin
+      in_data[c]  = {8{$urandom}};
+      in_last[c]  = beat == BEATS - 1;
+      in_valid[c] = 1'b1;
+      do
+        @(posedge clk);
+      while (in_ready[c] !== 1'b1);
+      #(DRIVE_DELAY);
+      in_valid[c] = 1'b0;
+    end
+  endtask
+
+  int rid_groups;
+  int bmp_groups;
+
+  always @(posedge clk) begin
+    if (rid_valid === 1'b1 && rid_last === 1'b1)
+      rid_groups++;
+    if (bmp_valid === 1'b1 && bmp_last === 1'b1)
+      bmp_groups++;
+  end
+
+  // One group of 64 rows, eight-bit codes, range 0x10 to 0x80 on every column
+  task automatic run_traffic();
+    ahb_write(12'h010, 32'd63);
+    ahb_write(12'h018, 32'h0000_00F0);
+    for (int c = 0; c < COLUMNS; c++) begin
+      ahb_write(12'h100 + 12'(32 * c), 32'h0000_0107);
+      ahb_write(12'h104 + 12'(32 * c), 32'h0000_0010);
+      ahb_write(12'h108 + 12'(32 * c), 32'h0000_0080);
+    end
+    ahb_write(12'h004, 32'h0000_0001);
+    repeat (12)
+      @(posedge hclk);
+
+    fork
+      send_column(0);
+      send_column(1);
+      send_column(2);
+      send_column(3);
+    join
+
+    for (int cycle = 0; cycle < DRAIN_LIMIT && (rid_groups == 0 || bmp_groups == 0); cycle++)
+      @(posedge clk);
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  string level;
+
+  initial begin
+    if (!$value$plusargs("level=%s", level))
+      level = "pfr_top";
+    rst_n      = 1'b0;
+    hresetn    = 1'b0;
+    ahb_hsel   = 1'b0;
+    ahb_haddr  = '0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = '0;
+    for (int c = 0; c < COLUMNS; c++) begin
+      in_data[c]  = '0;
+      in_valid[c] = 1'b0;
+      in_last[c]  = 1'b0;
+    end
+    checking       = 1'b0;
+    start_unknown  = 1'b0;
+    cycles_checked = 0;
+    unknown_cycles = 0;
+    reported       = 0;
+    rid_groups     = 0;
+    bmp_groups     = 0;
+
+    // Both resets over a few cycles of each clock
+    repeat (RESET_CYCLES)
+      @(posedge clk);
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+    hresetn = 1'b1;
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    rst_n = 1'b1;
+    repeat (SETTLE)
+      @(posedge clk);
+    checking = 1'b1;
+
+    repeat (IDLE_CYCLES)
+      @(posedge clk);
+    run_traffic();
+    repeat (IDLE_CYCLES)
+      @(posedge clk);
+
+    if (!start_unknown)
+      $fatal(1, "x-propagation %s: FAIL, the control outputs did not start unknown", level);
+    if (unknown_cycles > 0)
+      $fatal(1, "x-propagation %s: FAIL, control outputs unknown in %0d of %0d cycles", level, unknown_cycles,
+             cycles_checked);
+    if (rid_groups != 1 || bmp_groups != 1)
+      $fatal(1, "x-propagation %s: FAIL, the burst ended %0d row-ID and %0d bitmap groups, expected 1",
+             level, rid_groups, bmp_groups);
+    $display("x-propagation %s: PASS, control outputs known in all %0d cycles", level, cycles_checked);
+    $finish;
+  end
+
+endmodule
