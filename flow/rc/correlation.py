@@ -1,0 +1,57 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# correlation.py : estimated against extracted slack at the worst endpoints
+# ----------------------------------------------------------------------------
+
+import argparse
+import csv
+import math
+import sys
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Compares estimated and extracted endpoint slack")
+    parser.add_argument("--slacks", required=True)
+    parser.add_argument("--name", required=True)
+    parser.add_argument("--endpoints", type=int, default=1000)
+    parser.add_argument("--percentile", type=float, default=95.0)
+    parser.add_argument("--limit", type=float, required=True, help="ps")
+    parser.add_argument("--report")
+    arguments = parser.parse_args()
+
+    with open(arguments.slacks) as table:
+        rows = [(row["endpoint"], float(row["extracted"]), float(row["estimated"]))
+                for row in csv.DictReader(table)]
+    rows.sort(key=lambda row: row[1])
+    worst = rows[:arguments.endpoints]
+    if len(worst) < arguments.endpoints:
+        print("rc-correlation %s: FAIL, %d timed endpoints, fewer than %d"
+              % (arguments.name, len(worst), arguments.endpoints))
+        sys.exit(1)
+
+    # Nearest rank: the value that this share of the endpoints does not exceed
+    differences = sorted(abs(estimated - extracted) for _, extracted, estimated in worst)
+    rank = math.ceil(arguments.percentile / 100.0 * len(differences))
+    figure = differences[rank - 1]
+    bias = sum(estimated - extracted for _, extracted, estimated in worst) / len(worst)
+    verdict = "PASS" if figure <= arguments.limit else "FAIL"
+
+    lines = [
+        "endpoints timed: %d, compared: %d" % (len(rows), len(worst)),
+        "worst extracted slack: %.1f ps, worst estimated slack of these: %.1f ps"
+        % (worst[0][1], min(row[2] for row in worst)),
+        "extracted slack of the last compared endpoint: %.1f ps" % worst[-1][1],
+        "mean of estimated minus extracted: %+.1f ps" % bias,
+        "largest difference: %.1f ps at %s" % max((abs(row[2] - row[1]), row[0]) for row in worst),
+        "rc-correlation %s: %s, %g%% of |estimated - extracted| within %.1f ps over the worst %d endpoints (limit %.1f ps)"
+        % (arguments.name, verdict, arguments.percentile, figure, len(worst), arguments.limit),
+    ]
+    if arguments.report:
+        with open(arguments.report, "w") as report:
+            report.write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    sys.exit(0 if verdict == "PASS" else 1)
+
+
+if __name__ == "__main__":
+    main()
