@@ -102,7 +102,7 @@ synth: $(BUILD)/pfr_slice/1_synth.v $(BUILD)/pfr_top/1_synth.v
 # Sign-off runs
 # ----------------------------------------------------------------------------
 # Each level writes to its own folder, so the two can run side by side.
-BENCH_CHECKS ?= lock,design,bench,mutants
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 EARLY_DB.pfr_slice ?= $(BUILD)/pfr_slice/4_place.def
 EARLY_DB.pfr_top   ?= $(BUILD)/pfr_top/1_synth.v
 
