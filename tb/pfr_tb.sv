@@ -65,6 +65,7 @@ module pfr_tb;
   localparam int CODES_UNIFORM = 0;
   localparam int CODES_MIXED   = 1;
   localparam int CODES_DICT    = 2;
+  localparam int CODES_EQUAL   = 3;
 
   // ==========================================================================
   // Types
@@ -877,6 +878,13 @@ module pfr_tb;
             code_buf[c][r] = $urandom_range(dict_top);
           else
             code_buf[c][r] = $urandom & mask;
+        CODES_EQUAL:
+          if (percent(50))
+            code_buf[c][r] = cc.eq0 & mask;
+          else if (percent(80))
+            code_buf[c][r] = cc.eq1 & mask;
+          else
+            code_buf[c][r] = $urandom & mask;
         default:
           code_buf[c][r] = $urandom & mask;
       endcase
@@ -1592,6 +1600,7 @@ module pfr_tb;
 
   task automatic test_select();
     int widths [COLUMNS];
+    int lengths [8];
     int g;
 
     hold_for_commit = 1'b1;
@@ -1655,7 +1664,47 @@ module pfr_tb;
     random_codes(g);
     plan(g);
 
+    // equality tests decide most rows, once in each bank
+    widths = '{32, 6, 13, 24};
+    for (int i = 0; i < 2; i++) begin
+      g = new_group(1200 + 5 * i);
+      random_group(g, widths, 1'b0);
+      group_cfg[g].combine_or = 1'b0;
+      group_cfg[g].col_en     = 4'b1111;
+      for (int c = 0; c < COLUMNS; c++) begin
+        group_cfg[g].column[c].range_en = 1'b0;
+        group_cfg[g].column[c].eq0_en   = 1'b1;
+        group_cfg[g].column[c].eq1_en   = 1'b1;
+        group_cfg[g].column[c].invert   = 1'b0;
+        if (group_cfg[g].column[c].eq1 == group_cfg[g].column[c].eq0)
+          group_cfg[g].column[c].eq1[0] = !group_cfg[g].column[c].eq0[0];
+      end
+      fill_codes(g, -1, CODES_EQUAL);
+      plan(g);
+    end
+
+    // Every row is selected, by four passing columns or by none enabled, so
+    // only the end of each group limits the selection. Last blocks of 7 and
+    // 1 rows alternate between the banks and then swap, and bits 3 to 10 of
+    // ROWS_M1 take both values in each bank.
+    lengths = '{167, 249, 1335, 483, 97, 79, 714, 1566};
+    for (int i = 0; i < 8; i++) begin
+      g = new_group(lengths[i]);
+      random_group(g, widths, 1'b0);
+      group_cfg[g].combine_or = 1'b0;
+      group_cfg[g].col_en     = (i % 4 < 2) ? 4'b1111 : 4'b0000;
+      for (int c = 0; c < COLUMNS; c++) begin
+        group_cfg[g].column[c].range_en = 1'b0;
+        group_cfg[g].column[c].eq0_en   = 1'b0;
+        group_cfg[g].column[c].eq1_en   = 1'b0;
+        group_cfg[g].column[c].invert   = 1'b0;
+      end
+      random_codes(g);
+      plan(g);
+    end
+
     // half of the rows over one whole group, which measures the rate
+    widths = '{32, 32, 32, 32};
     g = new_group(MAX_ROWS);
     random_group(g, widths, 1'b0);
     group_cfg[g].combine_or         = 1'b0;
@@ -1774,6 +1823,34 @@ module pfr_tb;
       repeat (1500)
         @(posedge clk);
       ready_mode[order[(i + seed) % 6]] = READY_ALWAYS;
+    end
+    finish_traffic('0);
+
+    // Short dense groups with every output throttled, so that many groups end
+    // with a full and a partial beat while earlier beats still wait. Planning
+    // waits a clock edge after each group, because every planner call takes
+    // delta cycles and the simulator limits them in one time step.
+    for (int i = 0; i < 30; i++) begin
+      for (int c = 0; c < COLUMNS; c++)
+        widths[c] = $urandom_range(32, 1);
+      g = new_group($urandom_range(300, 40));
+      random_group(g, widths, 1'b0);
+      group_cfg[g].combine_or         = 1'b0;
+      group_cfg[g].col_en             = 4'b0001;
+      group_cfg[g].column[0].range_en = 1'b1;
+      group_cfg[g].column[0].eq0_en   = 1'b0;
+      group_cfg[g].column[0].eq1_en   = 1'b0;
+      group_cfg[g].column[0].invert   = 1'b0;
+      group_cfg[g].column[0].lo       = '0;
+      group_cfg[g].column[0].hi       = 32'(longint'(width_mask(widths[0])) * $urandom_range(85, 55) / 100);
+      random_codes(g);
+      fill_codes(g, 0, CODES_UNIFORM);
+      plan(g);
+      @(posedge clk);
+    end
+    for (int o = 0; o < OUTPUTS; o++) begin
+      ready_mode[o] = READY_RANDOM;
+      ready_pct[o]  = 50;
     end
     finish_traffic('0);
   endtask
@@ -2486,7 +2563,7 @@ module pfr_tb;
     case (test_name)
       "workload":     cycle_limit = 50_000;
       "select":       cycle_limit = 35_000;
-      "stall":        cycle_limit = 30_000;
+      "stall":        cycle_limit = 60_000;
       "fabric_reset": cycle_limit = 16_000;
       default:        cycle_limit = 10_000;
     endcase
