@@ -43,7 +43,8 @@ typical-only timing views, so they are estimates.
 | Packer fill update and slot write | one cycle | one cycle in RTL, no timing exception | `rtl/pfr_packer.sv` |
 | Layer RC correlation | within 4% of the period at 95% of the worst 1,000 endpoints | not measured (no routed layout) | |
 | Stage margins | set from this block's runs | not set yet | |
-| Mutants | 85% of 30, 70% of 20 in control logic | slice passes; top 24 of 30 (80%) | sign-off `mutants` |
+| Mutants | 85% of 30, 70% of 20 in control logic | top 27 of 30 and 16 of 20; slice passes | sign-off `mutants`, `d014ccb` |
+| Coverage | 90% of lines and branches | top 99.3% and 98.4%; slice 100% and 100% | sign-off `coverage`, `d014ccb` |
 
 ## Status
 
@@ -51,7 +52,10 @@ Closed: the specification, interface and review table; the reference model;
 the RTL of both levels at full size; the testbench with twelve runs, passing on
 the RTL at both levels; constraints by mode; synthesis; floorplan, power grid,
 scan swap and stitching, and placement of both levels; the slice's placed
-netlist proved equal to its RTL.
+netlist proved equal to its RTL; coverage and the mutant draws at both
+levels; scan shift through every chain of the placed netlists and the reset
+X-propagation check; the per-layer RC fit and the correlation check, so far
+on a routed slice of an earlier floorplan.
 
 Open, each listed with its figure in `signoff/pending`:
 
@@ -63,8 +67,6 @@ Open, each listed with its figure in `signoff/pending`:
   A floorplan with standing macros is being derived.
 - Clock trees, routing, GDS, hand-off views, IR drop, DRC, LVS and the whole
   sign-off run at each level.
-- The top's mutant draw (24 of 30, 85% needed).
-- Coverage is measured from RTL freeze on.
 
 ## Building and testing
 
