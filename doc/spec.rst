@@ -43,6 +43,12 @@ synthesis decided the value given in the table below.
        The top has 15,446 cells against 16,000.
 
 
+The RTL is frozen at commit ``c81a5bc``, whose RTL every later commit keeps.
+The freeze rests on the testbench passing at both levels with 100% of the
+slice's lines and branches and 99.3% of the top's lines and 98.4% of its
+branches covered. A later change of the RTL needs a reason from a report, a
+review or a failing test, written in its commit.
+
 Units
 =====
 

@@ -48,6 +48,10 @@ typical-only timing views, so they are estimates.
 
 ## Status
 
+The RTL is frozen at commit `c81a5bc` (coverage and mutant figures above).
+A later RTL change needs a reason from a report, a review or a failing test,
+written in its commit.
+
 Closed: the specification, interface and review table; the reference model;
 the RTL of both levels at full size; the testbench with twelve runs, passing on
 the RTL at both levels; constraints by mode; synthesis; floorplan, power grid,
