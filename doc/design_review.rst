@@ -142,3 +142,45 @@ only. The results stand in the run records.
        feed points are sized for the total.
      - The sign-off checks power and ir at both levels, with the macro share
        stated in the drop record.
+
+
+Findings during implementation
+==============================
+
+The layout showed one fault of the floorplan that the review did not find.
+It was reviewed in the same way, and its row is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 11
+     - Turned macros cannot be routed. The pins of ``fakeregfile_64x64``
+       are 24 nm squares on M4 at a 96 nm pitch along one edge. Turned by
+       90 degrees they line up along M4's preferred direction, and no via
+       landing on them meets M4's minimum area and rectangle rules without
+       touching the next pin. The detailed route of the slice stopped at
+       about 3,600 M4 violations along the macro row (6,721 in all). The
+       ``fakeram7_256x256`` at the top fails the same way, and its M4
+       obstruction also covers its pins. Standing macros spread in one row
+       across the strip overflow it instead, because 641 nets must pass
+       over them where the rows above hold 355 tracks.
+     - serious
+     - Every macro stands. The slice's eight macros form one block at the
+       west end of the strip against its outer edge, in pairs back to back,
+       with one tie cell per macro for its write mask and the nets shared by
+       several macros kept whole. The column input pins move from the west
+       edge to the band-facing edge just past the block, so that only the
+       macros' own nets cross the rows above it. The band of the top is as
+       tall as the standing bitmap macros need (the larger of the keep-out
+       rule and the macro height with its gaps), with the die kept at 1.5:1
+       and the slice at 47% starting utilization, and the two bitmap macros
+       stand back to back east of the keep-out.
+     - The layout run records of the slice and the top in ``runs/``, the
+       floorplan check, and the sign-off checks routing, drc, lvs and macros
+       at both levels.

@@ -6,7 +6,7 @@ design  = "designs/pfr_slice.json"
 
 [files]
 synth = "build/pfr_slice/1_synth.v"
-def   = "build/pfr_slice/4_place.def"
+def   = "build/pfr_slice/6_final.def"
 gds   = "build/pfr_slice/6_final.gds"
 
 # ----------------------------------------------------------------------------
