@@ -65,9 +65,16 @@ set ports [lmap bterm [$block getBTerms] {
 set pitches [lmap layer {M2 M3 M4 M5 M6 M7} {
   format {"%s":%s} $layer [expr {[[[ord::get_db_tech] findLayer $layer] getPitch] / double($micron)}]
 }]
+set masters {}
 foreach lib [[ord::get_db] getLibs] {
   if {[set found [$lib findSite $site_name]] ne "NULL"} {
     set site $found
+  }
+  foreach master [$lib getMasters] {
+    if {[$master isBlock]} {
+      lappend masters [format {"%s":[%s,%s]} [$master getName] \
+        [expr {[$master getWidth] / double($micron)}] [expr {[$master getHeight] / double($micron)}]]
+    }
   }
 }
 set settings [lmap name $setting_names {
@@ -79,6 +86,7 @@ set channel [open $facts_file w]
 puts $channel "{\"level\":\"$level\",\"cell_area\":$cell_area,\"cell_count\":$cell_count,"
 puts $channel " \"site\":\[[expr {[$site getWidth] / double($micron)}],[expr {[$site getHeight] / double($micron)}]\],"
 puts $channel " \"pitches\":{[join $pitches ,]},"
+puts $channel " \"masters\":{[join $masters ,]},"
 puts $channel " \"settings\":{[join $settings ,]},"
 puts $channel " \"ports\":\[[join $ports ,\n]\],"
 puts $channel " \"macros\":\[[join $macros ,\n]\]}"
@@ -129,6 +137,54 @@ foreach macro $plan_macros {
   [$block findInst $name] setPlacementStatus FIRM
 }
 
+# ---- macro ties -------------------------------------------------------------
+# Each macro gets its own tie cell for its tied pins, on a net that repair
+# keeps whole. Repair would otherwise give every pin a tie of its own, and
+# those hundreds of cells crowd the few rows beside the macros.
+set tie_index 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $macro_master} {
+    continue
+  }
+  set tied {}
+  set tie_master NULL
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![string match $macro_tied_pins [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [string match $tie_cells [[[$driver getInst] getMaster] getName]]} {
+        lappend tied $iterm
+        set tie_master [[$driver getInst] getMaster]
+      }
+    }
+  }
+  if {[llength $tied] == 0} {
+    continue
+  }
+  set tie [odb::dbInst_create $block $tie_master macro_tie_$tie_index]
+  set tie_net [odb::dbNet_create $block macro_tie_${tie_index}_net]
+  foreach output [$tie getITerms] {
+    if {[$output isOutputSignal]} {
+      $output connect $tie_net
+    }
+  }
+  foreach iterm $tied {
+    set old_net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $tie_net
+    if {[llength [$old_net getITerms]] == 1} {
+      set old_tie [[lindex [$old_net getITerms] 0] getInst]
+      odb::dbNet_destroy $old_net
+      odb::dbInst_destroy $old_tie
+    }
+  }
+  $tie_net setDoNotTouch 1
+  incr tie_index
+}
+puts "macro ties: $tie_index"
+
 # ---- blockages --------------------------------------------------------------
 foreach region $plan_hard_blockages {
   create_blockage -region $region
@@ -153,6 +209,25 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $endcap_cell \
 
 # ---- scan flops -------------------------------------------------------------
 source $flow_dir/scan_swap.tcl
+
+# ---- shared macro nets ------------------------------------------------------
+# Repair splits a net that feeds the whole macro block into branches that
+# each cross the rows above the block. Nets that reach more than one macro
+# are kept whole, so each crosses once.
+set shared 0
+foreach net [$block getNets] {
+  set macros_reached 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $macro_master && [$iterm isInputSignal]} {
+      incr macros_reached
+    }
+  }
+  if {$macro_keep_shared && $macros_reached > 1 && ![$net isSpecial]} {
+    $net setDoNotTouch 1
+    incr shared
+  }
+}
+puts "shared macro nets kept whole: $shared"
 
 # ---- supply connections -----------------------------------------------------
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power

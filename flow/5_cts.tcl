@@ -24,8 +24,42 @@ foreach inst [$block getInsts] {
   foreach pin $macro_clock_pins {
     set iterm [$inst findITerm $pin]
     lappend memory_clocks $iterm [$iterm getNet]
-    $iterm disconnect
   }
+}
+
+# Placement leaves some memory gates tens of microns from their macro, and
+# that wire alone gives the memory clock a 75 ps edge at TT. Each gate is
+# moved to the nearest row beside the clock pin it drives.
+foreach {iterm net} $memory_clocks {
+  set pin_box [$iterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  foreach driver [$net getITerms] {
+    set gate [$driver getInst]
+    if {![$driver isOutputSignal] || ![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set gate_width [[$gate getMaster] getWidth]
+    set best {}
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      set site_width [[$row getSite] getWidth]
+      set x [expr {min(max($pin_x, [$row_box xMin]), [$row_box xMax] - $gate_width)}]
+      set x [expr {[$row_box xMin] + ($x - [$row_box xMin]) / $site_width * $site_width}]
+      set cost [expr {abs($x - $pin_x) + abs([$row_box yMin] - $pin_y)}]
+      if {$best eq {} || $cost < [lindex $best 0]} {
+        set best [list $cost $x [$row_box yMin] [$row getOrient]]
+      }
+    }
+    lassign $best cost x y orient
+    $gate setOrient $orient
+    $gate setLocation $x $y
+  }
+}
+detailed_placement
+
+foreach {iterm net} $memory_clocks {
+  $iterm disconnect
 }
 
 # ---- tree -------------------------------------------------------------------

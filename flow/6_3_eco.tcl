@@ -50,6 +50,15 @@ dict for {name pins} [net_states] {
     lappend touched $name
   }
 }
+
+# A repair that is taken back leaves the netlist as it was, but the nets it
+# tried keep no detailed wires. Those are routed again too.
+foreach net [[ord::get_db_block] getNets] {
+  set pin_count [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {![$net isSpecial] && $pin_count > 1 && [$net getWire] eq "NULL" && [$net getName] ni $touched} {
+    lappend touched [$net getName]
+  }
+}
 foreach name $touched {
   set wire [[[ord::get_db_block] findNet $name] getWire]
   if {$wire ne "NULL"} {

@@ -19,6 +19,10 @@ DEF_ORIENTS = {"N": "R0", "W": "R90", "S": "R180", "E": "R270",
 TOLERANCE = 0.005
 # A macro row may rise by less than one M4 pitch to put its pins on tracks.
 PIN_LIFT = 0.048
+# Macros stand on a 0.144 um grid, and back to back they keep at least one
+# M4 pitch between them.
+MACRO_STEP = 0.144
+BACK_GAP = 0.048
 
 
 # ---- inputs -----------------------------------------------------------------
@@ -127,8 +131,6 @@ def pin_side(pin, die):
 
 def expected_side(level, name):
     if level == "pfr_slice":
-        if name.startswith("in_"):
-            return "W"
         if name.startswith("out_"):
             return "E"
         return "N"
@@ -155,26 +157,33 @@ def check_pins(check, level, design):
         check.expect(side == expected_side(level, name), f"pin {name} is on side {side}, not {expected_side(level, name)}")
 
 
-def check_macro_row(check, design, master, lef, wanted_side, lying, row_y, label):
+def check_macro_row(check, design, master, lef, pairs, channel, label):
+    """Macros stand unturned in lane order from west to east, each with a
+    pin channel on its west side. With pairs, odd lanes are mirrored and
+    stand back to back with the lane before them."""
     width, height, side = macro_size_and_pin_side(lef)
     macros = sorted(((name, c) for name, c in design["components"].items() if c["master"] == master),
                     key=lambda item: natural_key(item[0]))
     check.expect(len(macros) > 0, f"no {master} in the design")
-    for name, macro in macros:
-        if macro["orient"] is None:
-            check.expect(False, f"{label} {name} is not placed")
-            continue
-        turned = macro["orient"] in ("R90", "R270", "MXR90", "MYR90")
-        if lying:
-            check.expect(turned == (height > width), f"{label} {name} does not lie on its long side ({macro['orient']})")
+    placed = [(name, macro) for name, macro in macros if macro["orient"] is not None]
+    check.expect(len(placed) == len(macros), f"{len(macros) - len(placed)} {label}s are not placed")
+    for index, (name, macro) in enumerate(placed):
+        wanted = "E" if pairs and index % 2 == 1 else "W"
+        check.expect(macro["orient"] in ("R0", "MY"), f"{label} {name} does not stand unturned ({macro['orient']})")
+        check.expect(turn_side(side, macro["orient"]) == wanted,
+                     f"{label} {name} has its pins on side {turn_side(side, macro['orient'])}, not {wanted}")
+    for (name, left), (_, right) in zip(placed, placed[1:]):
+        space = right["x"] - (left["x"] + width)
+        if turn_side(side, right["orient"]) == "E":
+            check.expect(BACK_GAP - TOLERANCE < space < BACK_GAP + MACRO_STEP,
+                         f"{label} {name} and the next do not stand back to back ({space:.3f} um apart)")
         else:
-            check.expect(turned != (height > width), f"{label} {name} does not stand on its short side ({macro['orient']})")
-        check.expect(turn_side(side, macro["orient"]) == wanted_side,
-                     f"{label} {name} has its pins on side {turn_side(side, macro['orient'])}, not {wanted_side}")
-        check.expect(-TOLERANCE < macro["y"] - row_y < PIN_LIFT, f"{label} {name} is off the row at y = {row_y:.3f} um")
-    xs = [macro["x"] for _, macro in macros if macro["x"] is not None]
+            check.expect(space >= channel - TOLERANCE, f"the pin channel after {label} {name} is {space:.3f} um")
+    xs = [macro["x"] for _, macro in placed]
     check.expect(xs == sorted(xs), f"{label}s are not in lane order from west to east")
-    return macros, max(width, height), min(width, height)
+    ys = [macro["y"] for _, macro in placed]
+    check.expect(max(ys, default=0) - min(ys, default=0) < PIN_LIFT, f"{label}s do not stand in one row")
+    return [macro for _, macro in placed], width, height
 
 
 def check_scan(check, settings, design):
@@ -280,12 +289,23 @@ def check_slice(check, settings, design, plan, platform):
     target = float(settings["slice_utilization"])
     utilization = plan["figures"]["utilization"]
     check.expect(abs(utilization - target) <= 0.005, f"starting utilization {utilization:.1%} is not {target:.0%}")
-    gap = plan["figures"]["supply_gap_um"]
-    check.expect(gap >= float(settings["macro_edge_gap"]), f"supply gap {gap} um is under {settings['macro_edge_gap']} um")
+
+    # The regfiles form one block at the west end, on the south edge
     lef = platform / "lef" / f"{settings['macro_master']}.lef"
-    check_macro_row(check, design, settings["macro_master"], lef, settings["macro_pin_side"],
-                    int(settings["macro_lying"]) == 1, design["die"][1] + gap, "regfile")
-    return {"utilization": utilization}
+    channel = float(settings["macro_channel"])
+    macros, width, height = check_macro_row(check, design, settings["macro_master"], lef,
+                                            int(settings["macro_pairs"]) == 1, channel, "regfile")
+    die = design["die"]
+    block_west = min((m["x"] for m in macros), default=die[2])
+    block_east = max((m["x"] + width for m in macros), default=die[0])
+    check.expect(block_west - die[0] < float(settings["macro_end_gap"]) + channel + MACRO_STEP,
+                 f"the regfile block starts {block_west - die[0]:.3f} um from the west edge")
+    check.expect(all(-TOLERANCE < m["y"] - die[1] < PIN_LIFT for m in macros), "the regfiles are off the south edge")
+
+    # The column input enters past the block
+    inputs = [pin for name, pin in design["pins"].items() if name.startswith("in_") and pin["x"] is not None]
+    check.expect(all(pin["x"] > block_east for pin in inputs), "input pins stand over the regfile block")
+    return {"utilization": utilization, "block_um": [block_west, block_east]}
 
 
 def check_top(check, settings, design, plan, platform):
@@ -330,15 +350,16 @@ def check_top(check, settings, design, plan, platform):
     band = (slices[1][1]["y"] + strip_height, slices[2][1]["y"]) if len(slices) == 4 else (0, 0)
     check.expect(band[0] < keepout[1] and keepout[3] < band[1], "the keep-out lies outside the band")
 
-    # Bitmap macros
+    # Bitmap macros stand in the band, east of the keep-out
     lef = platform / "lef" / f"{settings['macro_master']}.lef"
     gap = float(settings["macro_edge_gap"])
-    rams = [c for c in design["components"].values() if c["master"] == settings["macro_master"]]
-    row_y = min((c["y"] for c in rams if c["y"] is not None), default=band[0])
-    check.expect(band[0] + gap - TOLERANCE <= row_y < band[1], "bitmap macros lie outside the band")
-    _, length, _ = check_macro_row(check, design, settings["macro_master"], lef, settings["macro_pin_side"],
-                                   int(settings["macro_lying"]) == 1, row_y, "bitmap macro")
-    check.expect(all(c["x"] >= keepout[2] for c in rams if c["x"] is not None), "bitmap macros are not east of the keep-out")
+    rams, _, ram_height = check_macro_row(check, design, settings["macro_master"], lef,
+                                          int(settings["macro_pairs"]) == 1, float(settings["macro_channel"]),
+                                          "bitmap macro")
+    check.expect(band[1] - band[0] >= ram_height + 2 * gap, f"the band is {band[1] - band[0]:.3f} um high")
+    check.expect(all(band[0] + gap - TOLERANCE <= c["y"] and c["y"] + ram_height <= band[1] - gap + TOLERANCE
+                     for c in rams), "bitmap macros stand outside the band")
+    check.expect(all(c["x"] >= keepout[2] for c in rams), "bitmap macros are not east of the keep-out")
 
     for name, component in design["components"].items():
         if component["x"] is not None and "_ASAP7_75t_" in component["master"]:

@@ -92,6 +92,7 @@ def outline(settings, grid, strip_width, strip_height):
     keepout = (centre[0] - size // 2, centre[1] - size // 2, centre[0] + size // 2, centre[1] + size // 2)
     clearance = nm(settings["keepout_clearance"])
     fits = keepout[1] - clearance >= band[0] and keepout[3] + clearance <= band[1]
+    fits = fits and band[1] - band[0] >= band_macro_span(settings, grid)
     return {
         "die": (0, 0, width, height),
         "strip_x": left,
@@ -100,29 +101,42 @@ def outline(settings, grid, strip_width, strip_height):
         "band": band,
         "channels": [(strips[0] + strip_height, strips[1]), (strips[2] + strip_height, strips[3])],
         "keepout": keepout,
-        "keepout_fits": fits,
+        "band_fits": fits,
     }
+
+
+def band_macro_span(settings, grid):
+    """Least band height for the standing bitmap macros: their height, the
+    edge gap above and below, and one M4 pitch for the pin lift."""
+    return nm(settings["band_macro_height"]) + 2 * snap_up(nm(settings["macro_edge_gap"]), grid.y) + grid.y
 
 
 def strip_size(settings, grid, area, spare):
     """Strip width and height for a slice whose rows hold the given area in
     nm2, with a height outside the rows of spare nm, such that the chip
-    outline has its aspect ratio and the band holds the keep-out."""
+    outline has its aspect ratio and the band holds both the keep-out and
+    the standing bitmap macros."""
     margin = settings["edge_margin"]
     channel = settings["channel_width"]
     aspect = settings["aspect_ratio"]
-    band_extra = settings["keepout_size"] + 2 * settings["keepout_clearance"]
-    band_share = 2 * (settings["keepout_y_share"] - 0.5)
     count = settings["slice_count"]
     area_um2 = area / NM / NM
 
-    # W = w + 2m and H = (count (A / w + spare) + 2c + band_extra + 2m) / (1 - band_share)
-    # with W = aspect H give a quadratic in w.
-    scale = aspect / (1 - band_share)
-    fixed = count * um(spare) + 2 * channel + band_extra + 2 * margin
-    b = 2 * margin - scale * fixed
-    c = -scale * count * area_um2
-    width = (-b + math.sqrt(b * b - 4 * c)) / 2
+    # The keep-out sits off the die's middle, so its band grows with the die:
+    # band = share H + extra. The macros need a fixed band: share 0.
+    rules = [(2 * (settings["keepout_y_share"] - 0.5), settings["keepout_size"] + 2 * settings["keepout_clearance"]),
+             (0.0, um(band_macro_span(settings, grid)))]
+
+    # W = w + 2m and H = (count (A / w + spare) + 2c + extra + 2m) / (1 - share)
+    # with W = aspect H give a quadratic in w. The taller band wins.
+    widths = []
+    for share, extra in rules:
+        scale = aspect / (1 - share)
+        fixed = count * um(spare) + 2 * channel + extra + 2 * margin
+        b = 2 * margin - scale * fixed
+        c = -scale * count * area_um2
+        widths.append((-b + math.sqrt(b * b - 4 * c)) / 2)
+    width = max(widths)
 
     # The strip height is a whole number of rows and the width follows from
     # the area, so the utilization is kept. Rounding can leave the band just
@@ -131,14 +145,12 @@ def strip_size(settings, grid, area, spare):
     for rows in range(rows, rows - 16, -1):
         strip_height = rows * grid.row
         strip_width = snap_up(round(area / (strip_height - spare)), grid.die_x)
-        if outline(settings, grid, strip_width, strip_height)["keepout_fits"]:
+        if outline(settings, grid, strip_width, strip_height)["band_fits"]:
             return strip_width, strip_height
-    sys.exit("no strip size puts the keep-out inside the band")
+    sys.exit("no strip size puts the keep-out and the bitmap macros inside the band")
 
 
 # ---- macros -----------------------------------------------------------------
-
-ORIENTS = ["R0", "R90", "R180", "R270", "MX", "MY", "MXR90", "MYR90"]
 
 
 def turn_side(side, orient):
@@ -153,15 +165,13 @@ def turn_side(side, orient):
     return side
 
 
-def macro_orient(macro, side, lying):
-    """A rotation that puts the macro's pins on the given side, with the
-    macro lying on its long side or standing on its short one."""
-    tall = macro["height"] > macro["width"]
-    for orient in ORIENTS:
-        turned = orient in ("R90", "R270", "MXR90", "MYR90")
-        if (turned == tall) == lying and turn_side(macro["pin_side"], orient) == side:
+def standing_orient(macro, side):
+    """The unturned orientation, plain or mirrored, that puts the macro's
+    pins on side W or E."""
+    for orient in ("R0", "MY"):
+        if turn_side(macro["pin_side"], orient) == side:
             return orient
-    sys.exit(f"no orientation puts the pins of {macro['master']} on side {side}")
+    sys.exit(f"no standing orientation puts the pins of {macro['master']} on side {side}")
 
 
 def placed_y(point, width, height, orient):
@@ -186,32 +196,31 @@ def pin_lift(macro, orient, y, grid, layer):
 
 
 def macro_row(macros, settings, x_start, y, grid):
-    """Macros in lane order from west to east, each with its channel on the
-    side of its pins."""
-    side = settings["macro_pin_side"]
-    lying = int(settings["macro_lying"]) == 1
-    channel = nm(settings["macro_channel"])
-    step = nm(settings["macro_stripe_period"])
+    """Standing macros in lane order from west to east, each with a pin
+    channel on its west side. With pairs, every odd lane is mirrored to
+    stand back to back with the lane before it, so that each channel serves
+    two macros and the last macro's pins face east, out of the row. Macros
+    that stand back to back keep at least one M4 pitch between their
+    obstructions."""
+    channel = snap_up(nm(settings["macro_channel"]), grid.x)
+    pairs = int(settings["macro_pairs"]) == 1
     placed = []
     x = x_start
-    for macro in macros:
-        orient = macro_orient(macro, side, lying)
-        long_side, short_side = nm(max(macro["width"], macro["height"])), nm(min(macro["width"], macro["height"]))
-        width, height = (long_side, short_side) if lying else (short_side, long_side)
+    for index, macro in enumerate(macros):
+        side = "E" if pairs and index % 2 == 1 else "W"
+        orient = standing_orient(macro, side)
+        if side == "W":
+            x += channel
         lift = pin_lift(macro, orient, y, grid, settings["pin_layer_h"])
-        left = x + (channel if side == "W" else 0)
-        placed.append({"name": macro["name"], "x": left, "y": y + lift, "orient": orient,
-                       "width": width, "height": height})
-        x += snap_up(width + channel, step)
-    return placed
+        width, height = nm(macro["width"]), nm(macro["height"])
+        placed.append({"name": macro["name"], "x": x, "y": y + lift, "orient": orient,
+                       "width": width, "height": height, "pin_side": side})
+        x = snap_up(x + width + grid.y, grid.x)
+    return placed, x - x_start
 
 
-def row_span(macros, settings):
-    lying = int(settings["macro_lying"]) == 1
-    channel = nm(settings["macro_channel"])
-    step = nm(settings["macro_stripe_period"])
-    size = max if lying else min
-    return sum(snap_up(nm(size(m["width"], m["height"])) + channel, step) for m in macros)
+def row_span(macros, settings, grid):
+    return macro_row(macros, settings, 0, 0, grid)[1]
 
 
 # ---- pins -------------------------------------------------------------------
@@ -236,45 +245,52 @@ def plan_slice(facts, settings, grid):
     cell_area = round(facts["cell_area"] * NM * NM)
     macro_area = sum(nm(m["width"]) * nm(m["height"]) for m in macros)
     area = round((cell_area + macro_area) / settings["slice_utilization"])
-    # No rows in the supply gap below the macros, nor in the top row, whose
-    # rail would stand half outside the strip.
-    gap = snap_up(nm(settings["macro_edge_gap"]), grid.die_y)
-    width, height = strip_size(settings, grid, area, gap + grid.row)
+    # The top row stays empty, since its rail would stand half outside the
+    # strip.
+    width, height = strip_size(settings, grid, area, grid.row)
 
-    # Macros stand on the period of their own supply stripes, so that one
-    # strap pattern of the slice meets the stripes of all of them.
-    span = row_span(macros, settings)
-    x_start = snap_down((width - span) // 2, grid.x)
-    placed = macro_row(macros, settings, x_start, gap, grid)
-    tallest = max(m["y"] + m["height"] for m in placed)
-    if tallest > height - grid.row:
+    # The regfiles stand in one block at the west end of the strip, on its
+    # outer (south) edge. Only the rows above the block carry wires past it.
+    span = row_span(macros, settings, grid)
+    x_start = snap_up(nm(settings["macro_end_gap"]), grid.x)
+    placed, _ = macro_row(macros, settings, x_start, 0, grid)
+    block_top = max(m["y"] + m["height"] for m in placed)
+    if block_top > height - grid.row:
         sys.exit("the macros stand above the slice's core")
+    # Rows in the pin channels and the end gap would be too short for taps.
+    halo = nm(settings["macro_halo"])
+    block_cut = (0, 0, x_start + span + halo, block_top)
 
     ports = [p["name"] for p in facts["ports"]]
-    west = sort_ports([p for p in ports if p.startswith("in_")])
-    east = sort_ports([p for p in ports if p.startswith("out_")])
-    north = sort_ports([p for p in ports if p not in west and p not in east and p != "clk"])
+    inputs = sort_ports([p for p in ports if p.startswith("in_")])
+    outputs = sort_ports([p for p in ports if p.startswith("out_")])
+    north = sort_ports([p for p in ports if p not in inputs and p not in outputs and p != "clk"])
     middle = len(north) // 2
     north = north[:middle] + ["clk"] + north[middle:]
 
+    # The column input enters on the north edge just past the block, since
+    # the rows above the block have fewer tracks than the bus has bits.
     pins = []
     edge = grid.y
     horizontal, vertical = settings["pin_layer_h"], settings["pin_layer_v"]
-    # Side pins stay clear of the supply rails in the gap.
-    for name, y in spread(west, gap + edge, height - edge, grid, horizontal):
-        pins.append((name, horizontal, 0, y))
-    for name, y in spread(east, gap + edge, height - edge, grid, horizontal):
+    input_start = x_start + span + nm(settings["input_pin_offset"])
+    input_end = input_start + len(inputs) * nm(settings["input_pin_pitch"])
+    for name, x in spread(inputs, input_start, input_end, grid, vertical):
+        pins.append((name, vertical, x, height))
+    for name, y in spread(outputs, edge, height - edge, grid, horizontal):
         pins.append((name, horizontal, width, y))
     spine = nm(settings["spine_span"])
     for name, x in spread(north, width // 2 - spine // 2, width // 2 + spine // 2, grid, vertical):
         pins.append((name, vertical, x, height))
+    if input_end > width // 2 - spine // 2:
+        sys.exit("the input pins run into the spine")
 
     chip = outline(settings, grid, width, height)
     return {
         "level": "pfr_slice",
         "die": (0, 0, width, height),
         "core": (0, 0, width, height - grid.row),
-        "row_cuts": [(0, 0, width, gap)],
+        "row_cuts": [block_cut],
         "macros": placed,
         "pins": pins,
         "hard_blockages": [],
@@ -284,8 +300,10 @@ def plan_slice(facts, settings, grid):
             "cell_area_um2": facts["cell_area"],
             "macro_area_um2": macro_area / NM / NM,
             "target_area_um2": area / NM / NM,
-            "utilization": (cell_area + macro_area) / (width * (height - gap - grid.row)),
-            "supply_gap_um": um(gap),
+            "utilization": (cell_area + macro_area) / (width * (height - grid.row)),
+            "block": [um(v) for v in (x_start, 0, x_start + span, block_top)],
+            "rows_above_block_um": um(height - grid.row - block_top),
+            "input_pins_um": [um(input_start), um(input_end)],
             "chip": chip,
         },
     }
@@ -309,8 +327,8 @@ def plan_top(facts, settings, grid):
         sys.exit(f"expected {settings['slice_count']} blocks of {settings['block_master']}, found {len(blocks)}")
     strip_width, strip_height = nm(blocks[0]["width"]), nm(blocks[0]["height"])
     chip = outline(settings, grid, strip_width, strip_height)
-    if not chip["keepout_fits"]:
-        sys.exit("the band does not hold the keep-out")
+    if not chip["band_fits"]:
+        sys.exit("the band does not hold the keep-out and the bitmap macros")
     width, height = chip["die"][2], chip["die"][3]
 
     # Slices below the band keep R0, those above are mirrored, so that every
@@ -321,38 +339,57 @@ def plan_top(facts, settings, grid):
         placed.append({"name": block["name"], "x": chip["strip_x"], "y": chip["strip_y"][index],
                        "orient": orient, "width": strip_width, "height": strip_height})
 
+    # The bitmap macros stand back to back in the middle of the band east of
+    # the keep-out, with their pins facing the rows on either side. Only the
+    # read data of one of them has to cross them, on M6.
     gap = snap_up(nm(settings["macro_edge_gap"]), grid.y)
     margin = nm(settings["edge_margin"])
-    span = row_span(rams, settings)
-    x_start = snap_down(width - margin - span, grid.x)
-    ram_row = macro_row(rams, settings, x_start, chip["band"][0] + gap, grid)
+    clearance = nm(settings["keepout_clearance"])
+    span = row_span(rams, settings, grid)
+    free = (chip["keepout"][2] + clearance, width - margin)
+    x_start = snap_down((free[0] + free[1] - span) // 2, grid.x)
+    ram_row, _ = macro_row(rams, settings, x_start, chip["band"][0] + gap, grid)
     placed += ram_row
-    ram_top = max(m["y"] + m["height"] for m in ram_row)
 
-    # Column ports line up with the slice pins they feed.
+    # Output ports line up with the slice pins they come from. A slice's
+    # inputs enter on its spine edge, so their ports stand on the west edge
+    # from that edge outward, one on each M4 track, and their wires run
+    # along the channel or band on M4. M6 carries supply straps there.
     pins = []
+    horizontal, wide, vertical = settings["pin_layer_h"], settings["pin_layer_wide"], settings["pin_layer_v"]
     for index, block in enumerate(blocks):
         box = (placed[index]["x"], placed[index]["y"])
+        mirrored = placed[index]["orient"] == "MX"
+        inputs = []
         for pin, shape in block["pins"].items():
             match = re.match(r"(in|out)_(.*)", pin)
             if not match:
                 continue
             port = f"{match.group(1)}{index}_{match.group(2)}"
             centre = ((nm(shape[0]) + nm(shape[2])) // 2, (nm(shape[1]) + nm(shape[3])) // 2)
-            _, y = transform(centre, box, strip_height, placed[index]["orient"])
-            x = 0 if match.group(1) == "in" else width
-            pins.append((port, settings["pin_layer_h"], x, grid.track(y, settings["pin_layer_h"])))
+            x, y = transform(centre, box, strip_height, placed[index]["orient"])
+            if match.group(1) == "out":
+                pins.append((port, horizontal, width, grid.track(y, horizontal)))
+            else:
+                inputs.append((x, port, y))
+        face = max(y for _, _, y in inputs) if not mirrored else min(y for _, _, y in inputs)
+        step = -1 if mirrored else 1
+        offset = nm(settings["input_port_offset"])
+        for order, (_, port, _) in enumerate(sorted(inputs)):
+            y = face + step * (offset + order * grid.y)
+            pins.append((port, horizontal, 0, grid.track(y, horizontal)))
 
+    # Row IDs and bitmap words leave the band on M6, the bitmap in its lower
+    # half.
     ports = [p["name"] for p in facts["ports"]]
     band_middle = (chip["band"][0] + chip["band"][1]) // 2
-    horizontal, wide, vertical = settings["pin_layer_h"], settings["pin_layer_wide"], settings["pin_layer_v"]
     for name, y in spread(["clk", "rst_n"], band_middle - 2000, band_middle + 2000, grid, horizontal):
         pins.append((name, horizontal, 0, y))
-    rid = sort_ports([p for p in ports if p.startswith("rid_")])
-    for name, y in spread(rid, ram_top + gap, chip["band"][1] - grid.y, grid, horizontal):
-        pins.append((name, horizontal, width, y))
     bmp = sort_ports([p for p in ports if p.startswith("bmp_")])
-    for name, y in spread(bmp, chip["band"][0], chip["band"][1], grid, wide):
+    for name, y in spread(bmp, chip["band"][0], band_middle, grid, wide):
+        pins.append((name, wide, width, y))
+    rid = sort_ports([p for p in ports if p.startswith("rid_")])
+    for name, y in spread(rid, band_middle, chip["band"][1], grid, wide):
         pins.append((name, wide, width, y))
     south = sort_ports([p for p in ports if p.startswith(("ahb_", "scan_", "hclk", "hresetn"))])
     start = nm(settings["south_pin_start"])
@@ -365,13 +402,14 @@ def plan_top(facts, settings, grid):
     # Rows stop short of the keep-out as well, because the grid trims rails
     # that run along its edge and would leave their cells unfed.
     keepout = chip["keepout"]
-    clearance = nm(settings["keepout_clearance"])
     channels = [(0, low, width, high) for low, high in chip["channels"]]
+    ram_cut = (x_start, chip["band"][0], x_start + span, chip["band"][1])
     return {
         "level": "pfr_top",
         "die": chip["die"],
         "core": (0, grid.row, width, height - grid.row),
-        "row_cuts": [(keepout[0] - clearance, keepout[1] - clearance, keepout[2] + clearance, keepout[3] + clearance)],
+        "row_cuts": [(keepout[0] - clearance, keepout[1] - clearance, keepout[2] + clearance, keepout[3] + clearance),
+                     ram_cut],
         "macros": placed,
         "pins": pins,
         "hard_blockages": [keepout],
@@ -381,6 +419,7 @@ def plan_top(facts, settings, grid):
             "chip": chip,
             "aspect_ratio": width / height,
             "band_height_um": (chip["band"][1] - chip["band"][0]) / NM,
+            "band_macro_span_um": band_macro_span(settings, grid) / NM,
         },
     }
 
@@ -428,6 +467,7 @@ def main():
 
     facts = json.loads(args.facts.read_text())
     settings = facts["settings"]
+    settings["band_macro_height"] = facts["masters"][settings["band_macro"]][1]
     grid = Grid(facts)
     plan = plan_slice(facts, settings, grid) if facts["level"] == "pfr_slice" else plan_top(facts, settings, grid)
     write_tcl(plan, args.tcl)

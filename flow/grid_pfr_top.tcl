@@ -2,9 +2,6 @@
 # grid_pfr_top.tcl : top supply mesh, slice and bitmap macro feeds
 # ----------------------------------------------------------------------------
 
-set block [ord::get_db_block]
-set micron [$block getDbUnitsPerMicron]
-
 # ---- core grid --------------------------------------------------------------
 # M8 and M9 carry the mesh from the bumps. M6 and M7 take it down to the
 # band's M5 straps and to the slices' M5 supply pins.
@@ -30,37 +27,27 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name slice -macro -cells $block_master -voltage_domains CORE -halo 0
 add_pdn_connect -grid slice -layers {M5 M6}
 
-# ---- bitmap macros ----------------------------------------------------------
-# As in the slices, M5 straps follow the turned macros' M4 stripes and stop
-# short of the pin edge, where an M5 blockage stands while the grid is built.
-set rams [lmap item [lsearch -all -inline -exact -index 1 \
-  [lmap inst [$block getInsts] {list $inst [[$inst getMaster] getName]}] $macro_master] {lindex $item 0}]
-set first [lindex $rams 0]
-set transform [odb::dbTransform]
-$transform setOrient [$first getOrient]
-$transform setOffset [$first getLocation]
-set stripe_x {}
-foreach mpin [[[$first getMaster] findMTerm VSS] getMPins] {
-  foreach shape [$mpin getGeometry] {
-    set box [odb::Rect]
-    $box init [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
-    $transform apply $box
-    lappend stripe_x [expr {([$box xMin] + [$box xMax]) / 2 - [[$first getBBox] xMin]}]
+# The slices' inputs are M5 pins on their spine edges, and a strap beside one
+# leaves it no M5 track to arrive on. M5 blockages along those edges stop the
+# straps 0.6 um short while the grid is built, and are removed after it.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $block_master} {
+    continue
   }
+  set box [$inst getBBox]
+  set face [expr {([$inst getOrient] eq "MX" ? [$box yMin] : [$box yMax]) / double($micron)}]
+  lappend grid_blockages [create_obstruction -layer M5 -region [list \
+    [expr {[$box xMin] / double($micron)}] [expr {$face - 0.6}] \
+    [expr {[$box xMax] / double($micron)}] [expr {$face + 0.6}]]]
 }
-set strap_pitch [expr {2 * $macro_stripe_period}]
-set strap_offset [expr {fmod([tcl::mathfunc::min {*}$stripe_x] / double($micron), $strap_pitch)}]
 
+# ---- bitmap macros ----------------------------------------------------------
+# M5 straps over each standing macro cross its M4 supply stripes and meet the
+# M6 mesh above.
 define_pdn_grid -name ram -macro -cells $macro_master -voltage_domains CORE -halo 0 -starts_with GROUND
 add_pdn_stripe -grid ram -layer M5 -width 0.12 -spacing [expr {$macro_stripe_period / 2 - 0.12}] \
-  -pitch $strap_pitch -offset $strap_offset
+  -pitch [expr {2 * $macro_stripe_period}] -offset 0.3
 add_pdn_connect -grid ram -layers {M4 M5}
 add_pdn_connect -grid ram -layers {M5 M6}
-
-foreach inst $rams {
-  set box [$inst getBBox]
-  set top [expr {[$box yMax] / double($micron)}]
-  lappend pin_edge_blockages [create_obstruction -layer M5 -region [list \
-    [expr {[$box xMin] / double($micron)}] [expr {$top - 0.4}] \
-    [expr {[$box xMax] / double($micron)}] [expr {$top + 0.1}]]]
-}

@@ -23,6 +23,8 @@ slice-05-standing-low  slice  hand-off      -49.3   -10,861   +1.8 (FF)   0     
 top-02-ram-pins        top    detail route  -823.9  -506,617  -26.9 (FF)  0         2,238  68%
 slice-06-scan-enable   slice  global route  -26.7   -913      +8.1 (FF)   0         n/a    7,681 um2, 55%
 top-03-scan-enable     top    global route  -46.1   -638      -23.3 (SS)  0         n/a    68.9%
+slice-07-end-block     slice  hand-off      -14.3   -75.7     +5.6 (FF)   0         0      7,555 um2, 58%
+top-04-standing-rams   top    hand-off      -190.0  -40,239   +9.9 (FF)   0         0      62%
 =====================  =====  ============  ======  ========  ==========  ========  =====  =================
 
 The router's count in slice-03 is the one it ended with after 12 rounds, and
@@ -31,7 +33,9 @@ of its global route. slice-04 stopped at global route with the overflow
 shown, and its slack is that of its clock tree stage. top-01 ran on slice
 views from an unfinished slice route, and top-02 and top-03 on views of the
 placed slice. The worst paths of top-01 and top-02 start at scan enable, which
-the constraints left timed until slice-06.
+the constraints left timed until slice-06. From slice-07 on the regfiles and
+the bitmap macros stand, the slack is that of the extracted final layout, and
+top-04 ran on the routed hand-off views of slice-07.
 
 2 Records
 ---------
@@ -45,6 +49,10 @@ the constraints left timed until slice-06.
 * ``top-02-ram-pins.rst``: the lying bitmap macros cannot be reached either.
 * ``slice-06-scan-enable.rst``: both levels with scan enable untimed, covering
   top-03 too.
+* ``slice-07-end-block.rst``: the standing regfile block at the west end,
+  routed to the hand-off views.
+* ``top-04-standing-rams.rst``: the standing bitmap macros in a taller band,
+  routed on the slice's hand-off views.
 
-The pictures ``slice-03-route.png`` and ``slice-05-route.png`` show the
-slices of those runs as the router left them.
+The pictures ``slice-03-route.png``, ``slice-05-route.png`` and
+``slice-07-route.png`` show the slices of those runs as the router left them.

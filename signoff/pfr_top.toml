@@ -6,11 +6,11 @@ design  = "designs/pfr_top.json"
 
 [files]
 synth = "build/pfr_top/1_synth.v"
-def   = "build/pfr_top/4_place.def"
+def   = "build/pfr_top/6_final.def"
 gds   = "build/pfr_top/6_final.gds"
 
 [vars]
-slice_dir = "build/pfr_slice"
+slice_dir = "build/pfr_slice/handoff"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -124,7 +124,7 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 [[macro]]
 name = "pfr_slice"
 lef  = "$slice_dir/pfr_slice.lef"
-gds  = "$slice_dir/6_final.gds"
+gds  = "$slice_dir/pfr_slice.gds"
 lib  = { slow = "$slice_dir/pfr_slice_ss.lib", typical = "$slice_dir/pfr_slice_tt.lib", fast = "$slice_dir/pfr_slice_ff.lib" }
 
 # ----------------------------------------------------------------------------

@@ -23,6 +23,9 @@ set keepout_clearance    1.0
 set keepout_layers       {M1 M2 M3 M4 M5}
 set macro_edge_gap       2.0
 set macro_halo           2.0
+# The band must hold the top's standing bitmap macros, which sets the strip
+# size of the slice as well.
+set band_macro           fakeram7_256x256
 
 # ---- scan -------------------------------------------------------------------
 set scan_enable_port     scan_en

@@ -4,13 +4,16 @@
 
 # ---- floorplan --------------------------------------------------------------
 set macro_master         fakeregfile_64x64
-set macro_pin_side       N
-set macro_lying          1
-set macro_channel        0.0
-set macro_stripe_period  1.536
+set macro_pairs          1
+set macro_channel        6.0
+set macro_end_gap        0.0
 set pin_layer_h          M4
 set pin_layer_v          M5
 set spine_span           60.0
+set input_pin_offset     4.0
+set input_pin_pitch      0.192
+set macro_tied_pins      wmask_in*
+set macro_keep_shared    1
 
 # ---- clock tree -------------------------------------------------------------
 set macro_clock_pins     {rclk wclk}

@@ -5,14 +5,16 @@
 # ---- floorplan --------------------------------------------------------------
 set block_master         pfr_slice
 set macro_master         fakeram7_256x256
-set macro_pin_side       N
-set macro_lying          1
-set macro_channel        0.0
+set macro_pairs          1
+set macro_channel        4.0
+set macro_tied_pins      {}
+set macro_keep_shared    0
 set macro_stripe_period  0.768
 set pin_layer_h          M4
 set pin_layer_wide       M6
 set pin_layer_v          M5
 set south_pin_start      20.0
+set input_port_offset    0.1
 
 # ---- clock tree -------------------------------------------------------------
 set macro_clock_pins     {clk}

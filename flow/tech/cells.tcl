@@ -7,6 +7,7 @@ set tap_cell        TAPCELL_ASAP7_75t_R
 set endcap_cell     TAPCELL_ASAP7_75t_R
 set tie_high_cell   TIEHIx1_ASAP7_75t_R
 set tie_low_cell    TIELOx1_ASAP7_75t_R
+set tie_cells       TIE*
 set filler_cells    {}
 foreach flavour $vt_flavours {
   foreach base {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {

@@ -1,7 +1,8 @@
 # Top floorplan that breaks its targets: u_slice2 is not mirrored, the lower
-# channel is 14 um wide, one bitmap macro keeps its pins west, the keep-out
-# has no M3 blockage and a row through it, in0_data[0] sits on the east edge
-# and one plain flop is left off the scan chains.
+# channel is 14 um wide, one bitmap macro lies turned (R270) in a band lower
+# than a standing macro, the keep-out has no M3 blockage and a row through
+# it, in0_data[0] sits on the east edge and one plain flop is left off the
+# scan chains.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
