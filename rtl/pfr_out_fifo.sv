@@ -18,32 +18,31 @@ module pfr_out_fifo #(
   input  logic             rd_ready
 );
 
-  // Entry 0 is the head and drives the port, and the others shift down on a
-  // read. Writes beyond the last entry are dropped, as the top holds credits.
-  logic [WIDTH-1:0] entry [DEPTH];
-  logic [DEPTH-1:0] occupied;
-  logic [DEPTH-1:0] kept;
-  logic [DEPTH-1:0] write0_hit;
-  logic [DEPTH-1:0] write1_hit;
-  logic             pop;
+  // Entries are written in place and read through a one-hot pointer, so the
+  // read handshake reaches only the pointers and never a clock gate. A
+  // gate's clock pin sits ahead of its registers, and its enable would leave
+  // the late-arriving ready too little time. Writes beyond the free entries
+  // are not guarded, as the top holds credits.
+  localparam int POINTER = $clog2(DEPTH);
 
-  assign pop      = rd_ready & occupied[0];
-  assign rd_valid = occupied[0];
-  assign rd_data  = entry[0];
+  logic [WIDTH-1:0]   entry [DEPTH];
+  logic [DEPTH-1:0]   read_select;
+  logic [DEPTH-1:0]   write0_select;
+  logic [DEPTH-1:0]   write1_select;
+  logic [POINTER-1:0] write_pointer;
+  logic [POINTER:0]   count;
+  logic               pop;
+
+  assign pop      = rd_ready & rd_valid;
+  assign rd_valid = (count != '0);
 
   // ---------------------------------------------------------------------------
   // Write positions
   // ---------------------------------------------------------------------------
   always_comb begin
-    kept = pop ? (occupied >> 1) : occupied;
     for (int index = 0; index < DEPTH; index++) begin
-      if (index == 0) begin
-        write0_hit[index] = wr0_valid & !kept[0];
-        write1_hit[index] = 1'b0;
-      end else begin
-        write0_hit[index] = wr0_valid & kept[index-1] & !kept[index];
-        write1_hit[index] = wr1_valid & write0_hit[index-1];
-      end
+      write0_select[index] = wr0_valid & (write_pointer == POINTER'(index));
+      write1_select[index] = wr1_valid & (write_pointer + 1'b1 == POINTER'(index));
     end
   end
 
@@ -52,40 +51,56 @@ module pfr_out_fifo #(
   // ---------------------------------------------------------------------------
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
     logic             entry_clk;
-    logic [WIDTH-1:0] shifted;
     logic [WIDTH-1:0] stored;
-
-    if (index == DEPTH - 1) begin : g_tail
-      assign shifted = '0;
-    end else begin : g_body
-      assign shifted = entry[index+1];
-    end
 
     pfr_clock_gate u_entry_gate (
       .clk       (clk),
-      .enable    (pop | write0_hit[index] | write1_hit[index] | !rst_n),
+      .enable    (write0_select[index] | write1_select[index] | !rst_n),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      if (write0_hit[index]) begin
-        stored <= wr0_data;
-      end else if (write1_hit[index]) begin
+      if (write1_select[index]) begin
         stored <= wr1_data;
       end else begin
-        stored <= shifted;
+        stored <= wr0_data;
       end
     end
 
     assign entry[index] = stored;
   end
 
+  // ---------------------------------------------------------------------------
+  // Read multiplexer
+  // ---------------------------------------------------------------------------
+  always_comb begin
+    rd_data = '0;
+    for (int index = 0; index < DEPTH; index++) begin
+      rd_data = rd_data | ({WIDTH{read_select[index]}} & entry[index]);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Pointers and count
+  // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      occupied <= '0;
+      read_select   <= DEPTH'(1);
+      write_pointer <= '0;
+      count         <= '0;
     end else begin
-      occupied <= kept | write0_hit | write1_hit;
+      if (pop) begin
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+      end
+
+      if (wr1_valid) begin
+        write_pointer <= write_pointer + 2'd2;
+      end else if (wr0_valid) begin
+        write_pointer <= write_pointer + 1'b1;
+      end
+
+      count <= count + (POINTER+1)'(wr0_valid) + (POINTER+1)'(wr1_valid) - (POINTER+1)'(pop);
     end
   end
 
