@@ -50,16 +50,28 @@ set clk_ref [at_mean_arrival clk]
 # ----------------------------------------------------------------------------
 # Stream ports
 # ----------------------------------------------------------------------------
-# The slice's stream pins lie beside the top's west and east ports. The top
-# adds its port buffer, the reset gate on valid and ready, and about 10 um of
-# wire, some 70 ps in all, to its own budget of 410 ps in and 455 ps out.
-set stream_in  [get_ports {in_data* in_valid in_dict in_last out_ready}]
-set stream_out [get_ports {in_ready out_data* out_count* out_last out_valid}]
+# The column output pins lie beside the top's east ports. The top adds its
+# port buffer, the reset gate on valid and ready, and about 10 um of wire,
+# some 70 ps in all, to its own budget of 410 ps in and 455 ps out.
+set output_in  [get_ports {out_ready}]
+set output_out [get_ports {out_data* out_count* out_last out_valid}]
 
-set_input_delay  {*}$clk_ref -max 480 $stream_in
-set_input_delay  {*}$clk_ref -min 0   $stream_in
-set_output_delay {*}$clk_ref -max 525 $stream_out
-set_output_delay {*}$clk_ref -min 0   $stream_out
+set_input_delay  {*}$clk_ref -max 480 $output_in
+set_input_delay  {*}$clk_ref -min 0   $output_in
+set_output_delay {*}$clk_ref -max 525 $output_out
+set_output_delay {*}$clk_ref -min 0   $output_out
+
+# The column input pins stand on the band-facing edge just east of the
+# dictionary macro block, 96 to 146 um from the top's west ports, because no
+# horizontal track crosses the standing macros. The top's repeated wire over
+# that distance takes up to 150 ps more than at the east side.
+set input_in  [get_ports {in_data* in_valid in_dict in_last}]
+set input_out [get_ports {in_ready}]
+
+set_input_delay  {*}$clk_ref -max 560 $input_in
+set_input_delay  {*}$clk_ref -min 0   $input_in
+set_output_delay {*}$clk_ref -max 605 $input_out
+set_output_delay {*}$clk_ref -min 0   $input_out
 
 # ----------------------------------------------------------------------------
 # Spine ports

@@ -32,14 +32,15 @@ name      = "clk"
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
 
-# Stream ports, beside the top's west and east ports
+# Column input, on the band-facing edge past the macro block
 [[timing.port]]
 name      = "in_*"
-input_ns  = [0.0, 0.48]
-output_ns = [0.0, 0.525]
+input_ns  = [0.0, 0.56]
+output_ns = [0.0, 0.605]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
 
+# Column output, beside the top's east ports
 [[timing.port]]
 name      = "out_*"
 input_ns  = [0.0, 0.48]
