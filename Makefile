@@ -58,6 +58,7 @@ BLACKBOXES.pfr_top   := pfr_slice
 include tools/tools.mk
 include flow/flow.mk
 include flow/flat/flat.mk
+include flow/rc/rc.mk
 include tools/sim.mk
 include tests/tests.mk
 

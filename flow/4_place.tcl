@@ -9,6 +9,11 @@ read_checked_sdc $build_dir/1_synth.sdc
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# ---- port buffers -----------------------------------------------------------
+# Every switching port gets its own buffer, so that the level's boundary
+# timing does not depend on the load or driver beyond it.
+buffer_ports -inputs -outputs
+
 # ---- repair -----------------------------------------------------------------
 estimate_parasitics -placement
 repair_design

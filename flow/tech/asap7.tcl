@@ -55,8 +55,9 @@ foreach view_corner $corners {
 }
 
 # ---- layer RC ---------------------------------------------------------------
-# The platform's fitted values serve until this block's own fit is made.
-source $platform_dir/setRC.tcl
+# Per-layer values fitted to this block's own extraction (flow/rc). The
+# layers the slice does not route keep the platform's values in that file.
+source $flow_dir/tech/layer_rc.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 # Clock nets go on M5 and above, whose resistance is well under the
