@@ -47,7 +47,9 @@ The RTL is frozen at commit ``c81a5bc``, whose RTL every later commit keeps.
 The freeze rests on the testbench passing at both levels with 100% of the
 slice's lines and branches and 99.3% of the top's lines and 98.4% of its
 branches covered. A later change of the RTL needs a reason from a report, a
-review or a failing test, written in its commit.
+review or a failing test, written in its commit. Commit ``0f4ce5e`` changed
+the output FIFO after the freeze, so that its read handshake reaches no clock
+gate, for the setup miss that the slice's first sign-off run reported.
 
 Units
 =====

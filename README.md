@@ -48,9 +48,11 @@ typical-only timing views, so they are estimates.
 
 ## Status
 
-The RTL is frozen at commit `c81a5bc` (coverage and mutant figures above).
+The RTL was frozen at commit `c81a5bc` (coverage and mutant figures above).
 A later RTL change needs a reason from a report, a review or a failing test,
-written in its commit.
+written in its commit. One change has been made since: `0f4ce5e` reads the
+output FIFO through a pointer, because the slice's first sign-off run found the
+ready input timed into the FIFO's clock gates.
 
 Closed: the specification, interface and review table; the reference model;
 the RTL of both levels at full size; the testbench with twelve runs, passing on
