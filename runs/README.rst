@@ -25,6 +25,7 @@ slice-06-scan-enable   slice  global route  -26.7   -913      +8.1 (FF)   0     
 top-03-scan-enable     top    global route  -46.1   -638      -23.3 (SS)  0         n/a    68.9%
 slice-07-end-block     slice  hand-off      -14.3   -75.7     +5.6 (FF)   0         0      7,555 um2, 58%
 top-04-standing-rams   top    hand-off      -190.0  -40,239   +9.9 (FF)   0         0      62%
+slice-08-fifo-ports    slice  hand-off      +4.9    0         +4.3 (FF)   0         0      7,619 um2, 57%
 =====================  =====  ============  ======  ========  ==========  ========  =====  =================
 
 The router's count in slice-03 is the one it ended with after 12 rounds, and
@@ -51,6 +52,8 @@ top-04 ran on the routed hand-off views of slice-07.
   top-03 too.
 * ``slice-07-end-block.rst``: the standing regfile block at the west end,
   routed to the hand-off views.
+* ``slice-08-fifo-ports.rst``: the pointer-read FIFO, port buffers and fitted RC.
+* ``slice-signoff-01.rst``: the first whole sign-off run of the slice.
 * ``top-04-standing-rams.rst``: the standing bitmap macros in a taller band,
   routed on the slice's hand-off views.
 
