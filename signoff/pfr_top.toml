@@ -132,9 +132,9 @@ lib  = { slow = "$slice_dir/pfr_slice_ss.lib", typical = "$slice_dir/pfr_slice_t
 # ----------------------------------------------------------------------------
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
 stage  = "layout"
-reason = "scan flops are swapped in and stitched by the layout flow, and the RTL ties scan_out low"
+reason = "scan flops are swapped in and stitched by the layout flow, which also feeds each slice's scan inputs through a lockup latch, and the RTL ties scan_out low"
 
 # ----------------------------------------------------------------------------
 # Clock domain crossings
@@ -184,5 +184,10 @@ reason = "command bits and staging registers are held while a command is in flig
 # ----------------------------------------------------------------------------
 [[allow]]
 what   = "unread_input"
-names  = ["ahb_hburst", "ahb_hprot"]
-reason = "every beat is decoded alone, so the burst type is not needed, and the registers have no protection control"
+names  = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "every beat is decoded alone, so the burst type and the difference between NONSEQ and SEQ are not needed, and the registers have no protection control"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches, open while the shift clock is low, join each core chain to the next slice across the partition boundary"
