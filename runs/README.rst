@@ -26,6 +26,7 @@ top-03-scan-enable     top    global route  -46.1   -638      -23.3 (SS)  0     
 slice-07-end-block     slice  hand-off      -14.3   -75.7     +5.6 (FF)   0         0      7,555 um2, 58%
 top-04-standing-rams   top    hand-off      -190.0  -40,239   +9.9 (FF)   0         0      62%
 slice-08-fifo-ports    slice  hand-off      +4.9    0         +4.3 (FF)   0         0      7,619 um2, 57%
+top-05-slice-views     top    hand-off      -2.4    -7.2      +7.1 (FF)   2         0      64,357 um2, 63%
 =====================  =====  ============  ======  ========  ==========  ========  =====  =================
 
 The router's count in slice-03 is the one it ended with after 12 rounds, and
@@ -54,6 +55,7 @@ top-04 ran on the routed hand-off views of slice-07.
   routed to the hand-off views.
 * ``slice-08-fifo-ports.rst``: the pointer-read FIFO, port buffers and fitted RC.
 * ``slice-signoff-01.rst``: the first whole sign-off run of the slice.
+* ``top-05-slice-views.rst``: the top on slice-08's views, nearly closed.
 * ``top-04-standing-rams.rst``: the standing bitmap macros in a taller band,
   routed on the slice's hand-off views.
 
