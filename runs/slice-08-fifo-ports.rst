@@ -7,7 +7,7 @@ a one-hot pointer (RTL ``0f4ce5e``), every switching port gets a buffer in
 placement, and the placement and global-route estimates use the per-layer RC
 fitted to this block's extraction. The column input budgets were raised for
 the band-facing input pins (``c3c38da``). The run was made with ``make
-slice`` at ``21c17b4``.
+slice`` at ``a47db11``.
 
 1 Report
 --------

@@ -3,7 +3,7 @@ top-05-slice-views
 
 The top was rebuilt with ``make top`` on the hand-off views of slice-08
 (pointer-read FIFO, port buffers, fitted layer RC, column input budgets of
-560 ps in and 605 ps out), at ``eca2c26``.
+560 ps in and 605 ps out), at ``21c17b4``.
 
 1 Report
 --------
