@@ -102,7 +102,7 @@ check-xprop-netlist-pfr_slice check-xprop-netlist-pfr_top: check-xprop-netlist-%
 
 check-xprop: check-xprop-pfr_top check-xprop-pfr_slice
 
-# A copy of the RTL loses the reset of the output FIFO's occupancy. The
+# A copy of the RTL loses the reset of the output FIFO's count. The
 # target passes only when the bench reports unknown control outputs.
 XPROP_BAD_DIR := $(CHECK_DIR)/xprop_bad
 XPROP_PATCH   := tests/cases/xprop_bad/out_fifo_no_reset.patch
