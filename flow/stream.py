@@ -3,12 +3,20 @@
 # ----------------------------------------------------------------------------
 import fnmatch
 import os
+import struct
 import sys
 
 import pya
 
 PIN_DATATYPE = 251
 DRAWN_DATATYPE = 0
+
+
+# KLayout ends with status 0 and drops the text of sys.exit("..."), so the
+# message is printed first and the status given as a number.
+def fail(message):
+    print(f"stream: {message}", file=sys.stderr)
+    sys.exit(1)
 
 
 def read_layer_map(path):
@@ -20,13 +28,32 @@ def read_layer_map(path):
     return layer_map
 
 
-def read_def(def_file, lefs, layer_map):
-    # The LEF paths count from the DEF's folder, as they would in the
-    # technology file, or the vias of the routes are lost.
-    def_dir = os.path.dirname(os.path.abspath(def_file))
+def gds_dbu(path):
+    with open(path, "rb") as stream:
+        while True:
+            header = stream.read(4)
+            if len(header) < 4:
+                fail(f"{path}: no UNITS record")
+            length, record = struct.unpack(">HH", header)
+            body = stream.read(length - 4)
+            if record == 0x0305:
+                meters = body[8:16]
+                exponent = (meters[0] & 0x7F) - 64
+                mantissa = int.from_bytes(meters[1:], "big") / 2**56
+                return round(mantissa * 16**exponent * 1e6, 9)
+
+
+def read_def(def_file, lefs, layer_map, dbu):
+    # LEFs are passed by their real paths. The reader resolves a relative one
+    # from the DEF's folder, where ".." leaves the linked build folder, and a
+    # LEF it can't find costs every via and cell view with only a warning.
+    missing = [lef for lef in lefs if not os.path.isfile(lef)]
+    if missing:
+        fail(f"missing LEF: {' '.join(missing)}")
     options = pya.LoadLayoutOptions()
     config = options.lefdef_config
-    config.lef_files = [os.path.relpath(os.path.abspath(lef), def_dir) for lef in lefs]
+    config.dbu = dbu
+    config.lef_files = [os.path.realpath(lef) for lef in lefs]
     config.read_lef_with_def = False
     config.layer_map = layer_map
     config.create_other_layers = False
@@ -42,12 +69,7 @@ def read_def(def_file, lefs, layer_map):
     config.produce_placement_blockages = False
     config.produce_regions = False
     layout = pya.Layout()
-    cwd = os.getcwd()
-    os.chdir(def_dir)
-    try:
-        layout.read(os.path.basename(def_file), options)
-    finally:
-        os.chdir(cwd)
+    layout.read(os.path.realpath(def_file), options)
     return layout
 
 
@@ -61,12 +83,38 @@ def lef_macros(lefs):
     return names
 
 
+def same_shapes(layout, cell, other_layout, other_cell):
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        other_index = other_layout.find_layer(info)
+        region = pya.Region(cell.begin_shapes_rec(index))
+        other = pya.Region()
+        if other_index is not None:
+            other = pya.Region(other_cell.begin_shapes_rec(other_index))
+        if not (region ^ other).is_empty():
+            return False
+    for index in other_layout.layer_indexes():
+        if layout.find_layer(other_layout.get_info(index)) is None:
+            if not other_cell.bbox_per_layer(index).empty():
+                return False
+    return True
+
+
 def main():
-    def_file = DEF_FILE
-    output = OUTPUT
-    layer_map = read_layer_map(LAYER_MAP)
-    layout = read_def(def_file, LEFS, layer_map)
+    # ---- database unit ------------------------------------------------------
+    # Reading a GDS into a layout takes over the file's database unit without
+    # scaling what is already there. The DEF is therefore read in the unit of
+    # the kit's GDS (0.25 nm), and every GDS must share it.
+    units = {gds: gds_dbu(gds) for gds in GDS_FILES}
+    dbu = units[GDS_FILES[-1]]
+    odd = [f"{gds} ({unit} um)" for gds, unit in units.items() if unit != dbu]
+    if odd:
+        fail(f"database unit differs from {dbu} um: {' '.join(odd)}")
+
+    # ---- routed level -------------------------------------------------------
+    layout = read_def(DEF_FILE, LEFS, read_layer_map(LAYER_MAP), dbu)
     top = layout.top_cell()
+    masters = lef_macros(LEFS)
 
     # Pin shapes are copied to the drawn metal, so that wires of the level
     # above that end on a pin meet metal here.
@@ -76,25 +124,36 @@ def main():
             drawn = layout.layer(info.layer, DRAWN_DATATYPE)
             top.shapes(drawn).insert(top.shapes(index))
 
+    # ---- cell layouts -------------------------------------------------------
     # Every cell but the top one takes its layout from the GDS files, in the
     # order given, and the first file that holds a cell wins.
     merged = pya.Layout()
-    merged.dbu = layout.dbu
+    merged.dbu = dbu
     skip = pya.LoadLayoutOptions()
     skip.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.SkipNewCell
     for gds in GDS_FILES:
         merged.read(gds, skip)
 
-    masters = lef_macros(LEFS)
+    # A via of this level that a block's GDS already holds under the same
+    # name but with other shapes is renamed, or the block's would replace it.
+    for cell in layout.each_cell():
+        if cell.name in masters or cell.cell_index() == top.cell_index():
+            continue
+        if merged.has_cell(cell.name):
+            if not same_shapes(layout, cell, merged, merged.cell(cell.name)):
+                cell.name = f"{top.name}_{cell.name}"
+
     for cell in layout.each_cell():
         if cell.name in masters:
             cell.clear()
-    abstract = output + ".def.gds"
+    abstract = OUTPUT + ".def.gds"
     options = pya.SaveLayoutOptions()
     options.format = "GDS2"
     layout.write(abstract, options)
     merged.read(abstract, skip)
     os.remove(abstract)
+    if merged.dbu != dbu:
+        fail(f"database unit changed to {merged.dbu} um in the merge")
 
     # The kits' files hold every cell of their libraries: those not used
     # here are dropped with the other top cells.
@@ -110,12 +169,13 @@ def main():
             if not any(fnmatch.fnmatch(cell.name, pattern) for pattern in EMPTY_CELLS):
                 missing.append(cell.name)
     if missing:
-        sys.exit(f"no layout for {len(missing)} cell(s): {' '.join(sorted(missing)[:20])}")
+        fail(f"no layout for {len(missing)} cell(s): {' '.join(sorted(missing)[:20])}")
 
     options = pya.SaveLayoutOptions()
     options.format = "GDS2"
-    merged.write(output, options)
-    print(f"stream: {output} with {sum(1 for _ in merged.each_cell())} cells")
+    merged.write(OUTPUT, options)
+    cells = sum(1 for _ in merged.each_cell())
+    print(f"stream: {OUTPUT} with {cells} cells, database unit {dbu} um")
 
 
 # KLayout hands the values given with -rd over as globals.
