@@ -56,6 +56,8 @@ top-04 ran on the routed hand-off views of slice-07.
 * ``slice-08-fifo-ports.rst``: the pointer-read FIFO, port buffers and fitted RC.
 * ``slice-signoff-01.rst``: the first whole sign-off run of the slice.
 * ``top-05-slice-views.rst``: the top on slice-08's views, nearly closed.
+* ``top-signoff-01.rst``: the first whole sign-off run of the top.
+* ``slice-signoff-02.rst``: timing and decks of slice-08 at sign-off.
 * ``top-04-standing-rams.rst``: the standing bitmap macros in a taller band,
   routed on the slice's hand-off views.
 

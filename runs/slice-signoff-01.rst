@@ -40,19 +40,20 @@ lack the input and output buffers that the electrical check asks for.
 
 The figures of the run are listed below.
 
-================  ==============
-Figure            Value
-================  ==============
-Setup slack       -15.4 ps (func, SS)
-Hold slack        +4.9 ps
-Cells (synth)     25,493
-Cell area         5,651.6 um2
-Die area          13,243 um2
-Wire length       285,320 um
-Power             17.6 mW
-Bench             15 of 15 runs
-Coverage, mutants pass
-================  ==============
+=====================  ==================
+Figure                 Value
+=====================  ==================
+Setup slack            -15.4 ps (func, SS)
+Hold slack             +4.9 ps
+Cells (synthesis)      25,493
+Cell area              5,651.6 um2
+Die area               13,243 um2
+Wire length            285,320 um
+Power                  17.6 mW
+Static drop            0.15%
+Bench                  15 of 15 runs
+Coverage, mutants      pass
+=====================  ==================
 
 4 Outcome
 ---------
