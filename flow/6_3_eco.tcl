@@ -37,11 +37,24 @@ proc net_states {} {
 set before [net_states]
 
 # ---- repair -----------------------------------------------------------------
-# A hold margin just under zero keeps the repair to the ends that miss,
-# where a margin of zero would also pad every end that meets narrowly.
+# The sign-off extraction read a few ps less hold than this one on the
+# column inputs, so the repair keeps a small margin of its own. Slew is
+# repaired first, since detailed routing can lengthen a net past its limit.
+set eco_hold_margin 5
+
+# The nets that feed several macros were kept whole for placement and
+# routing. Here they are released, so that repair can buffer the few whose
+# slew the routed wire has pushed past the limit.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isDoNotTouch] && ![$net isSpecial]} {
+    $net setDoNotTouch 0
+  }
+}
+
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin -1 -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 
 set touched {}
