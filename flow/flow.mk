@@ -14,7 +14,7 @@ PNR_THREADS ?= $(if $(filter-out -j1,$(filter -j%,$(MAKEFLAGS))),4,8)
 # Stage inputs
 # ----------------------------------------------------------------------------
 FLOW_COMMON := $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/settings/common.tcl $(FLOW_DIR)/report.tcl \
-               $(FLOW_DIR)/tech/asap7.tcl $(FLOW_DIR)/tech/layer_rc.tcl $(FLOW_DIR)/tech/cells.tcl \
+               $(FLOW_DIR)/tech/asap7.tcl $(FLOW_DIR)/tech/layer_rc_pfr_slice.tcl $(FLOW_DIR)/tech/layer_rc_pfr_top.tcl $(FLOW_DIR)/tech/cells.tcl \
                $(FLOW_DIR)/tech/gates.tcl
 
 # The top reads the slice through its routed hand-off views. With

@@ -7,7 +7,7 @@ RC_STAGE    ?= 6_final
 RC_DB       ?= $(BUILD)/$(RC_LEVEL)/$(RC_STAGE).odb
 RC_SDC      ?= $(BUILD)/$(RC_LEVEL)/1_synth.sdc
 RC_DIR      ?= $(BUILD)/$(RC_LEVEL)/rc_$(RC_STAGE)
-RC_LAYER_RC ?= $(FLOW_DIR)/tech/layer_rc.tcl
+RC_LAYER_RC ?= $(FLOW_DIR)/tech/layer_rc_$(RC_LEVEL).tcl
 RC_BAD      := tests/cases/layer_rc_bad/layer_rc.tcl
 RC_RULES    := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 RC_CORNER   ?= SS
@@ -52,7 +52,7 @@ $(RC_DIR)/wires.csv: $(RC_DIR)/extracted.spef ;
 layer-rc: $(RC_DIR)/wires.csv $(RC_DIR)/extracted.spef
 	$(PYTHON) $(FLOW_DIR)/rc/fit.py --wires $(RC_DIR)/wires.csv --spef $(RC_DIR)/extracted.spef \
 	  --defaults $(FLOW_HOME)/platforms/asap7/setRC.tcl --source "$(RC_LEVEL) at $(RC_STAGE)" \
-	  --output $(FLOW_DIR)/tech/layer_rc.tcl --report $(RC_DIR)/fit.rpt
+	  --output $(FLOW_DIR)/tech/layer_rc_$(RC_LEVEL).tcl --report $(RC_DIR)/fit.rpt
 
 # ----------------------------------------------------------------------------
 # Correlation

@@ -55,9 +55,11 @@ foreach view_corner $corners {
 }
 
 # ---- layer RC ---------------------------------------------------------------
-# Per-layer values fitted to this block's own extraction (flow/rc). The
-# layers the slice does not route keep the platform's values in that file.
-source $flow_dir/tech/layer_rc.tcl
+# Per-layer values fitted to each level's own extraction (flow/rc). The
+# slice's long-range wires are few and the top's are most of its load, so
+# each level keeps a fit of its own. Layers a level does not route keep the
+# platform's values in its file.
+source $flow_dir/tech/layer_rc_$level.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 # Clock nets go on M5 and above, whose resistance is well under the
