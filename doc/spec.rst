@@ -500,15 +500,23 @@ row-ID packer and the bitmap macros east of the keep-out.
 Macros
 ------
 
-A strip 36 um tall cannot pass its data flow beside a macro 28 um tall, so
-the eight dictionary macros of a slice are rotated to 28.0 x 8.36 um and
-placed in one row along the slice's outer edge (the edge away from the band),
-pins facing the logic, one lane a macro in lane order. The row takes
-224 um of the 360 um width. A gap of 2 um is left between the macro row and
-the outer edge for the supply (section 8), so 25.6 um of the strip's height
-remain for logic beside the row. The two bitmap macros are rotated the same
-way to 84.0 x 33.25 um and placed side by side east of the keep-out, where
-the band offers 208 um of width and 69 um of height.
+The macros stand, with their pins on the M4 edge that the kit's layout gives
+them. Turned by 90 degrees, their M4 pins at a 96 nm pitch would line up
+along M4's preferred direction and break its minimum-area and rectangle rules
+at every neighbouring pin (the Murchison-PFR Design Review, finding 11). The
+eight dictionary macros of a slice stand back to back in pairs, in one block
+of about 92 x 28 um at the west end of the strip against its outer edge, and
+each pair shares a 6 um pin channel. No horizontal track crosses a standing
+macro below M5, so only the macros' own nets use the rows above the block,
+and the column input pins stand on the band-facing edge just east of the
+block. Each macro has one tie cell for its write mask, and the nets shared by
+several macros are kept whole through placement and routing.
+
+The two bitmap macros stand back to back in the band east of the keep-out.
+The band is therefore as tall as the larger of the keep-out rule and the
+macro height with its gaps (84 um plus 2 um above and below). At 47% starting
+utilization and 1.5:1, the routed die is 393.6 x 261.4 um, the strips are
+385.3 x 35.1 um and the band is 88.9 um tall.
 
 Pins
 ----
@@ -523,8 +531,8 @@ The pin sides are listed below.
      - Side
      - Notes
    * - Slice ``in_*``
-     - west
-     - 260 pins in 36 um, on M2 and M4
+     - band-facing
+     - 261 pins just east of the macro block
    * - Slice ``out_*``
      - east
      - 263 pins in 36 um, on M2 and M4
@@ -646,10 +654,10 @@ macro rests on its typical-only view, so both are estimates.
      - Measured
    * - Cells, slice
      - 27,000 (limit 54,000)
-     - 25,501 after synthesis (20,677 logic)
+     - 24,781 after synthesis
    * - Cells, top without slices
      - 16,000 (limit 32,000)
-     - 15,446 after synthesis (11,326 logic)
+     - 14,509 after synthesis
    * - ``LANES``
      - 8 (6 to 8 allowed)
      - 8
@@ -661,19 +669,19 @@ macro rests on its typical-only view, so both are estimates.
      - 46.98%
    * - Channels
      - 12 um at most
-     - 11.96 um
+     - 11.99 um
    * - Die (first estimate)
      - 368 x 245 um
-     - 382.3 x 254.9 um after synthesis
+     - 393.6 x 261.4 um, routed
    * - SLVT cells
      - 32% at most
-     - 3.5% slice, 1.3% top after synthesis
+     - 4.7% slice, 11.5% top, routed
    * - Setup and hold
      - met at SS with 5% OCV, hold also at FF
-     - +15.6 ps slice, -10.1 ps top at placement (SS)
+     - setup +19.5 ps slice, +76.8 ps top (SS); hold +1.8 ps slice, +6.5 ps top (FF), at sign-off
    * - Static IR drop
      - 1% slice plus 2% top
-     - not measured before routing
+     - 0.15% slice, 0.84% top, at sign-off
    * - Latency
      - 16 cycles at most (11 in the pipeline)
      - 12 cycles (testbench)

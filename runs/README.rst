@@ -58,6 +58,7 @@ top-04 ran on the routed hand-off views of slice-07.
 * ``top-05-slice-views.rst``: the top on slice-08's views, nearly closed.
 * ``top-signoff-01.rst``: the first whole sign-off run of the top.
 * ``slice-signoff-02.rst``: timing and decks of slice-08 at sign-off.
+* ``slice-signoff-03.rst``: timing of slice-08 after the ECO repair, met.
 * ``top-04-standing-rams.rst``: the standing bitmap macros in a taller band,
   routed on the slice's hand-off views.
 

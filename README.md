@@ -10,69 +10,76 @@ compaction, compacts row IDs, stores the row group's selection bitmap in two
 256x256 macros and hosts the AHB-Lite registers. The specification is
 `doc/spec.rst` and the interface `doc/interface.rst`.
 
-![Placed top level](runs/top-place.png)
+![Routed top level](runs/top-route.png)
 
-The picture shows the placed top: four slice strips, the band between slices
-1 and 2 with the monitor keep-out and the two bitmap macros, and the
-partition channels.
+The picture shows the routed top: four slice strips, the band between slices
+1 and 2 with the monitor keep-out west of the two standing bitmap macros, and
+the partition channels.
 
-**The design is not signed off.** Both levels are placed at full size. Routing
-is blocked by the macros' pin access (see Status), so no level has a GDS, and
-no whole sign-off run has been made.
+**The design is not signed off.** Both levels are routed to GDS with zero
+router violations. The top has had one whole sign-off run and the slice two
+runs, and the items still open are listed under Status.
 
 ## Targets and measured results
 
-Each figure names the run that made it and the commit it ran on. Figures from
-placement use estimated wires, and every macro figure rests on the macros'
-typical-only timing views, so they are estimates.
+Each figure names the run that made it and the commit it ran on. Every
+figure that includes a macro rests on the macros' typical-only timing views,
+so it is an estimate. Records of the runs are in `runs/`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 1.1 GHz (0.909 ns) at SS, setup and hold met with 5% OCV, hold also at FF | placed WNS +15.6 ps (slice), -10.1 ps (top, `rst_n` to `out0_valid`); no routed timing yet | `make place`, `7418631` |
+| Setup at SS with 5% OCV | met | top +76.8 ps; slice +19.5 ps | `runs/top-signoff-01.rst`, `runs/slice-signoff-03.rst`, `fc458c1` |
+| Hold at SS and FF | met | top +6.5 ps (FF); slice +1.8 ps (FF) | `runs/top-signoff-01.rst`, `runs/slice-signoff-03.rst`, `fc458c1` |
 | Placed WNS within 5% of the period | -45 ps or better | +15.6 ps slice, -10.1 ps top | `make place`, `7418631` |
-| Throughput | 99% of `LANES` rows per cycle per column | 7,989 rows per 1,000 cycles (99.9%) | bench `+test=workload`, `272fca0` |
-| Latency, input beat to output | at most 16 cycles | 12 cycles | bench `+test=workload`, `+test=widths`, `272fca0` |
+| Throughput | 99% of `LANES` rows per cycle per column | 7,989 rows per 1,000 cycles (99.9%) | bench `+test=workload` |
+| Latency, input beat to output | at most 16 cycles | 12 cycles | bench `+test=workload`, `+test=widths` |
 | `LANES` | 6 to 8, planned 8 | 8 | `runs/synth-01-size.rst` |
-| Slice size | about 27,000 cells | 25,501 cells (20,677 logic) | `runs/synth-01-size.rst`, `d657750` |
-| Top size, slices excluded | about 16,000 cells | 15,446 cells (11,326 logic) | `runs/synth-01-size.rst`, `d657750` |
-| Macros | 34 | 34 (8 per slice, 2 at the top) | synthesis, `d657750` |
-| Partition starting utilization | 47% | 46.98% | floorplan, `make place`, `7418631` |
-| Channels between partitions | at most 12 um | 11.96 um | floorplan, `7418631` |
-| SLVT share | at most 32% of cells | 3.5% slice, 1.3% top after synthesis | synthesis, `d657750` |
-| Static IR drop | 1% slice plus 2% top | not measured (no routed layout) | |
-| Packer fill update and slot write | one cycle | one cycle in RTL, no timing exception | `rtl/pfr_packer.sv` |
-| Layer RC correlation | within 4% of the period at 95% of the worst 1,000 endpoints | not measured (no routed layout) | |
-| Stage margins | set from this block's runs | not set yet | |
-| Mutants | 85% of 30, 70% of 20 in control logic | top 27 of 30 and 16 of 20; slice passes | sign-off `mutants`, `d014ccb` |
-| Coverage | 90% of lines and branches | top 99.3% and 98.4%; slice 100% and 100% | sign-off `coverage`, `d014ccb` |
+| Slice size | about 27,000 cells | 24,781 cells after synthesis | `make synth`, `0f4ce5e` |
+| Top size, slices excluded | about 16,000 cells | 14,509 cells after synthesis | `make synth`, `0f4ce5e` |
+| Macros | 34 | 34 (8 per slice, 2 at the top) | synthesis |
+| Partition starting utilization | 47% | 47% | floorplan check, `ad80e67` |
+| Channels between partitions | at most 12 um | 11.99 um | floorplan check, `ad80e67` |
+| SLVT share | at most 32% of cells | 4.7% slice, 11.5% top (routed) | `make check-targets`, `fc458c1` |
+| Static IR drop | 1% slice plus 2% top | 0.15% slice, 0.84% top | `runs/slice-signoff-01.rst`, `runs/top-signoff-01.rst` |
+| Packer fill update and slot write | one cycle | one cycle, no timing exception | `rtl/pfr_packer.sv` |
+| Layer RC correlation | 95% of the worst 1,000 endpoints within 36.4 ps | 35.0 ps slice, 22.5 ps top | `make rc-correlation`, `710bddc` |
+| Stage margins | set from this block's runs | placement 0, CTS 10 ps, global route 5 ps, hold 8 ps; not yet derived from a closed run | `flow/settings/common.tcl` |
+| Mutants | 85% of 30, 70% of 20 in control logic | top 27 of 30 and 16 of 20 or better; slice passes | sign-off `mutants` |
+| Coverage | 90% of lines and branches | top 99.3% and 98.4%; slice 100% and 100% | sign-off `coverage` |
+| DRC and LVS | no class of error beyond a stock block's | pass at both levels with the corrected stream step | `runs/top-signoff-01.rst`, `runs/slice-signoff-02.rst` |
 
 ## Status
 
-The RTL was frozen at commit `c81a5bc` (coverage and mutant figures above).
-A later RTL change needs a reason from a report, a review or a failing test,
-written in its commit. One change has been made since: `0f4ce5e` reads the
-output FIFO through a pointer, because the slice's first sign-off run found the
-ready input timed into the FIFO's clock gates.
+The RTL was frozen at commit `c81a5bc`. A later RTL change needs a reason
+from a report, a review or a failing test, written in its commit. One change
+has been made since: `0f4ce5e` reads the output FIFO through a pointer,
+because the slice's first sign-off run found the ready input timed into the
+FIFO's clock gates.
 
-Closed: the specification, interface and review table; the reference model;
-the RTL of both levels at full size; the testbench with twelve runs, passing on
-the RTL at both levels; constraints by mode; synthesis; floorplan, power grid,
-scan swap and stitching, and placement of both levels; the slice's placed
-netlist proved equal to its RTL; coverage and the mutant draws at both
-levels; scan shift through every chain of the placed netlists and the reset
-X-propagation check; the per-layer RC fit and the correlation check, so far
-on a routed slice of an earlier floorplan.
+Closed: the specification, interface, review table and integration notes;
+the reference model; the RTL of both levels at full size; the testbench with
+twelve runs, with coverage and both mutant draws passing at both levels;
+constraints by mode; synthesis, floorplan, power grid, scan, clock trees,
+routing, ECO, GDS and hand-off views of both levels under make; the scan
+shift, X-propagation, floorplan, SLVT and routing-layer checks; the layer RC
+fit and its correlation check.
 
 Open, each listed with its figure in `signoff/pending`:
 
-- The dictionary macros cannot be routed where the first floorplan put them. Turned by
-  90 degrees, their M4 pins line up along M4's preferred direction and break
-  its minimum-area and rectangle rules (`runs/slice-03-regfile-pins.rst`).
-  Standing macros in one row overflow the strip (`runs/slice-04-standing.rst`).
-  The bitmap macros at the top have the same fault (`runs/top-02-ram-pins.rst`).
-  A floorplan with standing macros is being derived.
-- Clock trees, routing, GDS, hand-off views, IR drop, DRC, LVS and the whole
-  sign-off run at each level.
+- The plan's turned macros could not be routed, so every macro stands and
+  the slice's column input moved to its band-facing edge
+  (`doc/design_review.rst`, finding 11).
+- Slice: timing, slew and routing pass at sign-off after the ECO repair
+  (`runs/slice-signoff-03.rst`); a whole run on that layout is still to be
+  made, and the top has not been rebuilt on its new views.
+- Top: 24 hold buffers left on the slices' old scan-chain nets by the
+  stitching; the crossing check does not accept the reset synchronizers'
+  immediate assertion into logic; equivalence on the 32 rewired slice scan
+  inputs awaits a run with the updated configuration; the decks of the whole
+  run read the GDS of the faulty stream step.
+- Flat timing across the levels has not been run on the routed layouts.
+- The stage margins are the flow's starting values, not yet derived from the
+  run records.
 
 ## Building and testing
 
