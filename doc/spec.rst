@@ -564,9 +564,8 @@ Power grid and IR drop
 ======================
 
 Slices route signals on M1 to M5, with the M1 and M2 rails and M5 straps as
-their supply pins. A rotated macro's M4 supply stripes run parallel to M5,
-so the M5 straps lie along them, stop short of the pin edge, and join an M4
-rail pair in the 2 um gap between the macro row and the slice's outer edge.
+their supply pins. A standing macro's M4 supply stripes run across M5, so
+the slice's M5 straps cross them directly over the macro block.
 The top routes signals to M7, and M8 and M9 carry the supply mesh, fed from
 the chip's bumps.
 
