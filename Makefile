@@ -119,9 +119,21 @@ early-%: $$(EARLY_DB.$$*)
 	$(SIGNOFF) run signoff/$*.toml --early $< -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*.early
 
 # The whole command, level by level, the slice first.
-signoff:
-	$(SIGNOFF) run signoff/pfr_slice.toml -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/pfr_top.toml -j $(SIGNOFF_JOBS)
+# Both levels from their sources to the hand-off views, then the command at
+# each level, slice first, and the project's own checks on the final
+# netlists. Every step runs, and the target fails if any of them failed.
+SIGNOFF_STEPS = \
+	"$(SIGNOFF) run signoff/pfr_slice.toml -j $(SIGNOFF_JOBS)" \
+	"$(SIGNOFF) run signoff/pfr_top.toml -j $(SIGNOFF_JOBS)" \
+	"$(MAKE) checks CHECK_STAGE=6_final" \
+	"$(MAKE) check-targets flat-timing" \
+	"$(MAKE) rc-correlation RC_LEVEL=pfr_slice" \
+	"$(MAKE) rc-correlation RC_LEVEL=pfr_top"
+
+signoff: slice top
+	@failed=0; for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; $$step || { echo "== failed: $$step"; failed=1; }; \
+	done; exit $$failed
 
 .PHONY: bench early signoff
 

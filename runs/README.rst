@@ -59,6 +59,7 @@ top-04 ran on the routed hand-off views of slice-07.
 * ``top-signoff-01.rst``: the first whole sign-off run of the top.
 * ``slice-signoff-02.rst``: timing and decks of slice-08 at sign-off.
 * ``slice-signoff-03.rst``: timing of slice-08 after the ECO repair, met.
+* ``rc-01-correlation.rst``: the layer RC fits against extraction at both levels.
 * ``top-04-standing-rams.rst``: the standing bitmap macros in a taller band,
   routed on the slice's hand-off views.
 
