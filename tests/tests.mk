@@ -23,7 +23,7 @@ MACRO_MODELS := rtl/macros/fakeregfile_64x64.sv rtl/macros/fakeram7_256x256.sv
 SEQ_MODEL    := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # ----------------------------------------------------------------------------
-# Helpers
+# Common functions
 # ----------------------------------------------------------------------------
 # $(call need_files,FILES)
 need_files = for file in $(1); do \
