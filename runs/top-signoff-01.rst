@@ -2,8 +2,11 @@ top-signoff-01
 ==============
 
 The first whole sign-off run of the top was made on the layout of top-05,
-on the hand-off views of slice-08, with the configuration of ``2beaa4b``. It
-took over an hour on 6 cores, most of it in the DRC deck.
+on the hand-off views of slice-08, with the configuration of ``2beaa4b``.
+Every check but the DRC deck had finished after 68 minutes on 6 cores; the
+DRC deck, reading the GDS of the faulty stream step, was still running when
+this record was written, so its verdict here is taken from the separate
+DRC and LVS run on the corrected GDS of the same layout.
 
 1 Report
 --------

@@ -17,8 +17,10 @@ The picture shows the routed top: four slice strips, the band between slices
 the partition channels.
 
 **The design is not signed off.** Both levels are routed to GDS with zero
-router violations. The top has had one whole sign-off run and the slice two
-runs, and the items still open are listed under Status.
+router violations. The slice has had one whole sign-off run and two partial
+ones; the top's whole run finished every check but the DRC deck, which was
+judged by a separate run on the corrected GDS. The items still open are
+listed under Status.
 
 ## Targets and measured results
 
