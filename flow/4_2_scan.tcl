@@ -165,6 +165,49 @@ proc remove_dead_drivers {net} {
   }
 }
 
+proc has_driver {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Buffers left without a driver are removed, forward to the first cell that
+# is not one.
+proc remove_undriven_loads {net} {
+  if {$net eq "NULL" || [has_driver $net] || [llength [$net getBTerms]] > 0} {
+    return
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match $::repair_buffer_pattern [[$inst getMaster] getName]]} {
+      return
+    }
+    lappend loads $inst
+  }
+  set outputs {}
+  foreach inst $loads {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend outputs [[$iterm getNet] getName]
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+  foreach name $outputs {
+    remove_undriven_loads [$::block findNet $name]
+  }
+}
+
 # The port's net is taken from its tie and driven by a buffer from the chain.
 proc drive_scan_out {port source_net} {
   set bterm [$::block findBTerm $port]
@@ -220,13 +263,24 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set inst [$block findInst $name]
     lappend block_pins [$inst findITerm $scan_in] [$inst findITerm $scan_out]
   }
+  set old_nets {}
   foreach iterm $block_pins {
     set old_net [$iterm getNet]
     if {$old_net ne "NULL"} {
       $iterm disconnect
-      if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
-        odb::dbNet_destroy $old_net
-      }
+      lappend old_nets [$old_net getName]
+    }
+  }
+  # Buffers that placement repair put between the pins go with them.
+  foreach name [lsort -unique $old_nets] {
+    set old_net [$block findNet $name]
+    if {$old_net eq "NULL"} {
+      continue
+    }
+    if {![has_driver $old_net]} {
+      remove_undriven_loads $old_net
+    } else {
+      remove_dead_drivers $old_net
     }
   }
 
