@@ -163,9 +163,10 @@ set_false_path -hold -from [get_clocks clk] -to $status_sync
 # ----------------------------------------------------------------------------
 # Asynchronous reset
 # ----------------------------------------------------------------------------
-# rst_n asserts asynchronously into the core reset synchronizer and is
-# released through it. In shift mode the synchronizer is bypassed and rst_n
-# reaches the registers' reset logic directly, within one shift period.
+# rst_n can change at any time and enters the core reset synchronizer, which
+# passes both its assertion and its release. In shift mode the synchronizer
+# is bypassed and rst_n reaches the registers' reset logic directly, within
+# one shift period.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] $clk_period
 # rst_n has no clock, so it has no hold check
 set_false_path -hold -from [get_ports rst_n]

@@ -32,7 +32,7 @@ The clock, reset and test ports are listed below. ``hclk`` is asynchronous to
 Port             Dir    Width  Description
 ===============  =====  =====  ==================================================
 ``clk``          in     1      Core clock, 0.909 ns (1.1 GHz)
-``rst_n``        in     1      Core reset, active low, asserted asynchronously
+``rst_n``        in     1      Core reset, active low, asynchronous to ``clk``
 ``hclk``         in     1      Register port clock, 2.5 ns (400 MHz)
 ``hresetn``      in     1      Register port reset, active low, released in step
                                with ``hclk``
@@ -433,6 +433,15 @@ the staging registers are copied into that bank in every slice and in the
 top, its LOADED bit is set and NEXT_BANK toggles. Because banks are used in
 order, a refusal means that both banks are loaded.
 
+A commit takes the staging registers as they stood at the end of its CMD
+write. They cannot change until BUSY falls, because staging writes while
+BUSY = 1 are ignored. The core copies them as soon as it sees the request,
+and the commit takes effect (LOADED, NEXT_BANK, the acknowledge) three
+``clk`` cycles later, provided that the request is still raised and
+``hresetn`` has not been asserted meanwhile. Otherwise the copy is never
+used, and the command is discarded with COMMIT_ABORTED set. A commit has
+been carried out, in the sense of section 9, once it has taken effect.
+
 Bank release
 ------------
 
@@ -457,13 +466,16 @@ domain running.
 Core reset
 ----------
 
-``rst_n`` is asserted asynchronously and released through a two-stage
-synchronizer. The internal core reset asserts at once and is released at the
-second rising edge of ``clk`` after ``rst_n`` rises. While it is asserted:
+``rst_n`` can change at any time. Its assertion and its release both pass a
+two-stage synchronizer, so the internal core reset asserts at the second
+rising edge of ``clk`` after ``rst_n`` falls and is released at the second
+rising edge after ``rst_n`` rises. ``rst_n`` must stay low for at least three
+``clk`` cycles with ``clk`` running. Until the internal reset asserts, the
+ports work normally. While it is asserted:
 
 * No stream port accepts or presents a transfer. Every ``in{c}_ready``,
-  ``out{c}_valid``, ``rid_valid`` and ``bmp_valid`` is held low, so no
-  transfer completes in the cycle the reset asserts either.
+  ``out{c}_valid``, ``rid_valid`` and ``bmp_valid`` is held low from the
+  clock edge at which the internal reset asserts.
 * Rows in flight and beats waiting in the output buffers are dropped. No
   beat from before the reset appears after it.
 * Both configuration banks are emptied (LOADED0 = LOADED1 = 0), NEXT_BANK

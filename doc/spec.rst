@@ -392,13 +392,16 @@ crossing is bounded to one ``clk`` period and left out of hold timing.
    * - Staging registers into the configuration banks
      - ``hclk`` to ``clk``
      - Qualified by the handshake. Writes are refused while BUSY = 1, so the
-       data is stable while ``cfg_load`` can pulse.
+       data is stable while ``cfg_load`` can pulse. A load takes effect only
+       after three more cycles with the request and ``hreset_core_n`` high,
+       because ``hresetn`` clears the staging registers before either falls
+       in ``clk``.
    * - LOADED0, LOADED1, NEXT_BANK, CORE_RESET, ERROR bits 1 to 7
      - ``clk`` to ``hclk``
      - One ``pfr_sync`` each, independent levels
    * - ``rst_n``
      - into ``clk``
-     - ``pfr_reset_sync``, asynchronous assertion, release after two edges
+     - ``pfr_reset_sync``, assertion and release each after two edges
    * - ``hresetn``
      - into ``clk``
      - ``pfr_reset_sync``, gives ``hreset_core_n``
@@ -406,9 +409,12 @@ crossing is bounded to one ``clk`` period and left out of hold timing.
 Resets
 ------
 
-``rst_n`` is asserted asynchronously. A two-stage synchronizer at the top
-gives ``core_rst_n``, which every ``clk`` register of the top and the slices
-uses as a synchronous reset. ``hresetn`` is released by the fabric in step
+``rst_n`` is asynchronous to ``clk``. A two-stage synchronizer at the top
+passes both its assertion and its release and gives ``core_rst_n``, which
+every ``clk`` register of the top and the slices uses as a synchronous reset.
+Because ``core_rst_n`` changes only at a clock edge, the port gates driven
+from it never cut a valid or ready in mid-cycle, and their paths to the ports
+are timed like any other output. ``hresetn`` is released by the fabric in step
 with ``hclk`` and is used synchronously and directly by every ``hclk``
 register, so an access in the first cycle after its release is taken. A
 second synchronizer gives its copy in ``clk``, ``hreset_core_n``. With
@@ -419,8 +425,8 @@ A reset of one domain alone leaves the other running. A core reset drops
 the rows in flight, empties both configuration banks, restarts the group
 parity and the next bank at 0, restarts the dictionary beat counts, empties
 the bitmap store and clears the ``clk`` error flags. The top gates every
-stream ready and valid with ``core_rst_n``, which asserts at once, so no
-transfer completes as the reset asserts. The dictionary macros keep their
+stream ready and valid with ``core_rst_n``, so no transfer completes once
+the internal reset is asserted. The dictionary macros keep their
 contents, and the AHB registers keep their values. A fabric reset returns
 every ``hclk`` register to its reset value. The core finishes the groups
 it holds, and the LOADED bits, next bank and ``clk`` error flags survive. A

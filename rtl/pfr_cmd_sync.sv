@@ -37,46 +37,97 @@ module pfr_cmd_sync (
   // Handshake
   // ==========================================================================
 
-  // pending marks a request taken in but not yet acted on, with its command
-  // bits captured. held marks one that was already there during a core reset.
-  // A request dropped by hresetn is flagged whatever it held, because hresetn
-  // can clear the command bits before they are captured.
-  logic pending;
-  logic held;
-  logic pending_commit;
-  logic pending_clear;
-  logic act;
-  logic dropped;
+  // A command is captured once the synchronized request has risen, because
+  // the command bits are hclk registers held stable while request is high.
+  // A commit loads the banks at once and takes effect only after
+  // SETTLE_CYCLES more cycles with the request and the hresetn copy still
+  // high. hresetn clears the staging registers a few cycles before either
+  // falls here, so a load that met that change is discarded and flagged.
+  // held marks a request that was already there during a core reset.
+  typedef enum logic [2:0] {
+    CMD_IDLE,
+    CMD_PENDING,
+    CMD_SETTLE,
+    CMD_ACKNOWLEDGE,
+    CMD_DRAIN
+  } cmd_state_t;
 
-  assign act     = pending && request_sync && hreset_core_n;
-  assign dropped = pending && !request_sync;
+  localparam logic [1:0] SETTLE_CYCLES = 2'd3;
 
-  // The command bits are hclk registers held stable while request is high,
-  // so they are captured only once its synchronized copy has risen.
+  cmd_state_t cmd_state;
+  logic [1:0] settle_count;
+  logic       held;
+  logic       pending_commit;
+  logic       pending_clear;
+  logic       load_taken;
+  logic       source_live;
+  logic       act;
+  logic       capture;
+  logic       dropped;
+  logic       abandoned;
+  logic       settled;
+
+  assign source_live = request_sync && hreset_core_n;
+  assign act         = (cmd_state == CMD_PENDING) && source_live;
+  assign capture     = act && !held;
+  assign dropped     = (cmd_state == CMD_PENDING) && !request_sync;
+  assign abandoned   = (cmd_state == CMD_SETTLE) && !source_live;
+  assign settled     = (cmd_state == CMD_SETTLE) && source_live && (settle_count == SETTLE_CYCLES);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      cmd_state      <= request_sync ? CMD_PENDING : CMD_IDLE;
+      settle_count   <= '0;
       acknowledge    <= 1'b0;
-      pending        <= request_sync;
       held           <= request_sync;
       pending_commit <= request_sync && cmd_commit;
       pending_clear  <= request_sync && cmd_clear;
+      load_taken     <= 1'b0;
     end else begin
-      if (acknowledge) begin
-        if (!request_sync) begin
-          acknowledge <= 1'b0;
+      case (cmd_state)
+        CMD_IDLE: begin
+          if (request_sync) begin
+            cmd_state      <= CMD_PENDING;
+            pending_commit <= cmd_commit;
+            pending_clear  <= cmd_clear;
+          end
         end
-      end else if (act) begin
-        acknowledge <= 1'b1;
-        pending     <= 1'b0;
-        held        <= 1'b0;
-      end else if (dropped) begin
-        pending <= 1'b0;
-        held    <= 1'b0;
-      end else if (!pending && request_sync) begin
-        pending        <= 1'b1;
-        pending_commit <= cmd_commit;
-        pending_clear  <= cmd_clear;
-      end
+        CMD_PENDING: begin
+          if (dropped) begin
+            cmd_state <= CMD_IDLE;
+            held      <= 1'b0;
+          end else if (act && held) begin
+            cmd_state   <= CMD_ACKNOWLEDGE;
+            acknowledge <= 1'b1;
+            held        <= 1'b0;
+          end else if (capture) begin
+            cmd_state    <= CMD_SETTLE;
+            settle_count <= '0;
+            load_taken   <= cfg_load;
+          end
+        end
+        CMD_SETTLE: begin
+          if (abandoned) begin
+            cmd_state <= CMD_DRAIN;
+          end else if (settled) begin
+            cmd_state   <= CMD_ACKNOWLEDGE;
+            acknowledge <= 1'b1;
+          end else begin
+            settle_count <= settle_count + 2'd1;
+          end
+        end
+        CMD_ACKNOWLEDGE: begin
+          if (!request_sync) begin
+            cmd_state   <= CMD_IDLE;
+            acknowledge <= 1'b0;
+          end
+        end
+        default: begin
+          if (!request_sync) begin
+            cmd_state <= CMD_IDLE;
+          end
+        end
+      endcase
     end
   end
 
@@ -84,20 +135,17 @@ module pfr_cmd_sync (
   // Commit
   // ==========================================================================
 
-  logic run_command;
   logic commit_now;
   logic refuse_now;
   logic clear_now;
   logic abort_now;
 
-  assign run_command = act && !held;
-  assign clear_now   = run_command && pending_clear;
-  assign commit_now  = run_command && pending_commit && !loaded[next_bank];
-  assign refuse_now  = run_command && pending_commit && loaded[next_bank];
-  assign abort_now   = (act && held && pending_commit) || dropped;
-
-  assign cfg_load = commit_now;
-  assign cfg_bank = next_bank;
+  assign cfg_load   = capture && pending_commit && !loaded[next_bank];
+  assign cfg_bank   = next_bank;
+  assign clear_now  = settled && pending_clear;
+  assign commit_now = settled && load_taken;
+  assign refuse_now = settled && pending_commit && !load_taken;
+  assign abort_now  = (act && held && pending_commit) || dropped || abandoned;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

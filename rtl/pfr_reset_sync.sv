@@ -9,21 +9,17 @@ module pfr_reset_sync (
   output logic rst_out_n
 );
 
-  logic stage1;
-  logic stage2;
+  logic rst_sync_n;
 
-  // Asynchronous assert, release after two clock edges
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
-  end
+  // Assertion and release both pass the synchronizer, so the reset and the
+  // port gates driven from it change only at a clock edge.
+  pfr_sync u_sync (
+    .clk      (clk),
+    .data_in  (rst_in_n),
+    .data_out (rst_sync_n)
+  );
 
   // Test mode drives the raw reset
-  assign rst_out_n = scan_mode ? rst_in_n : stage2;
+  assign rst_out_n = scan_mode ? rst_in_n : rst_sync_n;
 
 endmodule

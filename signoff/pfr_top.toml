@@ -171,7 +171,7 @@ reason = "four-phase command acknowledge, a level held until the request falls"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_cmd_sync.loaded*", "u_cmd_sync.next_bank*", "u_core_reset.stage2*", "u_cmd_sync.commit_refused*", "u_cmd_sync.commit_aborted*", "u_cmd_sync.mismatch*"]
+from   = ["u_cmd_sync.loaded*", "u_cmd_sync.next_bank*", "u_core_reset.u_sync.stage2*", "u_cmd_sync.commit_refused*", "u_cmd_sync.commit_aborted*", "u_cmd_sync.mismatch*"]
 reason = "status and error levels, each read through its own two-flop synchronizer"
 
 [[crossing]]
