@@ -90,10 +90,24 @@ Power
 
 The block has one supply pair, VDD and VSS. The top's mesh is on M8 and M9
 (straps of 1.6 um at an 8.64 um pitch on both layers), joined through M7 and
-M6 to the slices' M5 straps and to the bitmap macros. The chip's bumps land
-on the M9 straps. The static drop budget is 2% at the top and 1% inside
-each slice. The first sign-off run of the slice measured 0.15%, fed at its
-M5 supply pins.
+M6 to the slices' M5 straps and to the bitmap macros. The static drop
+budget is 2% at the top and 1% inside each slice.
+
+The chip's bumps land on the M9 straps. Each rail has its bumps on a square
+grid of 50 um pitch, centred on the die, and the VSS grid is offset from
+the VDD grid by 25 um in both directions. A pad is 16 um square. The table
+below gives the sites that sign-off feeds, with the die's lower left corner
+at the origin.
+
+======  =====================  =======================  =====
+Rail    First bump (x, y)      Columns x rows           Bumps
+======  =====================  =======================  =====
+VDD     (21.8 um, 30.7 um)     8 x 5                    40
+VSS     (46.8 um, 55.7 um)     7 x 4                    28
+======  =====================  =======================  =====
+
+Sign-off feeds each rail at one point on every M9 strap of the rail under a
+pad, at the pad's centre line.
 
 Test
 ====

@@ -293,3 +293,13 @@ top:   $(HANDOFF.pfr_top)
            $(BUILD)/%.gds $(BUILD)/%/4_2_scan.chains.rpt
 .PHONY: tech floorplan pdn place cts route final gds handoff views pictures slice top \
         check-floorplan check-floorplan-bad
+
+# ----------------------------------------------------------------------------
+# Feed points
+# ----------------------------------------------------------------------------
+# The top's bump feed points for sign-off, rewritten from its routed DEF. The
+# file is committed, since the sign-off configuration includes it.
+bump-sources: $(BUILD)/pfr_top/6_final.def
+	$(PYTHON) $(FLOW_DIR)/bump_sources.py $< signoff/pfr_top.bumps.toml
+
+.PHONY: bump-sources

@@ -10,6 +10,16 @@ def   = "build/pfr_slice/6_final.def"
 gds   = "build/pfr_slice/6_final.gds"
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# The slice is fed at its M5 supply pins. A dictionary macro is clocked in
+# 1.15% of the workload's cycles, where its Liberty view gives 0.0170 mW and
+# the specification's 1.5 mW at full rate gives 0.0173 mW, so 0.0002 mW is
+# added to each.
+[power]
+macro_mw.fakeregfile_64x64 = 0.0002
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 [[mode]]

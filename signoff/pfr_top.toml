@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # pfr_top.toml : sign-off configuration of the top level
 # ----------------------------------------------------------------------------
-include = "signoff/pfr_top.limits.toml"
+include = ["signoff/pfr_top.limits.toml", "signoff/pfr_top.bumps.toml"]
 design  = "designs/pfr_top.json"
 
 [files]
@@ -11,6 +11,16 @@ gds   = "build/pfr_top/6_final.gds"
 
 [vars]
 slice_dir = "build/pfr_slice/handoff"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# The supplies are fed at the bumps (pfr_top.bumps.toml). A bitmap macro is
+# clocked in 6.2% of the workload's cycles, where its Liberty view gives
+# 0.091 mW and the specification's 8 mW at full rate gives 0.494 mW, so
+# 0.40 mW is added to each.
+[power]
+macro_mw.fakeram7_256x256 = 0.40
 
 # ----------------------------------------------------------------------------
 # Modes
