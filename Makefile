@@ -14,6 +14,7 @@ FLOW_HOME    ?= /opt/orfs/flow
 PYTHON       ?= python3
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 
 all: synth
 
@@ -118,13 +119,13 @@ early: early-pfr_slice early-pfr_top
 early-%: $$(EARLY_DB.$$*)
 	$(SIGNOFF) run signoff/$*.toml --early $< -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*.early
 
-# The whole command, level by level, the slice first.
 # Both levels from their sources to the hand-off views, then the command at
 # each level, slice first, and the project's own checks on the final
 # netlists. Every step runs, and the target fails if any of them failed.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_STEPS = \
-	"$(SIGNOFF) run signoff/pfr_slice.toml -j $(SIGNOFF_JOBS)" \
-	"$(SIGNOFF) run signoff/pfr_top.toml -j $(SIGNOFF_JOBS)" \
+	"$(SIGNOFF) run signoff/pfr_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
+	"$(SIGNOFF) run signoff/pfr_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
 	"$(MAKE) checks CHECK_STAGE=6_final" \
 	"$(MAKE) check-targets flat-timing" \
 	"$(MAKE) rc-correlation RC_LEVEL=pfr_slice" \
