@@ -19,7 +19,13 @@ module pfr_reset_sync (
     .data_out (rst_sync_n)
   );
 
-  // Test mode drives the raw reset
-  assign rst_out_n = scan_mode ? rst_in_n : rst_sync_n;
+  // Test mode drives the raw reset. The bypass is kept as its own net, so
+  // that synthesis cannot fold it into one complex gate with the
+  // synchronized reset, whose consensus term would leave the raw reset a
+  // path to the core that scan_mode = 0 does not block.
+  (* keep *) logic bypass_n;
+
+  assign bypass_n  = rst_in_n | !scan_mode;
+  assign rst_out_n = bypass_n & (rst_sync_n | scan_mode);
 
 endmodule
