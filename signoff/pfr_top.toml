@@ -141,10 +141,10 @@ lib  = { slow = "$slice_dir/pfr_slice_ss.lib", typical = "$slice_dir/pfr_slice_t
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
+hold   = { scan_en = 0, "u_slice*/scan_in*" = 0 }
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in and stitched by the layout flow, which also feeds each slice's scan inputs through a lockup latch, and the RTL ties scan_out low"
+reason = "scan flops are swapped in and stitched by the layout flow, and the RTL ties scan_out low. The stitching feeds each slice's scan inputs from the top's chains through lockup latches; a slice reads them only with scan_en = 1, as its own equivalence check with scan_en held at 0 shows, so they are held at 0 here"
 
 # ----------------------------------------------------------------------------
 # Clock domain crossings
