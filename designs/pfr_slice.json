@@ -68,7 +68,10 @@
       "+test=core_reset +seed=9",
       "+test=fabric_reset +seed=10",
       "+test=registers +seed=11",
-      "+test=vectors +seed=12"
+      "+test=vectors +seed=12",
+      "+test=bank_hold +seed=13",
+      "+test=reset_edge +seed=14",
+      "+test=commit_window +seed=15"
     ],
     "instance": "dut.u_slice0"
   },

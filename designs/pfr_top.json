@@ -80,7 +80,10 @@
       "+test=core_reset +seed=9",
       "+test=fabric_reset +seed=10",
       "+test=registers +seed=11",
-      "+test=vectors +seed=12"
+      "+test=vectors +seed=12",
+      "+test=bank_hold +seed=13",
+      "+test=reset_edge +seed=14",
+      "+test=commit_window +seed=15"
     ]
   },
   "spec": "doc/spec.rst",

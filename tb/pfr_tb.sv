@@ -20,9 +20,11 @@ module pfr_tb;
   localparam int  MAX_ROWS    = 65536;
   localparam int  VEC_DEPTH   = 16384;
   localparam int  MAX_ERRORS  = 40;
+  localparam int  FLAGS       = COLUMNS + OUTPUTS;
 
   localparam real DRIVE_DELAY = 0.05;
   localparam real RESET_DELAY = 0.3;
+  localparam real EDGE_GUARD  = 0.01;
   localparam real HCLK_HALF   = 1.25;
   localparam real HCLK_PHASE  = 0.637;
 
@@ -40,6 +42,9 @@ module pfr_tb;
   localparam logic [31:0] CMD_CLEAR      = 32'h2;
 
   localparam logic [31:0] STATUS_BUSY    = 32'h01;
+  localparam logic [31:0] STATUS_LOADED0 = 32'h02;
+  localparam logic [31:0] STATUS_LOADED1 = 32'h04;
+  localparam logic [31:0] STATUS_NEXT    = 32'h08;
   localparam logic [31:0] STATUS_CORE    = 32'h10;
 
   localparam logic [31:0] ERROR_BUSY     = 32'h01;
@@ -313,10 +318,21 @@ module pfr_tb;
   bit            bus_busy;
   bit            bus_aligned;
 
-  // commit agent
+  // commit agent and commit order
   bit            agent_run;
   bit            agent_busy;
   int            commit_next;
+  bit            order_check;
+  bit            cmd_written      [MAX_GROUPS];
+  longint        cmd_cycle        [MAX_GROUPS];
+  bit            first_taken      [MAX_GROUPS][COLUMNS];
+  longint        first_cycle      [MAX_GROUPS];
+
+  // core reset as the block sees it, and changes of every ready and valid
+  logic          reset_stage;
+  logic          reset_sync_n;
+  int unsigned   flag_changes    [FLAGS];
+  realtime       flag_changed_at [FLAGS];
 
   // register port
   bit            ahb_lock;
@@ -799,6 +815,11 @@ module pfr_tb;
       last_fault[g][c] = 0;
     end
     group_committed[g] = 1'b0;
+    cmd_written[g]     = 1'b0;
+    cmd_cycle[g]       = -1;
+    first_cycle[g]     = -1;
+    for (int c = 0; c < COLUMNS; c++)
+      first_taken[g][c] = 1'b0;
     return g;
   endfunction
 
@@ -936,6 +957,10 @@ module pfr_tb;
     if (!item.dict) begin
       if (item.first && int'(item.group) == window_first && window_start < 0)
         window_start = cycle;
+      if (item.first) begin
+        first_taken[int'(item.group)][c] = 1'b1;
+        first_cycle[int'(item.group)]    = cycle;
+      end
       for (int k = 0; k < int'(item.block_count); k++) begin
         block = longint'(item.block_first) + k;
         start = (cycle > chain_start[c] + 1) ? cycle : chain_start[c] + 1;
@@ -956,11 +981,16 @@ module pfr_tb;
       fail($sformatf("in%0d_ready is unknown", c));
       return;
     end
-    if (!rst_n) begin
+    if (core_in_reset()) begin
       if (handshake === 1'b1)
-        fail($sformatf("in%0d handshake while rst_n is low", c));
+        fail($sformatf("in%0d handshake while the core reset is asserted", c));
       return;
     end
+
+    // A beat can still be taken in the two cycles before the internal reset
+    // asserts. Its rows are dropped, so the bench keeps it for the next epoch.
+    if (!rst_n)
+      return;
     if (handshake === 1'b1) begin
       in_taken[c] = 1'b1;
       accept_beat(c);
@@ -1059,6 +1089,15 @@ module pfr_tb;
       max_latency = latency;
   endfunction
 
+  function automatic void check_order(int o);
+    int g;
+    if (!order_check || expected[output_index_t'(o)].size() == 0)
+      return;
+    g = int'(expected[output_index_t'(o)][0].group);
+    if (!cmd_written[g])
+      fail($sformatf("%s presents a beat of group %0d before its commit was written", port_name(o), g));
+  endfunction
+
   function automatic void sample_output(int o);
     logic [260:0] beat;
     logic         valid;
@@ -1068,9 +1107,15 @@ module pfr_tb;
     beat  = {port_data[o], (o == BMP) ? 4'd0 : port_count[o], port_last[o]};
     if (!checking)
       return;
-    if (!rst_n) begin
+    if (core_in_reset()) begin
       if ((valid & ready) === 1'b1)
-        fail($sformatf("%s handshake while rst_n is low", port_name(o)));
+        fail($sformatf("%s handshake while the core reset is asserted", port_name(o)));
+      out_pending[o] = 1'b0;
+      return;
+    end
+
+    // beats that leave before the internal reset asserts belong to the old epoch
+    if (!rst_n) begin
       out_pending[o] = 1'b0;
       return;
     end
@@ -1086,6 +1131,7 @@ module pfr_tb;
       out_pending[o] = 1'b1;
       out_held[o]    = beat;
       measure_latency(o);
+      check_order(o);
     end else if (beat !== out_held[o]) begin
       fail($sformatf("%s beat changed while waiting for ready", port_name(o)));
       out_held[o] = beat;
@@ -1129,6 +1175,73 @@ module pfr_tb;
     always @(posedge clk) begin
       #(DRIVE_DELAY);
       drive_ready(o);
+    end
+  end
+
+  // ==========================================================================
+  // Core reset and port edges
+  // ==========================================================================
+
+  // rst_n passes two clk stages in both directions, scan_mode bypasses them
+  always @(posedge clk) begin
+    reset_stage  <= rst_n;
+    reset_sync_n <= reset_stage;
+  end
+
+  function automatic bit core_in_reset();
+    return scan_mode ? !rst_n : !reset_sync_n;
+  endfunction
+
+  function automatic logic port_flag(int i);
+    return (i < COLUMNS) ? in_ready[i] : port_valid[i - COLUMNS];
+  endfunction
+
+  function automatic string flag_name(int i);
+    return (i < COLUMNS) ? $sformatf("in%0d_ready", i) : $sformatf("%s_valid", port_name(i - COLUMNS));
+  endfunction
+
+  function automatic void note_change(int i);
+    flag_changes[i]++;
+    flag_changed_at[i] = $realtime;
+  endfunction
+
+  for (genvar c = 0; c < COLUMNS; c++) begin : ready_edges
+    always @(in_ready[c])
+      note_change(c);
+  end
+
+  for (genvar o = 0; o < OUTPUTS; o++) begin : valid_edges
+    always @(port_valid[o])
+      note_change(COLUMNS + o);
+  end
+
+  function automatic void check_reset_low();
+    if (!checking || !core_in_reset())
+      return;
+    for (int i = 0; i < FLAGS; i++)
+      if (port_flag(i) !== 1'b0)
+        fail($sformatf("%s is %b while the core reset is asserted", flag_name(i), port_flag(i)));
+  endfunction
+
+  // Every ready and valid is sampled just after each rising edge and just
+  // before the next one, and any change in between fails. With scan_mode set
+  // rst_n reaches the port gates directly, so that cycle is not checked.
+  initial begin : port_edges
+    int unsigned after_edge [FLAGS];
+    bit          watched;
+    forever begin
+      @(posedge clk);
+      #(EDGE_GUARD);
+      watched = checking && !scan_mode;
+      for (int i = 0; i < FLAGS; i++)
+        after_edge[i] = flag_changes[i];
+      check_reset_low();
+      #(period_ns - 2.0 * EDGE_GUARD);
+      if (watched && !scan_mode)
+        for (int i = 0; i < FLAGS; i++)
+          if (flag_changes[i] != after_edge[i])
+            fail($sformatf("%s changed at t=%0t between clock edges, reads %b before the next edge",
+                           flag_name(i), flag_changed_at[i], port_flag(i)));
     end
   end
 
@@ -1438,6 +1551,8 @@ module pfr_tb;
         stage_group(g);
         wait_bank_free(g, free);
         if (free) begin
+          cmd_written[g] = 1'b1;
+          cmd_cycle[g]   = cycle;
           command(CMD_COMMIT);
           group_committed[g] = 1'b1;
           commit_next = g + 1;
@@ -1456,6 +1571,15 @@ module pfr_tb;
   task automatic wait_committed(int g);
     while (!group_committed[g])
       @(posedge hclk);
+  endtask
+
+  task automatic commit_group(int g);
+    stage_group(g);
+    cmd_written[g] = 1'b1;
+    cmd_cycle[g]   = cycle;
+    command(CMD_COMMIT);
+    group_committed[g] = 1'b1;
+    commit_next = g + 1;
   endtask
 
   // ==========================================================================
@@ -2543,6 +2667,435 @@ module pfr_tb;
   endtask
 
   // ==========================================================================
+  // Bank held by an earlier group
+  // ==========================================================================
+
+  function automatic bit first_offered(int g);
+    beat_t item;
+    for (int c = 0; c < COLUMNS; c++) begin
+      if (first_taken[g][c])
+        continue;
+      if (stream[column_index_t'(c)].size() == 0)
+        return 1'b0;
+      item = stream[column_index_t'(c)][0];
+      if (item.dict || !item.first || int'(item.group) != g)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Groups base to base + 3 use banks 0, 1, 0 and 1 and are sent back to
+  // back. Group base + 2 is committed only once bank 0 reads free, so until
+  // then its first code beat waits behind a bank that group base still holds.
+  task automatic bank_hold_case(int rows [4], bit held, bit offered);
+    int          widths [COLUMNS];
+    int          base;
+    int          g;
+    longint      start;
+    logic [31:0] status;
+
+    widths = '{32, 32, 32, 32};
+    base   = group_count;
+    inputs_enabled = 1'b0;
+
+    // every row selected, one full beat per block
+    g = new_group(rows[0]);
+    group_cfg[g].rid_base = $urandom;
+    fill_codes(g, -1, CODES_UNIFORM);
+    plan(g);
+
+    g = new_group(rows[1]);
+    random_group(g, widths, 1'b0);
+    random_codes(g);
+    plan(g);
+
+    // lower half of column 0, with one row known on each side
+    g = new_group(rows[2]);
+    random_group(g, widths, 1'b0);
+    group_cfg[g].combine_or         = 1'b0;
+    group_cfg[g].col_en             = 4'b0001;
+    group_cfg[g].column[0]          = '0;
+    group_cfg[g].column[0].width_m1 = 5'd31;
+    group_cfg[g].column[0].range_en = 1'b1;
+    group_cfg[g].column[0].hi       = 32'h7FFF_FFFF;
+    group_cfg[g].rid_base           = group_cfg[base].rid_base ^ 32'h8000_0000;
+    fill_codes(g, -1, CODES_UNIFORM);
+    code_buf[0][0] = 32'hFFFF_FFFF;
+    code_buf[0][1] = 32'h0000_0001;
+    plan(g);
+
+    // OR of two equality tests and an inverted range
+    g = new_group(rows[3]);
+    random_group(g, widths, 1'b0);
+    group_cfg[g].combine_or         = 1'b1;
+    group_cfg[g].col_en             = 4'b0110;
+    group_cfg[g].column[1].range_en = 1'b0;
+    group_cfg[g].column[1].eq0_en   = 1'b1;
+    group_cfg[g].column[1].eq1_en   = 1'b1;
+    group_cfg[g].column[1].invert   = 1'b0;
+    group_cfg[g].column[2].range_en = 1'b1;
+    group_cfg[g].column[2].eq0_en   = 1'b0;
+    group_cfg[g].column[2].eq1_en   = 1'b0;
+    group_cfg[g].column[2].invert   = 1'b1;
+    random_codes(g);
+    plan(g);
+
+    // both banks loaded, then the code beats with the outputs stalled
+    for (int o = 0; o < BMP; o++)
+      ready_mode[o] = READY_NEVER;
+    commit_group(base);
+    commit_group(base + 1);
+    settle();
+    reg_check(ADDR_STATUS, STATUS_LOADED0 | STATUS_LOADED1, "STATUS with both banks loaded");
+    inputs_enabled = 1'b1;
+
+    start = cycle;
+    while (!first_offered(base + 2) && cycle - start < 400)
+      @(negedge clk);
+    repeat (200)
+      @(negedge clk);
+    reg_read(ADDR_STATUS, status);
+    $display("group %0d: first code beat offered %0d, STATUS %h with the outputs stalled", base + 2,
+             first_offered(base + 2), status);
+    if (held && status[1] !== 1'b1)
+      fail($sformatf("bank 0 released while group %0d could not leave", base));
+    if (offered && !first_offered(base + 2))
+      fail($sformatf("first code beat of group %0d not offered while group %0d held bank 0", base + 2, base));
+
+    // outputs resume, and group base + 2 waits for its own commit
+    for (int o = 0; o < BMP; o++)
+      ready_mode[o] = READY_ALWAYS;
+    status = STATUS_LOADED0;
+    for (int i = 0; i < 200 && status[1]; i++)
+      reg_read(ADDR_STATUS, status);
+    if (status[1])
+      fail("bank 0 not released after the outputs resumed");
+    repeat (200)
+      @(negedge clk);
+    for (int o = 0; o < OUTPUTS; o++)
+      if (expected[output_index_t'(o)].size() == 0 || int'(expected[output_index_t'(o)][0].group) != base + 2)
+        fail($sformatf("%s has not finished the groups before group %0d", port_name(o), base + 2));
+
+    commit_group(base + 2);
+    settle();
+    reg_read(ADDR_STATUS, status);
+    if (status[3] !== 1'b1)
+      fail($sformatf("STATUS %h after the commit of group %0d to bank 0", status, base + 2));
+    $display("group %0d: first code beat taken at cycle %0d (group %0d at %0d), commit written at cycle %0d",
+             base + 2, first_cycle[base + 2], base, first_cycle[base], cmd_cycle[base + 2]);
+
+    // the agent commits the last group once bank 1 reads free
+    agent_run = 1'b1;
+    finish_traffic('0);
+    stop_agent();
+  endtask
+
+  task automatic test_bank_hold();
+    int rows [4];
+
+    order_check     = 1'b1;
+    hold_for_commit = 1'b0;
+
+    // one block a group
+    rows = '{8, 8, 8, 8};
+    bank_hold_case(rows, 1'b0, 1'b1);
+
+    // group 0 fills the output buffers, group 1 does not fit in the code queue
+    rows = '{64, 256, 40, 48};
+    bank_hold_case(rows, 1'b1, 1'b0);
+
+    // group 1 fits in the code queue behind the last block of group 0
+    rows = '{64, 8, 40, 48};
+    bank_hold_case(rows, 1'b1, 1'b1);
+  endtask
+
+  // ==========================================================================
+  // Core reset between clock edges
+  // ==========================================================================
+
+  // full width with every row selected, so that every stream moves each cycle
+  task automatic plan_flood(int rows);
+    int g;
+    g = new_group(rows);
+    group_cfg[g].rid_base = $urandom;
+    fill_codes(g, -1, CODES_UNIFORM);
+    plan(g);
+  endtask
+
+  // returns just after a rising edge, with every stream set to transfer at the next one
+  task automatic wait_all_moving();
+    longint start;
+    bit     moving;
+    start = cycle;
+    forever begin
+      @(posedge clk);
+      #(DRIVE_DELAY + EDGE_GUARD);
+      moving = 1'b1;
+      for (int c = 0; c < COLUMNS; c++)
+        if ((in_valid[c] & in_ready[c]) !== 1'b1)
+          moving = 1'b0;
+      for (int o = 0; o < OUTPUTS; o++)
+        if ((port_valid[o] & port_ready[o]) !== 1'b1)
+          moving = 1'b0;
+      if (moving)
+        return;
+      if (cycle - start > 3000) begin
+        fail("no cycle with every stream moving");
+        return;
+      end
+    end
+  endtask
+
+  task automatic drop_between_edges(real fraction);
+    logic at_edge [FLAGS];
+
+    wait_all_moving();
+    for (int i = 0; i < FLAGS; i++)
+      at_edge[i] = port_flag(i);
+    #(fraction * period_ns - DRIVE_DELAY - EDGE_GUARD);
+    rst_n = 1'b0;
+    $display("rst_n falls at t=%0t, %0.2f of a period after a rising edge", $realtime, fraction);
+    #(EDGE_GUARD);
+    for (int i = 0; i < FLAGS; i++)
+      if (port_flag(i) !== at_edge[i])
+        fail($sformatf("%s changed from %b to %b as rst_n fell", flag_name(i), at_edge[i], port_flag(i)));
+
+    // first edge, internal reset not yet asserted
+    @(posedge clk);
+    #(EDGE_GUARD);
+    for (int i = 0; i < COLUMNS + BMP; i++)
+      if (port_flag(i) !== 1'b1)
+        fail($sformatf("%s fell at the first clk edge after rst_n fell", flag_name(i)));
+
+    // second edge, internal reset asserted
+    @(posedge clk);
+    #(EDGE_GUARD);
+    for (int i = 0; i < FLAGS; i++)
+      if (port_flag(i) !== 1'b0)
+        fail($sformatf("%s is %b after the second clk edge after rst_n fell", flag_name(i), port_flag(i)));
+  endtask
+
+  task automatic release_between_edges(real fraction);
+    @(posedge clk);
+    #(fraction * period_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic expect_quiet(int cycles, string what);
+    for (int i = 0; i < cycles; i++) begin
+      @(negedge clk);
+      for (int o = 0; o < OUTPUTS; o++)
+        if (port_valid[o] !== 1'b0) begin
+          fail($sformatf("%s_valid is %b %s", port_name(o), port_valid[o], what));
+          return;
+        end
+    end
+  endtask
+
+  // cut the last group just after it starts, while the bitmap of the one before is exported
+  task automatic wait_last_started();
+    int g;
+    g = group_count - 1;
+    while (expected[output_index_t'(RID)].size() > 0 && int'(expected[output_index_t'(RID)][0].group) < g)
+      @(negedge clk);
+  endtask
+
+  task automatic test_reset_edge();
+    order_check     = 1'b1;
+    hold_for_commit = 1'b0;
+
+    // two long groups at full rate
+    plan_flood(4096);
+    plan_flood(4000);
+    agent_run      = 1'b1;
+    inputs_enabled = 1'b1;
+    wait_committed(group_count - 1);
+    stop_agent();
+    wait_last_started();
+
+    // rst_n falls in the high phase of clk, inputs stay offered through the reset
+    drop_between_edges(0.37);
+    start_epoch();
+    preload_all(8, 50);
+    plan_flood(800);
+    plan_flood(4096);
+    plan_flood(4000);
+    repeat (4)
+      @(posedge clk);
+    settle();
+    reg_check(ADDR_STATUS, STATUS_CORE, "STATUS in core reset");
+    reg_check(ADDR_ERROR, '0, "ERROR in core reset");
+    release_between_edges(0.37);
+    expect_quiet(100, "before the first commit after the core reset");
+
+    // two groups of the new epoch run, the third is cut in the low phase of clk
+    agent_run = 1'b1;
+    wait_committed(group_count - 1);
+    stop_agent();
+    wait_last_started();
+    drop_between_edges(0.71);
+    plan_after_reset(2, 1500);
+    repeat (4)
+      @(posedge clk);
+    settle();
+    reg_check(ADDR_STATUS, STATUS_CORE, "STATUS in core reset");
+    reg_check(ADDR_ERROR, '0, "ERROR in core reset");
+    release_between_edges(0.71);
+    expect_quiet(100, "before the first commit after the core reset");
+
+    agent_run = 1'b1;
+    finish_traffic('0);
+  endtask
+
+  // ==========================================================================
+  // Commit window
+  // ==========================================================================
+
+  task automatic test_commit_window();
+    int          widths [COLUMNS];
+    int          g;
+    int          bank;
+    int          taken;
+    int          discarded;
+    real         offset;
+    logic [31:0] loaded;
+    logic [31:0] next;
+    logic [31:0] status;
+    logic [31:0] error;
+
+    order_check     = 1'b1;
+    hold_for_commit = 1'b1;
+    widths = '{32, 12, 20, 7};
+
+    // COL0_LO written in the transfer right behind a commit
+    g = new_group(600);
+    random_group(g, widths, 1'b0);
+    group_cfg[g].combine_or         = 1'b0;
+    group_cfg[g].col_en             = 4'b0001;
+    group_cfg[g].column[0].range_en = 1'b1;
+    group_cfg[g].column[0].eq0_en   = 1'b0;
+    group_cfg[g].column[0].eq1_en   = 1'b0;
+    group_cfg[g].column[0].invert   = 1'b0;
+    group_cfg[g].column[0].lo       = 32'h4000_0000;
+    group_cfg[g].column[0].hi       = 32'hBFFF_FFFF;
+    random_codes(g);
+    stage_group(g);
+    ahb_acquire();
+    op_write(ADDR_CMD, CMD_COMMIT);
+    op_write(column_address(0, 'h04), 32'h0000_0000);
+    cmd_written[g] = 1'b1;
+    cmd_cycle[g]   = cycle;
+    ahb_execute(1'b0);
+    expect_okay("staging write right behind a commit");
+    ahb_release();
+    wait_not_busy();
+    settle();
+    reg_check(column_address(0, 'h04), 32'h4000_0000, "COL0_LO after a write right behind a commit");
+    reg_check(ADDR_ERROR, ERROR_BUSY, "ERROR after a staging write right behind a commit");
+    reg_check(ADDR_STATUS, STATUS_LOADED0 | STATUS_NEXT, "STATUS after a commit with a write behind it");
+    group_committed[g] = 1'b1;
+    commit_next = g + 1;
+    plan(g);
+    command(CMD_CLEAR);
+    settle();
+    reg_check(ADDR_ERROR, '0, "ERROR after CLEAR_ERRORS");
+
+    // a second CMD write right behind a commit
+    g = new_group(700);
+    random_group(g, widths, 1'b0);
+    random_codes(g);
+    stage_group(g);
+    ahb_acquire();
+    op_write(ADDR_CMD, CMD_COMMIT);
+    op_write(ADDR_CMD, CMD_COMMIT);
+    cmd_written[g] = 1'b1;
+    cmd_cycle[g]   = cycle;
+    ahb_execute(1'b0);
+    expect_okay("CMD write right behind a commit");
+    ahb_release();
+    wait_not_busy();
+    settle();
+    reg_check(ADDR_ERROR, ERROR_BUSY, "ERROR after a CMD write right behind a commit");
+    reg_check(ADDR_STATUS, STATUS_LOADED0 | STATUS_LOADED1, "STATUS after two CMD writes back to back");
+    group_committed[g] = 1'b1;
+    commit_next = g + 1;
+    plan(g);
+    command(CMD_CLEAR);
+    settle();
+    reg_check(ADDR_ERROR, '0, "ERROR after CLEAR_ERRORS");
+    inputs_enabled = 1'b1;
+    wait_drained(10_000);
+
+    // hresetn from 0.05 ns to about 17 clk cycles after the end of the CMD write
+    taken     = 0;
+    discarded = 0;
+    for (int k = 0; k <= 60; k++) begin
+      offset = DRIVE_DELAY + k * 0.29 * period_ns;
+      for (int c = 0; c < COLUMNS; c++)
+        widths[c] = percent(40) ? 32 : $urandom_range(32, 1);
+      g = new_group($urandom_range(160, 9));
+      random_group(g, widths, 1'b0);
+      bank   = (g - epoch_first) % 2;
+      loaded = bank ? STATUS_LOADED1 : STATUS_LOADED0;
+      next   = bank ? '0 : STATUS_NEXT;
+      stage_group(g);
+      settle();
+      reg_check(ADDR_STATUS, bank ? STATUS_NEXT : '0, "STATUS before a commit cut by hresetn");
+
+      ahb_acquire();
+      op_write(ADDR_CMD, CMD_COMMIT);
+      cmd_written[g] = 1'b1;
+      cmd_cycle[g]   = cycle;
+      ahb_execute(1'b0);
+      expect_okay("commit cut by hresetn");
+      #(offset - DRIVE_DELAY);
+      hresetn = 1'b0;
+      pulse_fabric_reset(4);
+      ahb_release();
+
+      // carried out or discarded, never both or neither
+      settle();
+      reg_read(ADDR_STATUS, status);
+      reg_read(ADDR_ERROR, error);
+      if (status == (loaded | next) && error == '0) begin
+        taken++;
+        $display("hresetn %0.3f ns behind the commit to bank %0d: carried out", offset, bank);
+      end else if (status == (bank ? STATUS_NEXT : '0) && error == ERROR_ABORTED) begin
+        discarded++;
+        $display("hresetn %0.3f ns behind the commit to bank %0d: discarded", offset, bank);
+      end else begin
+        fail($sformatf("STATUS %h and ERROR %h after hresetn %0.3f ns behind a commit to bank %0d", status,
+                       error, offset, bank));
+      end
+      reg_check(ADDR_ROWS, '0, "GROUP_ROWS after hresetn");
+      reg_check(column_address(0, 'h04), '0, "COL0_LO after hresetn");
+
+      // other settings for the repeated commit, so that a bank filled by the discarded one would show
+      if (status[3] == 1'(bank)) begin
+        command(CMD_CLEAR);
+        group_cfg[g].rid_base   = ~group_cfg[g].rid_base;
+        group_cfg[g].combine_or = !group_cfg[g].combine_or;
+        group_cfg[g].col_en     = ~group_cfg[g].col_en;
+        stage_group(g);
+        cmd_cycle[g] = cycle;
+        command(CMD_COMMIT);
+        settle();
+        reg_check(ADDR_ERROR, '0, "ERROR after the repeated commit");
+        reg_check(ADDR_STATUS, loaded | next, "STATUS after the repeated commit");
+      end
+      group_committed[g] = 1'b1;
+      commit_next = g + 1;
+      random_codes(g);
+      plan(g);
+      wait_drained(4000);
+    end
+    $display("hresetn behind a commit: %0d carried out, %0d discarded", taken, discarded);
+    if (taken == 0 || discarded == 0)
+      fail("the hresetn sweep did not reach both outcomes");
+    finish_traffic('0);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -2565,6 +3118,9 @@ module pfr_tb;
       "select":       cycle_limit = 35_000;
       "stall":        cycle_limit = 60_000;
       "fabric_reset": cycle_limit = 16_000;
+      "bank_hold":    cycle_limit = 10_000;
+      "reset_edge":   cycle_limit = 7_000;
+      "commit_window": cycle_limit = 47_000;
       default:        cycle_limit = 10_000;
     endcase
 
@@ -2579,6 +3135,9 @@ module pfr_tb;
       "core_reset":   test_core_reset();
       "fabric_reset": test_fabric_reset();
       "registers":    test_registers();
+      "bank_hold":    test_bank_hold();
+      "reset_edge":   test_reset_edge();
+      "commit_window": test_commit_window();
       "vectors":      test_vectors();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
@@ -2602,6 +3161,9 @@ module pfr_tb;
     commit_next       = 0;
     agent_run         = 1'b0;
     agent_busy        = 1'b0;
+    order_check       = 1'b0;
+    reset_stage       = 1'b0;
+    reset_sync_n      = 1'b0;
     ahb_lock          = 1'b0;
     inputs_enabled    = 1'b0;
     hold_for_commit   = 1'b0;
@@ -2617,8 +3179,17 @@ module pfr_tb;
     for (int g = 0; g < MAX_GROUPS; g++) begin
       group_committed[g] = 1'b0;
       group_parity[g]    = 0;
-      for (int c = 0; c < COLUMNS; c++)
-        last_fault[g][c] = 0;
+      cmd_written[g]     = 1'b0;
+      cmd_cycle[g]       = -1;
+      first_cycle[g]     = -1;
+      for (int c = 0; c < COLUMNS; c++) begin
+        last_fault[g][c]  = 0;
+        first_taken[g][c] = 1'b0;
+      end
+    end
+    for (int i = 0; i < FLAGS; i++) begin
+      flag_changes[i]    = 0;
+      flag_changed_at[i] = 0.0;
     end
     for (int c = 0; c < COLUMNS; c++) begin
       in_data[c]     = '0;
