@@ -119,9 +119,10 @@ only. The results stand in the run records.
        and a beat handshaken in the first reset cycle is lost.
      - minor
      - The top gates every stream handshake with the synchronized core
-       reset, which asserts at once.
+       reset. Since finding 14 that reset asserts at a clock edge, two
+       edges after ``rst_n`` falls.
      - Bench run +test=core_reset, which checks that no handshake completes
-       while ``rst_n`` is asserted.
+       while the internal core reset is asserted.
    * - 9
      - Rotated dictionary macros cannot reach the slice grid. After
        rotation the macros' M4 supply stripes run parallel to M5, so straps
@@ -184,3 +185,81 @@ It was reviewed in the same way, and its row is given below.
      - The layout run records of the slice and the top in ``runs/``, the
        floorplan check, and the sign-off checks routing, drc, lvs and macros
        at both levels.
+
+
+Findings of the second review
+=============================
+
+A second reading of the architecture against the requirements gave four more
+cases. Each held for the architecture as first written. Their rows are given
+below, with the state of the design for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 12
+     - A short group runs with the settings of the group two before it.
+       With 32-bit codes and groups of 8 rows, group 0's bank stays loaded
+       until group 0 leaves the row-ID packer, about eight cycles after its
+       beat. Group 2 reaches the cursor earlier, finds bank 0 loaded and
+       starts with group 0's bounds and row count. Its own commit, if it
+       comes later, is then cleared by group 2's departure.
+     - serious
+     - Already in the design. Each slice's bank has an armed bit, set by
+       the load and cleared when the cursor starts that bank's group. The
+       cursor waits for both the loaded and the armed bit. The loaded bit
+       alone decides whether a commit is refused.
+     - Bench run +test=bank_hold, with group 2's beat waiting behind a
+       loaded bank 0 under stalled outputs and its commit written after
+       bank 0 is released, also with a group 1 that fits in the code
+       queue.
+   * - 13
+     - Turned macros cannot be built. The architecture turns all 34 macros
+       by 90 degrees, across the fixed fin and gate direction of the
+       process. The abstracts let DRC and LVS pass, but the layout cannot
+       be made.
+     - serious
+     - Already in the design, from finding 11. Every macro stands, in R0
+       or MY only, with the slice and band outlines derived for standing
+       macros.
+     - The floorplan check, which fails any macro that is not in R0 or MY,
+       and the layout run records in ``runs/``.
+   * - 14
+     - The asynchronous assertion of the core reset cuts the port handshakes
+       in mid-cycle. The port gates fell as soon as ``rst_n`` fell, at any
+       point of a cycle, so a valid or ready could change inside a
+       capturing flop's setup window outside the block and leave a writer
+       half updated. Static timing does not see it and zero-delay
+       simulation shows a clean cut.
+     - serious
+     - Fixed. The core reset synchronizer passes the assertion as well as
+       the release, so the internal reset and the port gates change only at
+       a ``clk`` edge and their paths to the ports are timed with the
+       outputs. The ``hresetn`` copy in ``clk`` is synchronized the same
+       way.
+     - Bench run +test=reset_edge, which drops ``rst_n`` between clock
+       edges with every stream busy and checks that the gated port signals
+       change only at clock edges. Bench run +test=core_reset. The sign-off
+       check crossings at the top.
+   * - 15
+     - Settings written right after a commit can corrupt it. The
+       architecture does not say whether a staging write directly after a
+       CMD write waits, is refused or is safe, while the commit loads the
+       banks about two ``clk`` cycles after the request. ``hresetn`` in the
+       same window clears the staging registers under the load.
+     - serious
+     - A commit takes the staging registers as they stood at its CMD write.
+       Staging and CMD writes while BUSY = 1 are ignored and flagged, which
+       the design already did. New: a commit takes effect only after three
+       more ``clk`` cycles with the request and the ``hresetn`` copy still
+       high, and is otherwise discarded with COMMIT_ABORTED, so a load that
+       met the reset is never used.
+     - Bench run +test=commit_window, with a staging write and a CMD write
+       directly after a commit and ``hresetn`` at a range of offsets after
+       a commit. Bench run +test=registers.

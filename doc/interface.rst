@@ -204,11 +204,13 @@ outputs ready, ``in{c}_ready`` stays high and one beat is taken per cycle.
 At smaller widths a beat holds more rows than one cycle processes, and
 ``in{c}_ready`` is low for part of the time.
 
-The first code beat of a group is held (``in{c}_ready`` low) until the
-configuration bank of that group has been committed and every dictionary
-beat accepted before it has been written. The columns run in step, so a
-column that is held or starved stalls the other three after a few row
-blocks.
+The first code beat of a group can be accepted at the port before the
+group's configuration bank has been committed. It then waits in the
+column's two-entry input register, which takes no further beat once it is
+full. No row of the group is processed until that bank has been committed
+and every dictionary beat accepted before the code beat has been written.
+The columns run in step, so a column that is held or starved stalls the
+other three after a few row blocks.
 
 
 Output formats
@@ -554,7 +556,7 @@ resource or reset is given below.
    * - Stream beat offered while ``rst_n`` is low or in the first cycles after it rises
      - Not accepted until the core reset is released and ready rises. No beat is lost or duplicated.
    * - First code beat of a group whose bank is not loaded
-     - Held until the commit, then taken.
+     - Accepted into the column's input register if it has room, and processed only after the commit.
    * - Dictionary beats for a bank whose previous group is still being read
      - Accepted. The writes wait until the previous group has left the front end, so that group sees its own dictionary.
    * - ``rst_n`` asserted with an output stalled and beats waiting
