@@ -14,19 +14,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # timing does not depend on the load or driver beyond it.
 buffer_ports -inputs -outputs
 
-# Setup repair removes buffers that cost time, port buffers too, so these
-# are held as placed.
-foreach bterm [[ord::get_db_block] getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
-    continue
-  }
-  set inst [[lindex [$net getITerms] 0] getInst]
-  if {[[$inst getMaster] isBlock] == 0 && [string match $port_buffer_pattern [[$inst getMaster] getName]]} {
-    $inst setDoNotTouch 1
-  }
-}
-
 # ---- repair -----------------------------------------------------------------
 estimate_parasitics -placement
 repair_design

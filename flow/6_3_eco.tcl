@@ -51,11 +51,49 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+# ---- port buffers -----------------------------------------------------------
+# Setup repair can take a port's buffer out, so that the port meets logic.
+# Such a port gets a new buffer, held through the repair below, and none may
+# be left without one.
+proc ports_meeting_logic {} {
+  set ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![string match $::port_buffer_pattern [[[$iterm getInst] getMaster] getName]]} {
+        lappend ports $bterm
+        break
+      }
+    }
+  }
+  return $ports
+}
+
 global_route -start_incremental
+foreach bterm [ports_meeting_logic] {
+  set name [$bterm getName]
+  if {[$bterm getIoType] eq "INPUT"} {
+    set buffer [insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [[$bterm getNet] getName]] \
+      -buffer_name port_buffer]
+  } else {
+    set buffer [insert_buffer -buffer_cell $port_buffer_cell -load_pins [get_ports $name] \
+      -buffer_name port_buffer]
+  }
+  [[ord::get_db_block] findInst [get_full_name $buffer]] setDoNotTouch 1
+  puts "port buffer: $name"
+}
+
 repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
+set unbuffered [ports_meeting_logic]
+if {[llength $unbuffered] > 0} {
+  gate_fault "[llength $unbuffered] port(s) meet logic with no buffer, such as [[lindex $unbuffered 0] getName]"
+}
 
 set touched {}
 dict for {name pins} [net_states] {
