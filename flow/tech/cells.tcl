@@ -47,8 +47,9 @@ set lockup_cell       DLLx1_ASAP7_75t_R
 set scan_buffer_cell  BUFx2_ASAP7_75t_R
 # Repair buffers (BUF, HB), removed with a scan path they served
 set repair_buffer_pattern {[BH][UB]*_ASAP7_75t_*}
-# Port buffers, and the cell that replaces one that repair took out
-set port_buffer_pattern   BUF*_ASAP7_75t_*
+# Port buffers (hold buffers count too), and the cell that replaces one that
+# repair took out
+set port_buffer_pattern   {[BH][UB]*_ASAP7_75t_*}
 set port_buffer_cell      BUFx4f_ASAP7_75t_R
 
 # ---- barred cells -----------------------------------------------------------
