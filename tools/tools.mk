@@ -31,7 +31,10 @@ PNR_VERSION        := $(shell $(PNR) --version 2>/dev/null)
 # ----------------------------------------------------------------------------
 # Router
 # ----------------------------------------------------------------------------
-# flow/flow.mk runs its stages as $(PNR) -exit SCRIPT.
+# flow/flow.mk runs its stages as $(PNR) -exit SCRIPT, and its repair stages
+# source ROUTER_OPTIONS.
+ROUTER_OPTIONS := tools/router_options.tcl
+
 $(BUILD)/%/4_place.v: $(BUILD)/%/4_place.odb
 	LAYOUT_DB=$< LAYOUT_NETLIST=$@.new $(PNR) -exit tools/netlist.tcl > $(BUILD)/$*/netlist.log 2>&1 \
 	  || { tail -20 $(BUILD)/$*/netlist.log; exit 1; }
