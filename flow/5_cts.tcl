@@ -5,6 +5,7 @@
 source $::env(FLOW_DIR)/setup.tcl
 
 read_db $build_dir/4_place.odb
+router_options
 read_checked_sdc $build_dir/1_synth.sdc
 set_dont_use $dont_use_cells
 unset_dont_use [get_lib_cells $hold_delay_cells]

@@ -5,6 +5,7 @@
 source $::env(FLOW_DIR)/setup.tcl
 
 read_db $build_dir/5_cts.odb
+router_options
 set ::clock_tree_built 1
 read_checked_sdc $build_dir/1_synth.sdc
 set_propagated_clock [all_clocks]

@@ -5,6 +5,7 @@
 source $::env(FLOW_DIR)/setup.tcl
 
 read_db $build_dir/6_2_detail_route.odb
+router_options
 set ::clock_tree_built 1
 read_checked_sdc $build_dir/1_synth.sdc
 set_propagated_clock [all_clocks]
@@ -41,6 +42,10 @@ set before [net_states]
 # column inputs, so the repair keeps a small margin of its own. Slew is
 # repaired first, since detailed routing can lengthen a net past its limit.
 set eco_hold_margin 5
+
+# Sign-off read the top's worst input path 8 ps later than this stage's own
+# timing did, so setup is repaired with a 10 ps margin.
+set eco_setup_margin 10
 
 # The nets that feed several macros were kept whole for placement and
 # routing. Here they are released, so that repair can buffer the few whose
@@ -87,7 +92,7 @@ foreach bterm [ports_meeting_logic] {
 }
 
 repair_design
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 set unbuffered [ports_meeting_logic]

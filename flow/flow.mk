@@ -15,7 +15,7 @@ PNR_THREADS ?= $(if $(filter-out -j1,$(filter -j%,$(MAKEFLAGS))),4,8)
 # ----------------------------------------------------------------------------
 FLOW_COMMON := $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/settings/common.tcl $(FLOW_DIR)/report.tcl \
                $(FLOW_DIR)/tech/asap7.tcl $(FLOW_DIR)/tech/layer_rc_pfr_slice.tcl $(FLOW_DIR)/tech/layer_rc_pfr_top.tcl $(FLOW_DIR)/tech/cells.tcl \
-               $(FLOW_DIR)/tech/gates.tcl
+               $(FLOW_DIR)/tech/gates.tcl $(ROUTER_OPTIONS)
 
 # The top reads the slice through its routed hand-off views. With
 # SLICE_VIEWS=placed it reads views of the placed slice instead, to work on
@@ -62,7 +62,7 @@ define run_stage
 	$(if $(PNR),,$(error PNR is not set: tools/tools.mk names the router))
 	LEVEL=$* FLOW_DIR=$(FLOW_DIR) BUILD_DIR=$(BUILD)/$* THREADS=$(PNR_THREADS) \
 	  PYTHON=$(PYTHON) FLOW_HOME=$(FLOW_HOME) $(if $(2),CORNERS='$(2)') CTS_ARGS='$(PNR_CTS_ARGS)' \
-	  BLOCK_VIEW_DIR=$(BLOCK_VIEW_DIR) \
+	  BLOCK_VIEW_DIR=$(BLOCK_VIEW_DIR) ROUTER_OPTIONS=$(ROUTER_OPTIONS) \
 	  $(PNR) -exit $(FLOW_DIR)/$(1).tcl > $(BUILD)/$*/$(1).log 2>&1 \
 	  || { tail -30 $(BUILD)/$*/$(1).log; exit 1; }
 endef

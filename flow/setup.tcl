@@ -27,6 +27,14 @@ if {[info exists block_master]} {
   set block_libs [list $block_dir/$view_dir/${block_master}_@CORNER@.lib]
 }
 
+# Repair settings that belong to the router alone, from the file that
+# ROUTER_OPTIONS names. A stage calls this after reading its database.
+proc router_options {} {
+  if {[info exists ::env(ROUTER_OPTIONS)] && $::env(ROUTER_OPTIONS) ne ""} {
+    uplevel #0 [list source $::env(ROUTER_OPTIONS)]
+  }
+}
+
 source $flow_dir/tech/cells.tcl
 source $flow_dir/tech/asap7.tcl
 source $flow_dir/tech/gates.tcl
