@@ -111,6 +111,13 @@ if {$scan_free} {
     # their full timing.
     set_max_delay 10000 -from [get_ports scan_en]
     set_false_path -hold -from [get_ports scan_en]
+
+    # The chains enter each slice through a lockup latch and leave the last
+    # slice for the scan outputs. Those paths shift only, where sign-off's
+    # shift mode times them at 10 ns and with the latches' borrowing, so the
+    # flow bounds their setup by the shift period and keeps their hold.
+    set_max_delay 10000 -to [get_pins u_slice*/scan_in*]
+    set_max_delay 10000 -from [get_pins u_slice*/scan_out*]
 }
 
 # ----------------------------------------------------------------------------
