@@ -45,8 +45,8 @@ load_ff   = 4.0
 # Column input, on the band-facing edge past the macro block
 [[timing.port]]
 name      = "in_*"
-input_ns  = [0.0, 0.56]
-output_ns = [0.0, 0.605]
+input_ns  = [0.0, 0.63]
+output_ns = [0.0, 0.675]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
 
