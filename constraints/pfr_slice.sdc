@@ -64,15 +64,19 @@ set_output_delay {*}$clk_ref -min 0   $output_out
 # The column input pins stand on the band-facing edge just east of the
 # dictionary macro block, 96 to 146 um from the top's west ports, because no
 # horizontal track crosses the standing macros. The top's port buffer and
-# repeated wire over that distance took 190 to 210 ps in its routed layouts,
-# so the top keeps 220 ps on top of its own budget of 410 ps in and 455 ps
-# out.
-set input_in  [get_ports {in_data* in_valid in_dict in_last}]
-set input_out [get_ports {in_ready}]
+# repeated wire over that distance took 190 to 210 ps in its routed layouts.
+# The data bits leave the top 190 ps of it. Valid and ready keep 150 ps,
+# since valid enables the input register's clock gates, whose clock comes
+# early, and the slice missed that path by 37 ps at 630 ps.
+set input_in    [get_ports {in_data* in_dict in_last}]
+set input_valid [get_ports {in_valid}]
+set input_out   [get_ports {in_ready}]
 
-set_input_delay  {*}$clk_ref -max 630 $input_in
+set_input_delay  {*}$clk_ref -max 600 $input_in
 set_input_delay  {*}$clk_ref -min 0   $input_in
-set_output_delay {*}$clk_ref -max 675 $input_out
+set_input_delay  {*}$clk_ref -max 560 $input_valid
+set_input_delay  {*}$clk_ref -min 0   $input_valid
+set_output_delay {*}$clk_ref -max 605 $input_out
 set_output_delay {*}$clk_ref -min 0   $input_out
 
 # ----------------------------------------------------------------------------

@@ -45,8 +45,27 @@ load_ff   = 4.0
 # Column input, on the band-facing edge past the macro block
 [[timing.port]]
 name      = "in_*"
-input_ns  = [0.0, 0.63]
-output_ns = [0.0, 0.675]
+input_ns  = [0.0, 0.56]
+output_ns = [0.0, 0.605]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+# Its data bits leave the top more of its wire
+[[timing.port]]
+name      = "in_data*"
+input_ns  = [0.0, 0.6]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "in_dict"
+input_ns  = [0.0, 0.6]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "in_last"
+input_ns  = [0.0, 0.6]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
 
