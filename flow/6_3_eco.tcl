@@ -91,7 +91,14 @@ foreach bterm [ports_meeting_logic] {
   puts "port buffer: $name"
 }
 
-repair_design
+# Design repair runs only where the routed wires broke a slew or load limit.
+# Without such a miss it only rebuffered long nets over the slices by its
+# estimates, which cost the top 25 ps on its column inputs.
+set electrical_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "routed slew and load misses: $electrical_misses"
+if {$electrical_misses > 0} {
+  repair_design
+}
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
