@@ -72,18 +72,15 @@
       "+test=workload +seed=1",
       "+test=select +seed=2",
       "+test=widths +seed=3",
-      "+test=short +seed=4",
+      "+test=short +then=bank_hold +seed=4",
       "+test=short +seed=5",
       "+test=stall +seed=6",
       "+test=stall +seed=7",
       "+test=dict +seed=8",
-      "+test=core_reset +seed=9",
+      "+test=core_reset +then=reset_edge +seed=9",
       "+test=fabric_reset +seed=10",
-      "+test=registers +seed=11",
-      "+test=vectors +seed=12",
-      "+test=bank_hold +seed=13",
-      "+test=reset_edge +seed=14",
-      "+test=commit_window +seed=15"
+      "+test=registers +then=commit_window +seed=11",
+      "+test=vectors +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

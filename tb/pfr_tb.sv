@@ -247,6 +247,7 @@ module pfr_tb;
   // ==========================================================================
 
   string   test_name;
+  string   next_test;
   int      seed;
   real     period_ns;
 
@@ -373,8 +374,10 @@ module pfr_tb;
     end
     if (errors == 0)
       $display("BENCH PASS");
-    else
+    else if (next_test == "")
       $display("BENCH FAIL %0d errors in %s", errors, test_name);
+    else
+      $display("BENCH FAIL %0d errors in %s then %s", errors, test_name, next_test);
     $finish;
   endtask
 
@@ -3096,51 +3099,120 @@ module pfr_tb;
   endtask
 
   // ==========================================================================
+  // Second test of a run
+  // ==========================================================================
+
+  // Both resets are applied as at power-up and a new epoch is started, so the
+  // second test meets the design and the bench as it would in a run of its own.
+  task automatic restart_bench();
+    stop_agent();
+    if (outstanding())
+      fail($sformatf("beats still outstanding at the end of %s", test_name));
+    inputs_enabled = 1'b0;
+    repeat (4)
+      @(posedge clk);
+
+    // both resets
+    assert_core_reset();
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+    hresetn = 1'b0;
+    ahb_acquire();
+    pulse_fabric_reset(4);
+    ahb_release();
+
+    // Groups that the first test set up but never planned are skipped, so
+    // that the next group planned is the next one allocated.
+    group_count = group_alloc;
+    start_epoch();
+    hold_for_commit = 1'b0;
+    order_check     = 1'b0;
+    for (int c = 0; c < COLUMNS; c++)
+      gap_pct[c] = 0;
+    for (int o = 0; o < OUTPUTS; o++) begin
+      ready_mode[o]  = READY_ALWAYS;
+      ready_pct[o]   = 100;
+      ready_burst[o] = 0;
+    end
+
+    repeat (6)
+      @(posedge clk);
+    release_core_reset();
+    repeat (8)
+      @(posedge clk);
+    settle();
+    reg_check(ADDR_STATUS, '0, "STATUS after the resets between tests");
+    reg_check(ADDR_ERROR, '0, "ERROR after the resets between tests");
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
+  // watchdog at about three times each test's length
+  function automatic longint cycle_budget(string name);
+    case (name)
+      "":              return 0;
+      "workload":      return 50_000;
+      "select":        return 35_000;
+      "short":         return 7_000;
+      "stall":         return 60_000;
+      "fabric_reset":  return 16_000;
+      "registers":     return 7_000;
+      "bank_hold":     return 10_000;
+      "reset_edge":    return 7_000;
+      "commit_window": return 47_000;
+      default:         return 10_000;
+    endcase
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
+      "workload":      test_workload();
+      "select":        test_select();
+      "widths":        test_widths();
+      "short":         test_short();
+      "stall":         test_stall();
+      "dict":          test_dict();
+      "core_reset":    test_core_reset();
+      "fabric_reset":  test_fabric_reset();
+      "registers":     test_registers();
+      "bank_hold":     test_bank_hold();
+      "reset_edge":    test_reset_edge();
+      "commit_window": test_commit_window();
+      "vectors":       test_vectors();
+      default:         fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // Tests that name fixed groups (registers, fabric_reset, core_reset,
+  // workload) must come first, because group numbers run on through a run.
   initial begin : main
     init_bench();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    if (!$value$plusargs("then=%s", next_test))
+      next_test = "";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
-    $display("run %s seed %0d", test_name, seed);
+    if (next_test == "")
+      $display("run %s seed %0d", test_name, seed);
+    else
+      $display("run %s then %s seed %0d", test_name, next_test, seed);
 
     fork
       commit_agent();
     join_none
 
-    // watchdog at about three times each run's length
-    case (test_name)
-      "workload":     cycle_limit = 50_000;
-      "select":       cycle_limit = 35_000;
-      "stall":        cycle_limit = 60_000;
-      "fabric_reset": cycle_limit = 16_000;
-      "bank_hold":    cycle_limit = 10_000;
-      "reset_edge":   cycle_limit = 7_000;
-      "commit_window": cycle_limit = 47_000;
-      default:        cycle_limit = 10_000;
-    endcase
-
+    cycle_limit = cycle_budget(test_name) + cycle_budget(next_test);
     initial_reset();
-    case (test_name)
-      "workload":     test_workload();
-      "select":       test_select();
-      "widths":       test_widths();
-      "short":        test_short();
-      "stall":        test_stall();
-      "dict":         test_dict();
-      "core_reset":   test_core_reset();
-      "fabric_reset": test_fabric_reset();
-      "registers":    test_registers();
-      "bank_hold":    test_bank_hold();
-      "reset_edge":   test_reset_edge();
-      "commit_window": test_commit_window();
-      "vectors":      test_vectors();
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
+    run_test(test_name);
+    if (next_test != "") begin
+      restart_bench();
+      $display("%s ended, %s starts at cycle %0d", test_name, next_test, cycle);
+      run_test(next_test);
+    end
     end_run();
   end
 
