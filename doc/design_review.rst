@@ -215,7 +215,7 @@ below, with the state of the design for each.
        the load and cleared when the cursor starts that bank's group. The
        cursor waits for both the loaded and the armed bit. The loaded bit
        alone decides whether a commit is refused.
-     - Bench run +test=bank_hold, with group 2's beat waiting behind a
+     - Bench run +test=short +then=bank_hold, with group 2's beat waiting behind a
        loaded bank 0 under stalled outputs and its commit written after
        bank 0 is released, also with a group 1 that fits in the code
        queue.
@@ -243,7 +243,7 @@ below, with the state of the design for each.
        a ``clk`` edge and their paths to the ports are timed with the
        outputs. The ``hresetn`` copy in ``clk`` is synchronized the same
        way.
-     - Bench run +test=reset_edge, which drops ``rst_n`` between clock
+     - Bench run +test=core_reset +then=reset_edge, which drops ``rst_n`` between clock
        edges with every stream busy and checks that the gated port signals
        change only at clock edges. Bench run +test=core_reset. The sign-off
        check crossings at the top.
@@ -260,6 +260,6 @@ below, with the state of the design for each.
        more ``clk`` cycles with the request and the ``hresetn`` copy still
        high, and is otherwise discarded with COMMIT_ABORTED, so a load that
        met the reset is never used.
-     - Bench run +test=commit_window, with a staging write and a CMD write
+     - Bench run +test=registers +then=commit_window, with a staging write and a CMD write
        directly after a commit and ``hresetn`` at a range of offsets after
        a commit. Bench run +test=registers.
