@@ -34,7 +34,7 @@ set scan_clock_port      clk
 set scan_lane_width      5.0
 
 # ---- clock tree and repair --------------------------------------------------
-set cts_setup_margin     10
+set cts_setup_margin     15
 set hold_margin          8
 set hold_buffer_percent  40
 set route_setup_margin   5

@@ -33,3 +33,7 @@ set scan_blocks          {u_slice0 u_slice1 u_slice2 u_slice3}
 # ---- placement --------------------------------------------------------------
 set place_density        0.45
 set setup_margin         0
+
+# ---- repair -----------------------------------------------------------------
+# Detailed routing took up to 10 ps of setup from the top's global route
+set route_setup_margin   10
