@@ -696,3 +696,29 @@ macro rests on its typical-only view, so both are estimates.
    * - Routing layers
      - slice M1 to M5, top M1 to M7
      - by construction
+
+Stage margins
+-------------
+
+Each repair stage of the layout flow aims at a setup guard, so that a run
+that meets the guards closes after detailed routing. The guards were set
+from the changes of the worst slack between stages in the builds of the
+layout run records, listed below (SS, in ps, after each stage's repair).
+
+=====================================  ===============  ===============
+Change between stages                  Slice            Top
+=====================================  ===============  ===============
+Clock tree to global route             -7.0 to +13.2    -4.3 to +20.4
+Global route to detailed route         +2.8 to +11.7    -10.1 to +10.8
+Final layout to sign-off               +14.6            -8.3 to +0.4
+=====================================  ===============  ===============
+
+The guard at global route covers the largest loss to detailed routing, so
+it is 10 ps at the top and 5 ps in the slice, which never lost there. The
+guard after the clock tree adds the largest loss to global route to the
+guard there, 12 ps in the slice and 14.3 ps at the top, so 15 ps serves
+both levels. Placement times ideal
+clocks, and the tree then took 65 to 95 ps from the worst slack, so the
+placement guard is 0 and the tree's repair carries the margin. The ECO
+stage repairs setup to 10 ps, the largest loss from the flow's final timing
+to sign-off, and hold to 5 ps, with 8 ps at the tree and global route.
