@@ -272,22 +272,35 @@ check-floorplan-bad:
 # ----------------------------------------------------------------------------
 # Entry points
 # ----------------------------------------------------------------------------
-tech:      $(LAYER_MAP)
-floorplan: $(BUILD)/pfr_slice/2_floorplan.odb $(BUILD)/pfr_top/2_floorplan.odb
-pdn:       $(BUILD)/pfr_slice/3_pdn.odb $(BUILD)/pfr_top/3_pdn.odb
-place:     $(BUILD)/pfr_slice/4_place.def $(BUILD)/pfr_top/4_place.def
-cts:       $(BUILD)/pfr_slice/5_cts.odb $(BUILD)/pfr_top/5_cts.odb
-route:     $(BUILD)/pfr_slice/6_2_detail_route.odb $(BUILD)/pfr_top/6_2_detail_route.odb
-final:     $(BUILD)/pfr_slice/6_final.spef $(BUILD)/pfr_top/6_final.spef
-gds:       $(BUILD)/pfr_slice/6_final.gds $(BUILD)/pfr_top/6_final.gds
-handoff:   $(HANDOFF.pfr_slice) $(HANDOFF.pfr_top)
-views:     $(BLOCK_VIEWS.pfr_top)
-pictures:  $(foreach level,$(LEVELS),$(BUILD)/$(level)/4_place.png $(BUILD)/$(level)/6_final.png)
-check-floorplan: check-floorplan-pfr_slice check-floorplan-pfr_top check-floorplan-bad
+# The top's stages and the slice's are the same pattern rules, which make
+# uses only once in a chain, so every entry point that reaches the top makes
+# the slice's views first, in a make of their own.
+TOP_TARGETS.floorplan := $(BUILD)/pfr_top/2_floorplan.odb
+TOP_TARGETS.pdn       := $(BUILD)/pfr_top/3_pdn.odb
+TOP_TARGETS.place     := $(BUILD)/pfr_top/4_place.def
+TOP_TARGETS.cts       := $(BUILD)/pfr_top/5_cts.odb
+TOP_TARGETS.route     := $(BUILD)/pfr_top/6_2_detail_route.odb
+TOP_TARGETS.final     := $(BUILD)/pfr_top/6_final.spef
+TOP_TARGETS.gds       := $(BUILD)/pfr_top/6_final.gds
+TOP_TARGETS.top       := $(HANDOFF.pfr_top)
+TOP_TARGETS.pictures  := $(BUILD)/pfr_top/4_place.png $(BUILD)/pfr_top/6_final.png
 
-# One level alone, to its hand-off views
-slice: $(HANDOFF.pfr_slice)
-top:   $(HANDOFF.pfr_top)
+tech:      $(LAYER_MAP)
+views:     $(BLOCK_VIEWS.pfr_top)
+slice:     $(HANDOFF.pfr_slice)
+floorplan: $(BUILD)/pfr_slice/2_floorplan.odb
+pdn:       $(BUILD)/pfr_slice/3_pdn.odb
+place:     $(BUILD)/pfr_slice/4_place.def
+cts:       $(BUILD)/pfr_slice/5_cts.odb
+route:     $(BUILD)/pfr_slice/6_2_detail_route.odb
+final:     $(BUILD)/pfr_slice/6_final.spef
+gds:       $(BUILD)/pfr_slice/6_final.gds
+pictures:  $(BUILD)/pfr_slice/4_place.png $(BUILD)/pfr_slice/6_final.png
+handoff:   slice top
+floorplan pdn place cts route final gds top pictures:
+	$(MAKE) views
+	$(MAKE) $(TOP_TARGETS.$@)
+check-floorplan: check-floorplan-pfr_slice check-floorplan-pfr_top check-floorplan-bad
 
 .PRECIOUS: $(BUILD)/%.sum $(BUILD)/%.odb $(BUILD)/%.def $(BUILD)/%.spef $(BUILD)/%.v $(BUILD)/%.sdc \
            $(BUILD)/%.gds $(BUILD)/%/4_2_scan.chains.rpt
