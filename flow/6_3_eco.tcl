@@ -94,13 +94,24 @@ foreach bterm [ports_meeting_logic] {
 # Design repair runs only where the routed wires broke a slew or load limit.
 # Without such a miss it only rebuffered long nets over the slices by its
 # estimates, which cost the top 25 ps on its column inputs.
-set electrical_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts "routed slew and load misses: $electrical_misses"
-if {$electrical_misses > 0} {
+proc electrical_misses {} {
+  set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts "slew and load misses: $misses"
+  return $misses
+}
+
+if {[electrical_misses] > 0} {
   repair_design
 }
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+
+# Hold repair can leave a weak buffer driving macro pins past the slew
+# limit, so such nets are repaired again, and hold after them.
+if {[electrical_misses] > 0} {
+  repair_design
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+}
 detailed_placement
 set unbuffered [ports_meeting_logic]
 if {[llength $unbuffered] > 0} {
