@@ -43,13 +43,32 @@ synthesis decided the value given in the table below.
        The top has 15,446 cells against 16,000.
 
 
-The RTL is frozen at commit ``c81a5bc``, whose RTL every later commit keeps.
-The freeze rests on the testbench passing at both levels with 100% of the
-slice's lines and branches and 99.3% of the top's lines and 98.4% of its
-branches covered. A later change of the RTL needs a reason from a report, a
-review or a failing test, written in its commit. Commit ``0f4ce5e`` changed
-the output FIFO after the freeze, so that its read handshake reaches no clock
-gate, for the setup miss that the slice's first sign-off run reported.
+The RTL was frozen at commit ``c81a5bc``. The freeze rests on the testbench
+passing at both levels with 100% of the slice's lines and branches and
+99.3% of the top's lines and 98.4% of its branches covered. A later change
+of the RTL needs a reason from a report, a review or a failing test, written
+in its commit. Three changes have been made since, listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Commit
+     - Change
+     - Reason
+   * - ``0f4ce5e``
+     - The output FIFO is read through a pointer, so that its read
+       handshake reaches no clock gate.
+     - Setup miss in the slice's first sign-off run.
+   * - ``4462ab5``
+     - Both reset synchronizers pass the assertion as well as the release,
+       and a commit takes effect only after three cycles with the request
+       and the ``hresetn`` copy still high.
+     - Design review findings 14 and 15, and the top's crossings check.
+   * - ``af1e11c``
+     - The scan bypass of the reset synchronizers is a kept net.
+     - The top's crossings check, which traced the raw resets through a
+       consensus term of the synthesized bypass.
 
 Units
 =====
