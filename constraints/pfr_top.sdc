@@ -112,12 +112,13 @@ if {$scan_free} {
     set_max_delay 10000 -from [get_ports scan_en]
     set_false_path -hold -from [get_ports scan_en]
 
-    # The chains enter each slice through a lockup latch and leave the last
-    # slice for the scan outputs. Those paths shift only, where sign-off's
+    # The chains enter each slice through a lockup latch, and slices 0 to 2
+    # leave through the next one. Those paths shift only, where sign-off's
     # shift mode times them at 10 ns and with the latches' borrowing, so the
-    # flow bounds their setup by the shift period and keeps their hold.
+    # flow bounds their setup by the shift period and keeps their hold. The
+    # last slice drives the scan outputs, which keep their budget.
     set_max_delay 10000 -to [get_pins u_slice*/scan_in*]
-    set_max_delay 10000 -from [get_pins u_slice*/scan_out*]
+    set_max_delay 10000 -from [get_pins {u_slice0/scan_out* u_slice1/scan_out* u_slice2/scan_out*}]
 }
 
 # ----------------------------------------------------------------------------
