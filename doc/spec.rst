@@ -699,13 +699,13 @@ macro rests on its typical-only view, so both are estimates.
      - 393.6 x 261.4 um, routed
    * - SLVT cells
      - 32% at most
-     - 4.7% slice, 11.5% top, routed
+     - 7.0% slice, 12.4% top, routed
    * - Setup and hold
      - met at SS with 5% OCV, hold also at FF
-     - setup +19.5 ps slice, +76.8 ps top (SS); hold +1.8 ps slice, +6.5 ps top (FF), at sign-off
+     - setup +16.8 ps slice, +0.0 ps top (SS); hold +9.1 ps slice, +10.4 ps top (FF), at sign-off
    * - Static IR drop
      - 1% slice plus 2% top
-     - 0.15% slice, 0.84% top, at sign-off
+     - 0.18% slice, 1.43% top fed at the bumps, at sign-off
    * - Latency
      - 16 cycles at most (11 in the pipeline)
      - 12 cycles (testbench)
@@ -728,12 +728,14 @@ layout run records, listed below (SS, in ps, after each stage's repair).
 Change between stages                  Slice            Top
 =====================================  ===============  ===============
 Clock tree to global route             -7.0 to +13.2    -4.3 to +20.4
-Global route to detailed route         +2.8 to +11.7    -10.1 to +10.8
+Global route to detailed route         +2.8 to +11.7    -14.0 to +10.8
 Final layout to sign-off               +14.6            -8.3 to +0.4
 =====================================  ===============  ===============
 
-The guard at global route covers the largest loss to detailed routing, so
-it is 10 ps at the top and 5 ps in the slice, which never lost there. The
+The guard at global route covers the largest loss to detailed routing seen
+when it was set, so it is 10 ps at the top and 5 ps in the slice, which
+never lost there. The top's last build lost 14.0 ps there, which its ECO
+stage recovered. The
 guard after the clock tree adds the largest loss to global route to the
 guard there, 12 ps in the slice and 14.3 ps at the top, so 15 ps serves
 both levels. Placement times ideal

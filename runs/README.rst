@@ -27,6 +27,9 @@ slice-07-end-block     slice  hand-off      -14.3   -75.7     +5.6 (FF)   0     
 top-04-standing-rams   top    hand-off      -190.0  -40,239   +9.9 (FF)   0         0      62%
 slice-08-fifo-ports    slice  hand-off      +4.9    0         +4.3 (FF)   0         0      7,619 um2, 57%
 top-05-slice-views     top    hand-off      -2.4    -7.2      +7.1 (FF)   2         0      64,357 um2, 63%
+top-06-column-inputs   top    hand-off      +10.0   0         +11.9 (FF)  0         0      64,247 um2, 62%
+slice-09-clean         slice  hand-off      +7.6    0         +10.6 (FF)  0         0      7,673 um2, 57%
+top-07-clean           top    hand-off      +9.2    0         +10.7 (FF)  0         0      64,275 um2, 62%
 =====================  =====  ============  ======  ========  ==========  ========  =====  =================
 
 The router's count in slice-03 is the one it ended with after 12 rounds, and
@@ -54,14 +57,20 @@ top-04 ran on the routed hand-off views of slice-07.
 * ``slice-07-end-block.rst``: the standing regfile block at the west end,
   routed to the hand-off views.
 * ``slice-08-fifo-ports.rst``: the pointer-read FIFO, port buffers and fitted RC.
+* ``top-04-standing-rams.rst``: the standing bitmap macros in a taller band,
+  routed on the slice's hand-off views.
 * ``slice-signoff-01.rst``: the first whole sign-off run of the slice.
 * ``top-05-slice-views.rst``: the top on slice-08's views, nearly closed.
 * ``top-signoff-01.rst``: the first whole sign-off run of the top.
 * ``slice-signoff-02.rst``: timing and decks of slice-08 at sign-off.
 * ``slice-signoff-03.rst``: timing of slice-08 after the ECO repair, met.
 * ``rc-01-correlation.rst``: the layer RC fits against extraction at both levels.
-* ``top-04-standing-rams.rst``: the standing bitmap macros in a taller band,
-  routed on the slice's hand-off views.
+* ``top-06-column-inputs.rst``: the top's rebuilds after the reset change,
+  and the column inputs' budget.
+* ``signoff-02-clean.rst``: both levels built from an empty clone
+  (slice-09 and top-07) and the whole sign-off run of make signoff.
 
 The pictures ``slice-03-route.png``, ``slice-05-route.png`` and
-``slice-07-route.png`` show the slices of those runs as the router left them.
+``slice-07-route.png`` show the slices of those runs as the router left them,
+and ``slice-route.png`` and ``top-route.png`` the layouts of slice-09 and
+top-07.

@@ -16,72 +16,73 @@ The picture shows the routed top: four slice strips, the band between slices
 1 and 2 with the monitor keep-out west of the two standing bitmap macros, and
 the partition channels.
 
-**The design is not signed off.** Both levels are routed to GDS with zero
-router violations. The slice has had one whole sign-off run and two partial
-ones; the top's whole run finished every check but the DRC deck, which was
-judged by a separate run on the corrected GDS. The items still open are
-listed under Status.
+**Both levels are signed off.** The sign-off command's whole run ends in
+SIGNOFF PASS at the slice and at the top. One of the project's own checks
+misses: flat timing across the levels reads -0.17 ps on one clock-crossing
+path, listed under Status.
 
 ## Targets and measured results
 
-Each figure names the run that made it and the commit it ran on. Every
-figure that includes a macro rests on the macros' typical-only timing views,
-so it is an estimate. Records of the runs are in `runs/`.
+The figures come from the whole sign-off run recorded in
+`runs/signoff-02-clean.rst`: both levels built from an empty clone with
+`make top` and signed off with the steps of `make signoff`. The slice's
+layout and its whole run were made at `2fb5df4`; the top was rebuilt and
+signed off at `2e78ebb`, whose slice inputs are the same. Every figure that
+includes a macro rests on the macros' typical-only timing views, so it is
+an estimate.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS with 5% OCV | met | top +76.8 ps; slice +19.5 ps | `runs/top-signoff-01.rst`, `runs/slice-signoff-03.rst`, `fc458c1` |
-| Hold at SS and FF | met | top +6.5 ps (FF); slice +1.8 ps (FF) | `runs/top-signoff-01.rst`, `runs/slice-signoff-03.rst`, `fc458c1` |
-| Placed WNS within 5% of the period | -45 ps or better | +15.6 ps slice, -10.1 ps top | `make place`, `7418631` |
-| Throughput | 99% of `LANES` rows per cycle per column | 7,989 rows per 1,000 cycles (99.9%) | bench `+test=workload` |
-| Latency, input beat to output | at most 16 cycles | 12 cycles | bench `+test=workload`, `+test=widths` |
+| Setup at SS with 5% OCV | met | +0.0 ps top (a slice's scan exit into a lockup latch, which borrows; next +2.2 ps); +16.8 ps slice | sign-off `slack`, `2e78ebb`, `2fb5df4` |
+| Hold at SS and FF | met | +10.4 ps (FF) top; +9.1 ps slice (FF) | sign-off `slack`, `2e78ebb`, `2fb5df4` |
+| Placed WNS within 5% of the period | -45 ps or better | +47.9 ps slice, +67.7 ps top (ideal clocks) | `make top`, `2e78ebb` |
+| Throughput | 99% of `LANES` rows per cycle per column | 7,989 rows per 1,000 cycles (99.9%) | bench `+test=workload`, `2fb5df4` |
+| Latency, input beat to output | at most 16 cycles | 12 cycles | bench `+test=workload`, `+test=widths`, `2fb5df4` |
 | `LANES` | 6 to 8, planned 8 | 8 | `runs/synth-01-size.rst` |
-| Slice size | about 27,000 cells | 24,781 cells after synthesis | `make synth`, `0f4ce5e` |
-| Top size, slices excluded | about 16,000 cells | 14,509 cells after synthesis | `make synth`, `0f4ce5e` |
-| Macros | 34 | 34 (8 per slice, 2 at the top) | synthesis |
-| Partition starting utilization | 47% | 47% | floorplan check, `ad80e67` |
-| Channels between partitions | at most 12 um | 11.99 um | floorplan check, `ad80e67` |
-| SLVT share | at most 32% of cells | 4.7% slice, 11.5% top (routed) | `make check-targets`, `fc458c1` |
-| Static IR drop | 1% slice plus 2% top | 0.15% slice, 0.84% top | `runs/slice-signoff-01.rst`, `runs/top-signoff-01.rst` |
+| Slice size | about 27,000 cells | 24,848 cells after synthesis | sign-off `size`, `2fb5df4` |
+| Top size, slices excluded | about 16,000 cells | 14,443 cells after synthesis | `make top`, `2e78ebb` |
+| Macros | 34 | 34 (8 per slice, 2 at the top) | sign-off `macros` |
+| Partition starting utilization | 47% | 47% | floorplan check, `2e78ebb` |
+| Channels between partitions | at most 12 um | 11.99 um | floorplan check, `2e78ebb` |
+| SLVT share | at most 32% of cells | 7.0% slice, 12.4% top (routed) | `make check-targets`, `2e78ebb` |
+| Static IR drop | 1% slice plus 2% top | 0.18% slice; 1.43% top, fed at the bumps | sign-off `ir`, `2fb5df4`, `2e78ebb` |
 | Packer fill update and slot write | one cycle | one cycle, no timing exception | `rtl/pfr_packer.sv` |
-| Layer RC correlation | 95% of the worst 1,000 endpoints within 36.4 ps | 35.0 ps slice, 22.5 ps top | `make rc-correlation`, `710bddc` |
-| Stage margins | set from this block's runs | placement 0, CTS 10 ps, global route 5 ps, hold 8 ps; not yet derived from a closed run | `flow/settings/common.tcl` |
-| Mutants | 85% of 30, 70% of 20 in control logic | top 27 of 30 and 16 of 20 or better; slice passes | sign-off `mutants` |
-| Coverage | 90% of lines and branches | top 99.3% and 98.4%; slice 100% and 100% | sign-off `coverage` |
-| DRC and LVS | no class of error beyond a stock block's | pass at both levels with the corrected stream step | `runs/top-signoff-01.rst`, `runs/slice-signoff-02.rst` |
+| Layer RC correlation | 95% of the worst 1,000 endpoints within 36.4 ps | 18.0 ps slice, 24.1 ps top | `make rc-correlation`, `2e78ebb` |
+| Stage margins | set from this block's runs | CTS 15 ps, global route 5 ps (slice) and 10 ps (top), ECO 10 ps; derived in the specification, section Budgets | `runs/top-06-column-inputs.rst` |
+| Mutants | 85% of 30, 70% of 20 in control logic | slice 93% and 80%; 90% and 85% top | sign-off `mutants` |
+| Coverage | 90% of lines and branches | slice 100% and 100%; 99.4% and 98.5% top | sign-off `coverage` |
+| DRC and LVS | no class of error beyond a stock block's | slice pass; pass top | sign-off `drc`, `lvs` |
+| Flat timing across the levels | within the top's sign-off | miss: -0.17 ps (func, SS) on the staging registers into slice 3's configuration bank; hold +23.8 ps | `make flat-timing`, `2e78ebb` |
 
 ## Status
 
 The RTL was frozen at commit `c81a5bc`. A later RTL change needs a reason
-from a report, a review or a failing test, written in its commit. One change
-has been made since: `0f4ce5e` reads the output FIFO through a pointer,
-because the slice's first sign-off run found the ready input timed into the
-FIFO's clock gates.
+from a report, a review or a failing test, written in its commit. Three
+changes have been made since, each listed with its reason in the
+specification: the output FIFO's read pointer (`0f4ce5e`), synchronized
+reset assertion with a settled commit (`4462ab5`), and the reset
+synchronizers' kept bypass net (`af1e11c`).
 
-Closed: the specification, interface, review table and integration notes;
-the reference model; the RTL of both levels at full size; the testbench with
-twelve runs, with coverage and both mutant draws passing at both levels;
-constraints by mode; synthesis, floorplan, power grid, scan, clock trees,
-routing, ECO, GDS and hand-off views of both levels under make; the scan
-shift, X-propagation, floorplan, SLVT and routing-layer checks; the layer RC
-fit and its correlation check.
+Closed: the specification, interface, design review (15 findings) and
+integration notes; the reference model; the RTL of both levels at full size;
+the testbench with twelve runs, covering the four cases of the second review,
+with coverage and both mutant draws passing at both levels; constraints by
+mode; synthesis, floorplan, power grid, scan, clock trees, routing, ECO, GDS
+and hand-off views of both levels under make; the scan shift,
+X-propagation, floorplan, SLVT and routing-layer checks; the layer RC fit
+and its correlation check; flat timing across the levels; the stage guards.
 
-Open, each listed with its figure in `signoff/pending`:
+Open:
 
-- The plan's turned macros could not be routed, so every macro stands and
-  the slice's column input moved to its band-facing edge
-  (`doc/design_review.rst`, finding 11).
-- Slice: timing, slew and routing pass at sign-off after the ECO repair
-  (`runs/slice-signoff-03.rst`); a whole run on that layout is still to be
-  made, and the top has not been rebuilt on its new views.
-- Top: 24 hold buffers left on the slices' old scan-chain nets by the
-  stitching; the crossing check does not accept the reset synchronizers'
-  immediate assertion into logic; equivalence on the 32 rewired slice scan
-  inputs awaits a run with the updated configuration; the decks of the whole
-  run read the GDS of the faulty stream step.
-- Flat timing across the levels has not been run on the routed layouts.
-- The stage margins are the flow's starting values, not yet derived from the
-  run records.
+- Flat timing across the levels (`make flat-timing`) fails by 0.17 ps at
+  func/SS on one path: the staging register `stage_rows_m1[1]` (`hclk`)
+  into slice 3's configuration bank, under the one-period bound of the
+  configuration crossing. The hierarchical runs bound that path to the
+  slice's pin and pass (top +0.0 ps, slice +16.8 ps); flat, the bound runs
+  through the slice to its register. Flat hold is +23.8 ps.
+- The top's detailed routing took 14.0 ps from its global route in the
+  last build, more than the 10 ps guard there; the ECO recovered it
+  (+9.2 ps in the flow).
 
 ## Building and testing
 
