@@ -87,20 +87,22 @@ Open:
 ## Building and testing
 
 The test command is `make ci`, which CI runs through `.ci/run`. It runs the
-model's tests, the sign-off command's lock, design, bench and mutant checks at
-both levels, the flow through placement of the slice with its stage gates, the
-equivalence check of the placed slice against its RTL, the early constraint
-checks of both levels and the floorplan check (with its bad case, which it must
-reject).
+model's tests, the sign-off command's lock, design, bench, coverage and
+mutant checks at both levels, the flow through placement of the slice with
+its stage gates, the equivalence check of the placed slice against its RTL,
+the early constraint checks of both levels, the floorplan check of the slice,
+and the X-propagation and scan shift checks, each with the bad case that it
+must reject.
 
 | Target | What it does |
 |---|---|
 | `make synth` | synthesis of both levels |
-| `make place` | floorplan, power grid, scan and placement of both levels |
-| `make slice`, `make top` | each level through routing, GDS and views |
-| `make bench` | the sign-off command's bench and mutant checks |
+| `make place` | floorplan, power grid, scan and placement of both levels (the top after the slice's views) |
+| `make slice`, `make top` | each level through routing, GDS and views; `make top` makes the slice's views first |
+| `make bench` | the sign-off command's bench, coverage and mutant checks |
 | `make early` | the sign-off command's early checks |
-| `make signoff` | the whole sign-off run, slice first |
+| `make signoff` | both levels to their views, the whole sign-off run of each, slice first, and the project's own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make checks`, `make check-targets`, `make flat-timing`, `make rc-correlation` | the project's own checks on the layouts |
 
 Results go to `build/`, which is not committed.
 
