@@ -25,6 +25,21 @@ SYNTHESIZE = \
 	$(GATESYN) tools/synth.tcl > $(BUILD)/$*/synth.log 2>&1 \
 	|| { tail -20 $(BUILD)/$*/synth.log; exit 1; }
 
+# The same run for a top, a folder and a file list of one's own (the ECO's)
+# $(call synthesize_into,TOP,OUT,FILES,SDC,BLACKBOXES,RESETS,MACRO_LIBS)
+synthesize_into = \
+	SYNTH_TOP=$(1) \
+	SYNTH_OUT=$(2) \
+	SYNTH_FILES="$(strip $(3))" \
+	SYNTH_BLACKBOXES='$(strip $(5))' \
+	SYNTH_RESETS='$(strip $(6))' \
+	SYNTH_SDC=$(strip $(4)) \
+	SYNTH_LIBS='$(SLOW_LIBS)' \
+	SYNTH_MACRO_LIBS='$(strip $(7))' \
+	SYNTH_DONT_USE='$(DONT_USE)' \
+	$(GATESYN) tools/synth.tcl > $(2)/synth.log 2>&1 \
+	|| { tail -20 $(2)/synth.log; exit 1; }
+
 SYNTH_TOOL_VERSION := $(shell $(GATESYN) --version 2>/dev/null)
 PNR_VERSION        := $(shell $(PNR) --version 2>/dev/null)
 
