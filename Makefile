@@ -62,6 +62,7 @@ include flow/flat/flat.mk
 include flow/rc/rc.mk
 include tools/sim.mk
 include tests/tests.mk
+include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Content stamps
