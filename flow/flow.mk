@@ -378,8 +378,14 @@ bump-sources: $(BUILD)/pfr_top/6_final.def
 # ----------------------------------------------------------------------------
 # The worst 20 setup and hold endpoints of each level, mode and corner by
 # class, one corner a session as in the sign-off run, timed on that run's
-# extraction where there is one.
-PATHS_SPEF = $(firstword $(wildcard $(BUILD)/signoff/$(1)/parasitics/$(2).spef) $(BUILD)/$(1)/6_final.spef)
+# extraction where there is one. PATHS_BUILD and PATHS_RUN point a level at
+# another build and sign-off run, PATHS_DIR takes the reports elsewhere and
+# CONSTRAINTS_DIR reads another copy of the constraints.
+CONSTRAINTS_DIR ?= constraints
+PATHS_BUILD     ?= $(BUILD)/$(level)
+PATHS_RUN       ?= $(BUILD)/signoff/$(level)
+PATHS_DIR       ?= $(PATHS_BUILD)
+PATHS_SPEF       = $(firstword $(wildcard $(PATHS_RUN)/parasitics/$(1).spef) $(PATHS_BUILD)/6_final.spef)
 
 worst-paths: $(foreach level,$(LEVELS),$(foreach mode,func shift,worst-paths-$(level)-$(mode)))
 
@@ -388,11 +394,11 @@ worst-paths-%:
 	$(eval level := $(word 1,$(subst -, ,$*)))
 	$(eval mode := $(word 2,$(subst -, ,$*)))
 	$(foreach corner,SS FF,\
-	  LEVEL=$(level) FLOW_DIR=$(FLOW_DIR) BUILD_DIR=$(BUILD)/$(level) THREADS=$(PNR_THREADS) PYTHON=$(PYTHON) \
+	  LEVEL=$(level) FLOW_DIR=$(FLOW_DIR) BUILD_DIR=$(PATHS_BUILD) THREADS=$(PNR_THREADS) PYTHON=$(PYTHON) \
 	  FLOW_HOME=$(FLOW_HOME) CORNER=$(corner) BLOCK_VIEW_DIR=$(BLOCK_VIEW_DIR) PATHS_MODE=$(mode) \
-	  PATHS_SPEF=$(call PATHS_SPEF,$(level),$(corner)) $(PNR) -exit $(FLOW_DIR)/worst_paths.tcl \
-	  > $(BUILD)/$(level)/worst_paths_$(mode)_$(corner).log 2>&1 \
-	  || { tail -20 $(BUILD)/$(level)/worst_paths_$(mode)_$(corner).log; exit 1; };)
-	@head -1 $(BUILD)/$(level)/worst_paths_$(mode)_SS.rpt
+	  PATHS_SPEF=$(call PATHS_SPEF,$(corner)) PATHS_DIR=$(PATHS_DIR) CONSTRAINTS_DIR=$(CONSTRAINTS_DIR) \
+	  $(PNR) -exit $(FLOW_DIR)/worst_paths.tcl > $(PATHS_DIR)/worst_paths_$(mode)_$(corner).log 2>&1 \
+	  || { tail -20 $(PATHS_DIR)/worst_paths_$(mode)_$(corner).log; exit 1; };)
+	@head -1 $(PATHS_DIR)/worst_paths_$(mode)_SS.rpt
 
 .PHONY: worst-paths

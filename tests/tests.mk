@@ -13,6 +13,7 @@ NETLIST.pfr_slice ?= $(BUILD)/pfr_slice/$(CHECK_STAGE).v
 NETLIST.pfr_top   ?= $(BUILD)/pfr_top/$(CHECK_STAGE).v
 CHAINS.pfr_slice  ?= $(BUILD)/pfr_slice/4_2_scan.chains.rpt
 CHAINS.pfr_top    ?= $(BUILD)/pfr_top/4_2_scan.chains.rpt
+XPROP_TB_DIR      ?= tests/xprop
 
 # The top's netlist instantiates the slice, whose netlist comes with it
 GATES.pfr_slice = $(NETLIST.pfr_slice)
@@ -88,7 +89,7 @@ check-scan-bad:
 check-xprop-pfr_slice check-xprop-pfr_top: check-xprop-%:
 	@mkdir -p $(CHECK_DIR)/xprop_$*
 	@$(call run_check,x-propagation,$(CHECK_DIR)/xprop_$*/sim.log,\
-	  $(call simulate,$*_xprop_tb,$(RTL.$*) tests/xprop/$*_xprop_tb.sv,$(SEQ_MODEL),\
+	  $(call simulate,$*_xprop_tb,$(RTL.$*) $(XPROP_TB_DIR)/$*_xprop_tb.sv,$(SEQ_MODEL),\
 	  +level=$*,$(CHECK_DIR)/xprop_$*/sim.log))
 
 check-xprop-netlist-pfr_slice check-xprop-netlist-pfr_top: check-xprop-netlist-%:
@@ -96,7 +97,7 @@ check-xprop-netlist-pfr_slice check-xprop-netlist-pfr_top: check-xprop-netlist-%
 	@mkdir -p $(CHECK_DIR)/xprop_netlist_$*
 	@$(call cell_aliases,$(CHECK_DIR)/xprop_netlist_$*/aliases.v,$(GATES.$*))
 	@$(call run_check,x-propagation,$(CHECK_DIR)/xprop_netlist_$*/sim.log,\
-	  $(call simulate_gates,$*_xprop_tb,$(GATES.$*) tests/xprop/$*_xprop_tb.sv,\
+	  $(call simulate_gates,$*_xprop_tb,$(GATES.$*) $(XPROP_TB_DIR)/$*_xprop_tb.sv,\
 	  $(CELL_MODELS) $(CHECK_DIR)/xprop_netlist_$*/aliases.v $(MACRO_MODELS),\
 	  +level=$*.$(CHECK_STAGE),$(CHECK_DIR)/xprop_netlist_$*/sim.log))
 
