@@ -63,6 +63,7 @@ include flow/rc/rc.mk
 include tools/sim.mk
 include tests/tests.mk
 include eco/eco.mk
+include eco/checks.mk
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -127,7 +128,9 @@ early-%: $$(EARLY_DB.$$*)
 
 # Both levels from their sources to the hand-off views, then the command at
 # each level, slice first, and the project's own checks on the final
-# netlists. Every step runs, and the target fails if any of them failed.
+# netlists. Release 1.1's ECO on the 1.0 top follows, with its own sign-off
+# run and checks. Every step runs, and the target fails if any of them
+# failed.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_STEPS = \
 	"$(SIGNOFF) run signoff/pfr_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
@@ -137,7 +140,10 @@ SIGNOFF_STEPS = \
 	"$(MAKE) check-targets flat-timing" \
 	"$(MAKE) rc-correlation RC_LEVEL=pfr_slice" \
 	"$(MAKE) rc-correlation RC_LEVEL=pfr_top" \
-	"$(MAKE) worst-paths"
+	"$(MAKE) worst-paths" \
+	"$(MAKE) eco-handoff" \
+	"$(SIGNOFF) run signoff/pfr_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
+	"$(MAKE) eco-checks"
 
 signoff: slice top
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
@@ -154,14 +160,19 @@ MODEL_PYTHON ?= /usr/bin/python3
 test-model:
 	$(MODEL_PYTHON) -m pytest -q model
 
-.PHONY: test-model
+# The model of release 1.1, in its patched copy
+test-model-eco: eco-src
+	cd $(ECO_SRC) && $(MODEL_PYTHON) -m pytest -q -p no:cacheprovider model
+
+.PHONY: test-model test-model-eco
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 # Checks of every landing
 ci: test-model bench early equivalence check-floorplan-pfr_slice check-floorplan-bad \
-    check-xprop check-xprop-bad check-scan-pfr_slice check-scan-bad check-tech-setup check-tech-setup-bad
+    check-xprop check-xprop-bad check-scan-pfr_slice check-scan-bad check-tech-setup check-tech-setup-bad \
+    test-model-eco bench-pfr_top_eco eco-check-xprop
 
 # The scan checks read the placed slice, which CI builds for them.
 check-scan-pfr_slice check-scan-bad: | $(BUILD)/pfr_slice/4_place.v

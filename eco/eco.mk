@@ -93,7 +93,11 @@ $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v $(ECO_B
 BLOCK_GDS.pfr_top_eco   := $(BLOCK_GDS.pfr_top)
 BLOCK_VIEWS.pfr_top_eco := $(BLOCK_VIEWS.pfr_top)
 
-eco: $(ECO_BUILD)/6_final.gds
+# The 1.0 top comes first, in a make of its own, since its stages and the
+# slice's share pattern rules that make uses only once in a chain.
+eco:
+	$(MAKE) top
+	$(MAKE) $(ECO_BUILD)/6_final.gds
 
 # ----------------------------------------------------------------------------
 # Hand-off views of the 1.1 top
@@ -152,7 +156,12 @@ $(foreach mode,func shift,$(eval $(call eco_mode_sdc_rules,$(mode))))
 HANDOFF.pfr_top_eco := $(foreach view,.gds .lef _ss.lib _tt.lib _ff.lib .clock .v .spef _func.sdc _shift.sdc,\
                          $(ECO_BUILD)/handoff/pfr_top$(view))
 
-eco-handoff: $(HANDOFF.pfr_top_eco)
+eco-handoff: eco
+	$(MAKE) $(HANDOFF.pfr_top_eco)
+
+# make handoff gives release 1.1's views of the top after both levels' own
+handoff:
+	$(MAKE) eco-handoff
 
 # ----------------------------------------------------------------------------
 # Sign-off of the change
@@ -163,3 +172,22 @@ bench-pfr_top_eco: $(ECO_SRC)/designs/pfr_top.json
 	  --out $(BUILD)/signoff/pfr_top_eco.bench
 
 .PHONY: eco eco-src eco-synth eco-handoff bench-pfr_top_eco
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+# The whole top, and the changed region with the change's cells selected:
+# the core side by the crossing logic, the bus side by the address flops and
+# the read gates in the channel above the first slice.
+ECO_REGION := 0 35 200 145
+
+$(ECO_BUILD)/eco_region.png: $(ECO_BUILD)/6_final.def $(FLOW_DIR)/eco/picture.tcl $(BLOCK_VIEWS.pfr_top)
+	DEF=$< PICTURE=$@ AREA='$(ECO_REGION)' RESOLUTION=0.2 BLOCK_LEFS='$(filter %.lef,$(BLOCK_VIEWS.pfr_top))' \
+	  FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+	  $(VIEWER) -gui -exit $(FLOW_DIR)/eco/picture.tcl > $(ECO_BUILD)/eco_region.picture.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/eco_region.picture.log; exit 1; }
+
+eco-pictures: eco
+	$(MAKE) $(ECO_BUILD)/6_final.png $(ECO_BUILD)/eco_region.png
+
+.PHONY: eco-pictures
