@@ -197,6 +197,24 @@ Nets routed again                           1,618        579
 ==========================================  ===========  ===========
 
 
+Global-route overflow
+---------------------
+
+Detailed routing is meant to start only with no global-route overflow, and
+both levels started it with a little in the release run. The slice's last
+global-route iteration left 6 tracks short on 6 gcell edges, in its tightest
+area near (85, 27) um, where the router rated 2.1% of the die above what
+detailed routing can fill. The top's left 33 tracks short on 11 gcell edges,
+all vertical and all within 4 um of the west edge, at y = 51 um and
+y = 224 um, where the column input pins of slices 0 and 3 enter
+(``in0_data`` and ``in3_data``). The channel adjustment over the soft
+blockages took the top from 249 tracks to 33. In both places detailed
+routing had local room and ended with no violation, and the sign-off DRC
+and LVS of both levels pass, so the overflow cost no repair. The flow does
+not yet stop a run on overflow, so this stands as an open item of the flow:
+a gate that fails on global-route overflow above zero would have stopped
+both levels here.
+
 Not checked
 ===========
 

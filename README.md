@@ -37,7 +37,7 @@ views, so it is an estimate.
 | Setup at SS with 5% OCV | met | slice +13.5 ps; top +0.0 ps (a slice's scan exit into a lockup latch, which borrows; next +8.5 ps, then +11.3 ps on the column outputs) | sign-off `slack` |
 | Hold at SS and FF | met | slice +8.8 ps (FF); top +10.8 ps (FF) | sign-off `slack` |
 | Placed WNS within 5% of the period | -45 ps or better | +81.2 ps slice, +87.4 ps top (ideal clocks) | placement stage |
-| Throughput | 99% of `LANES` rows per cycle per column | 7,989 rows per 1,000 cycles (99.9%) | bench `+test=workload` |
+| Throughput | 99% of `LANES` rows per cycle per column | 99.84%: 7,987 rows per 1,000 cycles, the lowest bench run, which the locked goal reads; the sustained workload run gives 7,989 (99.9%) | sign-off `goals`, bench `+test=workload` |
 | Latency, input beat to output | at most 16 cycles | 12 cycles | bench `+test=workload`, `+test=widths` |
 | `LANES` | 6 to 8, planned 8 | 8 | `runs/synth-01-size.rst` |
 | Slice size | about 27,000 cells | 24,940 cells after synthesis | sign-off `size` |
