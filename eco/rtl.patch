@@ -30,7 +30,7 @@
      end
 --- a/rtl/pfr_group_result.sv
 +++ b/rtl/pfr_group_result.sv
-@@ -0,0 +1,151 @@
+@@ -0,0 +1,159 @@
 +// ----------------------------------------------------------------------------
 +// pfr_group_result.sv : selected-row count of each completed group
 +// ----------------------------------------------------------------------------
@@ -127,16 +127,20 @@
 +    end
 +  end
 +
-+  // The hold register changes only with a new request, never while one is
-+  // outstanding. Both are cleared only while the bus side is also in reset,
-+  // since it then acknowledges without copying.
++  // A core reset drops any request: the toggle returns to 0 here and the
++  // bus side clears its copy while it sees the reset, so neither side waits.
++  // The hold register changes only with a new request, never in a reset.
 +  always_ff @(posedge clk) begin
-+    if (!rst_n && !hreset_core_n) begin
++    if (!rst_n) begin
 +      request <= 1'b0;
-+      hold    <= '0;
 +    end else if (send) begin
 +      request <= !request;
-+      hold    <= latest;
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (send) begin
++      hold <= latest;
 +    end
 +  end
 +
@@ -157,7 +161,11 @@
 +  );
 +
 +  always_ff @(posedge hclk) begin
-+    request_seen <= request_sync;
++    if (core_reset) begin
++      request_seen <= 1'b0;
++    end else begin
++      request_seen <= request_sync;
++    end
 +  end
 +
 +  // A toggle sent just before a short core reset can arrive up to two hclk

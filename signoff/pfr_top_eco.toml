@@ -26,7 +26,7 @@ start  = "build/pfr_top/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "release 1.1 adds the group result register to the routed 1.0 top without moving or removing a 1.0 cell"
 
-# The change alone synthesizes to 448 cells, and scan swap, repair
+# The change alone synthesizes to 443 cells, and scan swap, repair
 # buffers and fill may at most double that.
 [[goal]]
 figure = "cells_moved"
@@ -38,7 +38,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 896
+max = 886
 
 [vars]
 slice_dir = "build/pfr_slice/handoff"

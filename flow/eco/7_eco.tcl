@@ -367,11 +367,17 @@ detailed_placement -max_displacement {60 30}
 release_start_cells
 puts "eco: after placement, [llength [moved_start_cells]] 1.0 cells off their places"
 
-# ---- clock pins -------------------------------------------------------------
-# Each new flop hangs on the nearest leaf net of its clock that already
-# clocks plain registers, with no more than a few new sinks on one leaf.
-proc leaf_nets {clock_port} {
-  set leaves {}
+# ---- clock pins ---------------------------------------------------------------
+# The new flops get leaf buffers of their own among them, behind one trunk
+# buffer for each clock that is driven from the net feeding the nearest 1.0
+# leaf buffer. Hanging the flops on 1.0 leaf nets stretched those nets by up
+# to 190 um, and driving the new leaves straight from that net loaded it
+# with five buffers, and both broke the clock slew limit at TT. The trunk
+# adds one buffer's delay to the new flops, which talk to the 1.0 registers
+# only across a clock crossing, through the row-ID stage copy's full cycle,
+# along the scan chains and through the read path to the output ports.
+proc leaf_buffers {clock_port} {
+  set buffers {}
   set queue [list [[$::block findBTerm $clock_port] getNet]]
   set seen {}
   while {[llength $queue] > 0} {
@@ -381,7 +387,7 @@ proc leaf_nets {clock_port} {
       continue
     }
     dict set seen [$net getName] 1
-    set sinks {}
+    set has_flops 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
@@ -389,7 +395,7 @@ proc leaf_nets {clock_port} {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       if {[string match $::scan_flop_pattern $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-        lappend sinks $inst
+        set has_flops 1
       } elseif {[regexp {^(BUF|INV)} $master]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -398,43 +404,70 @@ proc leaf_nets {clock_port} {
         }
       }
     }
-    if {[llength $sinks] > 0} {
-      lappend leaves [list $net [mean_point $sinks] [llength $sinks]]
+    if {$has_flops} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+          lappend buffers [$iterm getInst]
+        }
+      }
     }
   }
-  return $leaves
+  return $buffers
 }
 
 proc distance {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
-set leaves_per_port {}
+# Flops are taken in groups of at most this many, ordered along x, as the
+# 1.0 tree's leaves drive about 20 registers each.
+set leaf_sinks 20
+set clock_buffers {}
 foreach port $clock_ports {
-  dict set leaves_per_port $port [leaf_nets $port]
-}
-set leaf_added {}
-set max_new_sinks 6
-foreach flop $new_flops {
-  set port [domain_of $flop]
-  lassign [centre [$flop getBBox]] x y
-  set best {}
-  foreach leaf [dict get $leaves_per_port $port] {
-    lassign $leaf net point count
-    set added [expr {[dict exists $leaf_added [$net getName]] ? [dict get $leaf_added [$net getName]] : 0}]
-    if {$added >= $max_new_sinks} {
-      continue
-    }
-    set cost [distance $point [list $x $y]]
-    if {$best eq {} || $cost < [lindex $best 1]} {
-      set best [list $net $cost]
+  set flops {}
+  foreach flop $new_flops {
+    if {[domain_of $flop] eq $port} {
+      lappend flops [list [lindex [centre [$flop getBBox]] 0] $flop]
     }
   }
-  set net [lindex $best 0]
-  [$flop findITerm CLK] connect $net
-  dict incr leaf_added [$net getName]
+  set flops [lmap item [lsort -integer -index 0 $flops] {lindex $item 1}]
+  set groups [expr {([llength $flops] + $leaf_sinks - 1) / $leaf_sinks}]
+  set leaves [leaf_buffers $port]
+  set point [mean_point $flops]
+  set nearest {}
+  foreach leaf $leaves {
+    set cost [distance $point [centre [$leaf getBBox]]]
+    if {$nearest eq {} || $cost < [lindex $nearest 1]} {
+      set nearest [list $leaf $cost]
+    }
+  }
+  set leaf [lindex $nearest 0]
+  set trunk [odb::dbInst_create $block [$leaf getMaster] "eco_clock_${port}_trunk"]
+  $trunk setLocation {*}$point
+  $trunk setPlacementStatus PLACED
+  [$trunk findITerm A] connect [[$leaf findITerm A] getNet]
+  set trunk_net [odb::dbNet_create $block "eco_clock_${port}_trunk"]
+  $trunk_net setSigType CLOCK
+  [$trunk findITerm Y] connect $trunk_net
+  lappend clock_buffers $trunk
+  puts "eco: $port trunk beside [$leaf getName], [format %.1f [expr {[lindex $nearest 1] / double($micron)}]] um away"
+  for {set index 0} {$index < $groups} {incr index} {
+    set group [lrange $flops [expr {$index * [llength $flops] / $groups}] \
+      [expr {($index + 1) * [llength $flops] / $groups - 1}]]
+    set buffer [odb::dbInst_create $block [$leaf getMaster] "eco_clock_${port}_$index"]
+    $buffer setLocation {*}[mean_point $group]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $trunk_net
+    set net [odb::dbNet_create $block "eco_clock_${port}_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach flop $group {
+      [$flop findITerm CLK] connect $net
+    }
+    lappend clock_buffers $buffer
+    puts "eco: [llength $group] $port flops on a new leaf"
+  }
 }
-puts "eco: new flops on [dict size $leaf_added] leaf nets"
 
 # ---- scan chains ------------------------------------------------------------
 # The new core flops join the clk chain whose last top flop lies nearest,
@@ -619,6 +652,9 @@ release_start_cells
 puts "eco: after repair, [llength [moved_start_cells]] 1.0 cells off their places"
 
 # ---- routes -----------------------------------------------------------------
+# Only the touched nets lose their wires. Detailed routing can still shift
+# the wires of a few untouched neighbours where it needs room, and the
+# sign-off run counts every net whose wires differ from the 1.0 layout.
 set touched {}
 dict for {name pins} [net_states] {
   if {![dict exists $start_nets $name] || [dict get $start_nets $name] ne $pins} {
