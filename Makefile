@@ -126,13 +126,15 @@ early: early-pfr_slice early-pfr_top
 early-%: $$(EARLY_DB.$$*)
 	$(SIGNOFF) run signoff/$*.toml --early $< -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*.early
 
-# Both levels from their sources to the hand-off views, then the command at
-# each level, slice first, and the project's own checks on the final
-# netlists. Release 1.1's ECO on the 1.0 top follows, with its own sign-off
-# run and checks. Every step runs, and the target fails if any of them
-# failed.
+# Both levels from their sources to the hand-off views and release 1.1's
+# ECO on the 1.0 top, then the command on each configuration and the
+# project's own checks on the final netlists. The ECO is judged first, so
+# that a run with the release bars can follow it while the 1.0 levels are
+# judged. Every step runs, and the target fails if any of them failed.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_STEPS = \
+	"$(MAKE) eco-handoff" \
+	"$(SIGNOFF) run signoff/pfr_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
 	"$(SIGNOFF) run signoff/pfr_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
 	"$(SIGNOFF) run signoff/pfr_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
 	"$(MAKE) checks CHECK_STAGE=6_final" \
@@ -141,8 +143,6 @@ SIGNOFF_STEPS = \
 	"$(MAKE) rc-correlation RC_LEVEL=pfr_slice" \
 	"$(MAKE) rc-correlation RC_LEVEL=pfr_top" \
 	"$(MAKE) worst-paths" \
-	"$(MAKE) eco-handoff" \
-	"$(SIGNOFF) run signoff/pfr_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
 	"$(MAKE) eco-checks"
 
 signoff: slice top
