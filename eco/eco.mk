@@ -53,7 +53,7 @@ $(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/1_synth.sdc ;
 # 1.0 signals that they read as ports
 ECO_CELL_RTL = $(ECO_SRC)/rtl/pfr_sync.sv $(ECO_SRC)/rtl/pfr_group_result.sv eco/pfr_group_eco.sv
 
-$(ECO_CELLS)/1_synth.sum: $(BUILD)/eco/src.sum eco/pfr_group_eco.sv eco/pfr_group_eco.sdc tools/synth.tcl FORCE
+$(ECO_CELLS)/1_synth.sum: $(BUILD)/eco/src.sum $(ECO_SRC)/designs/pfr_top.json eco/pfr_group_eco.sv eco/pfr_group_eco.sdc tools/synth.tcl FORCE
 	$(call content_stamp,$(SYNTH_TOOL_VERSION) $(SLOW_LIBS) $(DONT_USE))
 
 $(ECO_CELLS)/1_synth.v: $(ECO_CELLS)/1_synth.sum

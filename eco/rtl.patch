@@ -30,7 +30,7 @@
      end
 --- a/rtl/pfr_group_result.sv
 +++ b/rtl/pfr_group_result.sv
-@@ -0,0 +1,159 @@
+@@ -0,0 +1,176 @@
 +// ----------------------------------------------------------------------------
 +// pfr_group_result.sv : selected-row count of each completed group
 +// ----------------------------------------------------------------------------
@@ -112,8 +112,25 @@
 +  logic        request_sync;
 +  logic        request_seen;
 +
++  // A core reset can drop a toggle that is still in the bus side's
++  // synchronizer, and a reset too short for the bus side to see cannot stop
++  // its copy. Sends therefore wait twelve clk cycles after the reset, more
++  // than the four hclk cycles that such a toggle takes to be copied or
++  // dropped, so the hold register never changes under a late copy.
++  localparam logic [3:0] SETTLE_CYCLES = 4'd12;
++
++  logic [3:0] settle;
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      settle <= SETTLE_CYCLES;
++    end else if (settle != '0) begin
++      settle <= settle - 4'd1;
++    end
++  end
++
 +  assign outstanding = request ^ acknowledge_sync;
-+  assign send        = dirty && !outstanding && rst_n && hreset_core_n;
++  assign send        = dirty && !outstanding && rst_n && hreset_core_n && (settle == '0);
 +
 +  // A reset marks the current value for sending, so that the bus side gets
 +  // the cleared value after rst_n and the last result again after hresetn.

@@ -19,15 +19,15 @@ gds   = "build/pfr_top_eco/6_final.gds"
 # ----------------------------------------------------------------------------
 # Left out of the keeps: netlist and logic, since the change adds registers
 # and gates and reconnects the read-data nets ahead of their output buffers;
-# clock_tree, since the new flops hang on existing leaf nets of both trees;
+# clock_tree, since the new flops and their leaf buffers join both trees;
 # base_layers, since new cells go into sites that held fill.
 [frozen]
 start  = "build/pfr_top/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "release 1.1 adds the group result register to the routed 1.0 top without moving or removing a 1.0 cell"
 
-# The change alone synthesizes to 443 cells, and scan swap, repair
-# buffers and fill may at most double that.
+# The change alone synthesizes to 457 cells. Scan swap leaves the count as
+# it is, and clock, slew and hold buffers may at most double it.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -38,7 +38,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 886
+max = 914
 
 [vars]
 slice_dir = "build/pfr_slice/handoff"
