@@ -58,12 +58,54 @@ eco-worst-paths: eco-src
 	$(MAKE) --no-print-directory worst-paths-pfr_top-func worst-paths-pfr_top-shift PATHS_BUILD=$(ECO_BUILD) \
 	  PATHS_RUN=$(ECO_RUN) PATHS_DIR=$(ECO_CHECK_DIR)/worst_paths CONSTRAINTS_DIR=$(ECO_SRC)/constraints
 
+# The hold register must stand still for two hclk periods before every copy
+# into hclk. A monitor bound into the unit checks it in the bench's two runs
+# that hold the new tests, in the four-state simulator. The testbench itself
+# sees only the ports, as sign-off requires.
+ECO_COPY_RUNS  := dict,group_result,8 fabric_reset,result_reset,10
+ECO_COPY_BAD   := tests/cases/copy_bad/hold_on_done.patch
+eco_copy_bench  = $(1)/tb/pfr_tb.sv $(1)/tb/pfr_copy_monitor.sv
+
+# $(call eco_copy_run,SOURCE_FOLDER,RUN,LOG)
+eco_copy_run = $(call simulate,pfr_tb,$(shell $(PYTHON) -c 'import json, sys; \
+	print(*json.load(open(sys.argv[1]))["files"])' $(1)/designs/pfr_top.json | sed 's|$(ECO_SRC)|$(1)|g') \
+	$(call eco_copy_bench,$(1)),$(SEQ_MODEL),+test=$(word 1,$(subst $(comma), ,$(2))) \
+	+then=$(word 2,$(subst $(comma), ,$(2))) +seed=$(word 3,$(subst $(comma), ,$(2))) +period_ns=0.909,$(3))
+
+# $(call eco_copy_check,RUN), one run's result line; sets failed on a miss
+define eco_copy_check
+	log=$(ECO_CHECK_DIR)/copy/$(1).log; status=0; \
+	timeout $(CHECK_TIMEOUT)0 $(call eco_copy_run,$(ECO_SRC),$(1),$$log) || status=$$?; \
+	line=$$(grep -Eo "copy-stability pfr_top: (PASS|FAIL).*" $$log | tail -1 || true); \
+	grep -q "^BENCH PASS" $$log || line="copy-stability pfr_top: FAIL, bench run $(1) did not pass (exit $$status)"; \
+	[ -n "$$line" ] || line="copy-stability pfr_top: FAIL, no result (exit $$status), see $$log"; \
+	echo "$(1): $$line"; case "$$line" in *": PASS"*) ;; *) failed=1 ;; esac;
+endef
+
+eco-check-copy: eco-src
+	@mkdir -p $(ECO_CHECK_DIR)/copy
+	@failed=0; $(foreach run,$(ECO_COPY_RUNS),$(call eco_copy_check,$(run))) exit $$failed
+
+# A copy of the patched sources has the hold register load at every
+# completion. The target passes only when the check reports copies too soon.
+eco-check-copy-bad: eco-src
+	@rm -rf $(ECO_CHECK_DIR)/copy_bad
+	@mkdir -p $(ECO_CHECK_DIR)/copy_bad
+	@cp -r $(ECO_SRC) $(ECO_CHECK_DIR)/copy_bad/src
+	@patch -s -p1 -d $(ECO_CHECK_DIR)/copy_bad/src < $(ECO_COPY_BAD)
+	@status=0; timeout $(CHECK_TIMEOUT)0 $(call eco_copy_run,$(ECO_CHECK_DIR)/copy_bad/src,dict$(comma)group_result$(comma)8,\
+	  $(ECO_CHECK_DIR)/copy_bad/sim.log) || status=$$?; \
+	grep -Eo "copy-stability pfr_top: (PASS|FAIL).*" $(ECO_CHECK_DIR)/copy_bad/sim.log || true; \
+	if grep -q "copy-stability pfr_top: FAIL, [1-9]" $(ECO_CHECK_DIR)/copy_bad/sim.log; \
+	then echo "eco-check-copy-bad: PASS, the early copies were caught"; \
+	else echo "eco-check-copy-bad: FAIL, the early copies were not caught (exit $$status)"; exit 1; fi
+
 # ----------------------------------------------------------------------------
 # Entry point
 # ----------------------------------------------------------------------------
 # Every check runs, and the target fails if any of them failed.
-ECO_CHECKS := eco-check-scan eco-check-xprop eco-check-xprop-netlist eco-check-floorplan eco-check-targets \
-              eco-flat-timing eco-rc-correlation eco-worst-paths
+ECO_CHECKS := eco-check-scan eco-check-xprop eco-check-xprop-netlist eco-check-copy eco-check-copy-bad \
+              eco-check-floorplan eco-check-targets eco-flat-timing eco-rc-correlation eco-worst-paths
 
 eco-checks: eco-src
 	@failed=0; for check in $(ECO_CHECKS); do \
