@@ -307,3 +307,182 @@ below, with the state of the design for each.
        top segment and slice 3, which shifts at 10 ns.
      - The scan shift check through every chain, and the sign-off run of
        the top in both modes.
+
+
+Findings of the release 1.1 review
+==================================
+
+Release 1.1 adds the GROUP_RESULT register as a change on the routed top.
+The change altered the architecture, so it was reviewed independently once
+more before its RTL was written, against the requirements and the plan of
+the change, and its RTL was reviewed again before the final changes.
+Findings 19 to 23 come from the first of these reviews and finding 24 from
+the second. The finished change was then reviewed independently against
+the requirements, the plan of the change and the change itself, which gave
+findings 25 to 28. The findings are numbered on from those above and listed
+below in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 19
+     - The count and the completion sit on different stages. Group k with
+       no selected row is followed at once by group k+1 with every row
+       selected. Blocks of k+1 are issued while the last block of k is
+       still two stages from the row-ID packer, so a count taken at the
+       issue gives k 16 or 24 rows instead of 0, and k+1 65,512 instead of
+       65,536.
+     - serious
+     - A group completes at the existing ``group_done``, when its last
+       row block is written into the row-ID packer. The count is taken on
+       the same row-ID stage through a registered copy of its valid, last
+       and row count, so the count and the completion are both one ``clk``
+       cycle later and never mix stages. ``latest`` takes the count
+       together with the last block's rows.
+     - Bench run +test=dict +then=group_result with back-to-back groups of
+       0% then 100% selectivity and the reverse, each result checked
+       against the row-ID stream and the bitmap.
+   * - 20
+     - The register is taken as a size for the buffer behind the stream. A
+       sink that keeps ``rid_ready`` low until it has read the count stops
+       the issue after about eight beats, so the group never completes and
+       the register never changes.
+     - serious
+     - GROUP_RESULT is a count after the fact. Buffers are sized from
+       GROUP_ROWS, and ``rid_ready`` must never wait on GROUP_RESULT, as the
+       Murchison-PFR Interface states in section 6.4.
+     - The Murchison-PFR Interface, section 6.4. Bench run +test=dict
+       +then=group_result, whose row-ID sink never waits on a read of the
+       register.
+   * - 21
+     - A stale or torn value around ``rst_n``. STATUS reads CORE_RESET = 1
+       while GROUP_RESULT still shows the group from before the reset.
+       Clearing the hold register while a request is outstanding tears the
+       copy, which can read VALID = 0 with GROUP = 41.
+     - serious
+     - The bus-side copy is held at 0 while the synchronized core reset
+       level is 1, and the read returns 0 in the same cycle. ``rst_n``
+       alone never changes the hold register while a request is
+       outstanding, and the cleared value is sent after the handshake.
+     - Bench run +test=fabric_reset +then=result_reset with ``rst_n``
+       alone for 3 and 10 ``clk`` cycles, with a request outstanding and
+       with a completion pending, reading STATUS and GROUP_RESULT in turns
+       in every ``hclk`` cycle around it.
+   * - 22
+     - The placement keep of the ECO fails on any removed cell. Changing
+       the ID bits and the read mux by copying the resynthesized cone
+       removes cells of release 1.0, and the ECO's frozen check fails.
+     - serious
+     - The change is additive. The input of each changed bit's output
+       buffer is reconnected to a new gate after the 1.0 read mux, so no
+       1.0 cell is removed, the list of exceptions is empty and
+       ``cells_removed`` is bounded to 0.
+     - The ECO's sign-off run, checks frozen and goals. The ECO stage's
+       own count, 0 cells moved and 0 removed.
+   * - 23
+     - New synchronizer stages on the scan chains. Stitching the first
+       stage of a new synchronizer into a chain gives it a second load,
+       which the sign-off crossing scheme refuses.
+     - minor
+     - The synchronizers are ``pfr_sync`` of the existing kind and stay
+       off the chains.
+     - The sign-off check crossings with the ECO's configuration, and the
+       scan shift check.
+   * - 24
+     - A group from before the resets is shown after them. A short
+       ``hresetn`` pulse near the end of a long core reset cleared only the
+       request toggle, so the clearing toggle reached the bus side after
+       both resets had ended and copied the hold register from before the
+       reset. Separately, a request sent just before a core reset of the
+       minimum three ``clk`` cycles can reach the copy up to about two
+       ``hclk`` cycles after the synchronized reset level falls, when the
+       request synchronizer takes an extra cycle to resolve.
+     - serious
+     - A core reset returns the request toggle to 0, and the bus side
+       clears its copy of the toggle while it sees the synchronized core
+       reset level, so a request is dropped on both sides instead of being
+       cleared by a toggle that crosses after the resets. The bus side
+       keeps copies off while ``hresetn`` is low, while the synchronized
+       core reset level is 1 and for two more ``hclk`` cycles after it
+       falls (``reset_recent``). This replaces the first fix, under which
+       both resets together cleared the hold register and the toggle
+       (finding 25).
+     - Bench run +test=fabric_reset +then=result_reset for the first
+       case. The bench cannot produce the second case, because in
+       zero-delay simulation a synchronizer never takes the extra cycle.
+       It is covered by the timing argument of the Murchison-PFR
+       Specification, section 11.3.
+   * - 25
+     - A torn value around both resets. The first fix of finding 24
+       cleared the hold register and the request toggle while both
+       internal resets were asserted, but the core sees ``hresetn``
+       through its synchronizer up to about three ``clk`` cycles late.
+       With an ``hresetn`` pulse of one to three ``hclk`` cycles and
+       ``rst_n`` falling just after it, a toggle already on its way was
+       copied in ``hclk`` 276 ps after the hold register was cleared. The
+       read returned 0x2000_0000 (GROUP 32, VALID 0) where 0x2980_04D2
+       (group 41, 1,234 rows) or 0 was due, while STATUS.CORE_RESET still
+       read 0. A directed bench showed it in 37 of 650 combinations of
+       phase and offset.
+     - serious
+     - A core reset returns the request toggle to 0 on the core side, and
+       the bus side clears ``request_seen`` while it sees the synchronized
+       core reset level (STATUS.CORE_RESET). No reset changes the hold
+       register, which is loaded only with a new request, and there is no
+       rule for both resets together. ``hresetn`` alone leaves the
+       handshake running, with each toggle acknowledged without a copy.
+       The Murchison-PFR Specification, section 11.3, shows why no copy
+       that a read can return takes a changing hold register.
+     - The bench's white-box check of copy stability, which fails a run if
+       the hold register changed less than two ``hclk`` periods before any
+       copy, in all twelve runs. Bench run +test=fabric_reset
+       +then=result_reset.
+   * - 26
+     - A minimum core reset unseen by the register port. ``rst_n`` low for
+       the minimum three ``clk`` cycles can pass the core reset
+       synchronizer as an internal reset of two ``clk`` cycles (1.82 ns),
+       shorter than one ``hclk`` period, so that STATUS.CORE_RESET never
+       reads 1. A toggle sent just before is then copied after the reset,
+       and the group from before the reset reads for about four ``hclk``
+       cycles until the cleared value arrives.
+     - minor
+     - None in the RTL, because the 1.0 minimum of three ``clk`` cycles is
+       kept at the pins. The Murchison-PFR Interface, section 8.1, states
+       that the guarantee of no group from before the reset needs
+       ``rst_n`` low for at least five ``clk`` cycles, and what happens
+       below that.
+     - Reasoning only. The zero-delay bench resolves every synchronizer in
+       one cycle and cannot show the case.
+   * - 27
+     - Unknown values after a short power-up reset. After a power-up reset
+       of only the minimum lengths (``rst_n`` for three ``clk`` cycles,
+       ``hresetn`` for one to three ``hclk`` cycles), the gate-level
+       netlist can keep unknown values in the request toggle, because the
+       synchronizers have no reset and have not flushed when the resets
+       end. The RTL resolves them, and silicon settles by itself.
+     - minor
+     - The Murchison-PFR Interface, section 8, states that at power-up
+       both resets are held together for at least twelve ``clk`` cycles
+       with both clocks running, the length that the X-propagation check
+       applies.
+     - The X-propagation check on the RTL and on the routed netlist at
+       that length.
+   * - 28
+     - The ECO's claim that only the touched nets are rerouted is too
+       strong. Detailed routing shifted the wires of about 60 untouched
+       1.0 nets by up to 5 um, two of them nets of the ``hclk`` tree.
+     - minor
+     - The claim is corrected in the ECO script and in the Murchison-PFR
+       Specification, section 11.7, and the sign-off run's
+       ``nets_rerouted`` figure is recorded there.
+     - The ECO's sign-off run, its frozen check and its ``nets_rerouted``
+       figure.
+
+The rows above are the complete result of the review of the finished
+change.

@@ -312,17 +312,21 @@ Register map
 The registers are listed below. Offsets are byte addresses on
 ``ahb_haddr[11:0]``, and the column registers repeat for c = 0 to 3 at a
 stride of 0x20. Unused bits of RW registers read 0 and ignore writes.
+Release 1.1 adds GROUP_RESULT and raises ID from 0x5046_5201 to
+0x5046_5202. The other registers are those of release 1.0.
 
 ==============  ==================  ======  ============  ======================
 Offset          Name                Access  Reset         Content
 ==============  ==================  ======  ============  ======================
-0x000           ID                  RO      0x5046_5201   Constant
+0x000           ID                  RO      0x5046_5202   Constant
 0x004           CMD                 WO      (reads 0)     Commands
 0x008           STATUS              RO      see 6.3       Command and bank state
 0x00C           ERROR               RO      0x0000_0000   Sticky error flags
 0x010           GROUP_ROWS          RW      0x0000_0000   Rows of the group
 0x014           GROUP_RID_BASE      RW      0x0000_0000   First row ID
 0x018           GROUP_COMBINE       RW      0x0000_0000   Combine mode, enables
+0x01C           GROUP_RESULT        RO      0x0000_0000   Last completed group
+                                                          (release 1.1)
 0x100 + 0x20·c  COLc_CTRL           RW      0x0000_0000   Width and tests
 0x104 + 0x20·c  COLc_LO             RW      0x0000_0000   Range lower bound
 0x108 + 0x20·c  COLc_HI             RW      0x0000_0000   Range upper bound
@@ -386,6 +390,44 @@ COLc_EQ1        31:0   EQ1         Equality value 1
 The bounds and equality values are compared in full with the zero-extended
 code. A value with bits above the column's width set cannot equal any code
 (EQ0 = 2^W never matches, for example).
+
+Group result
+------------
+
+GROUP_RESULT gives the number of selected rows of the last completed group.
+Its fields are listed below. Bits 22:17 read 0.
+
+==============  =====  ==========  ============================================
+Register        Bits   Field       Meaning
+==============  =====  ==========  ============================================
+GROUP_RESULT    16:0   SELECTED    Selected rows of the group, 0 to 65,536
+GROUP_RESULT    23     VALID       A group has completed since the core reset
+GROUP_RESULT    31:24  GROUP       Number of the group modulo 256
+==============  =====  ==========  ============================================
+
+Groups are numbered from 0 after the core reset in the same way as the
+commits (section 7.1), so group k reads GROUP = k mod 256. A group completes
+when its last row block is written into the row-ID packer, which is the
+event that also releases its configuration bank (section 7.4). SELECTED is
+the number of row IDs that the group sends on ``rid_data``, and equally the
+number of ones in its exported bitmap. A group with no selected row
+completes with SELECTED = 0 and VALID = 1.
+
+A completed group is shown in GROUP_RESULT within 12 ``hclk`` cycles of the
+acceptance of its last row-ID beat, provided that no later group completes
+meanwhile. The register changes at a single ``hclk`` edge, so a read returns
+either the whole old value or the whole new one. Groups can complete faster
+than the register is updated (a group of one row takes a few ``clk``
+cycles, an update about four ``hclk`` cycles). A completed group that has
+not been shown yet is then replaced by the next one, so the register can
+skip groups, which GROUP makes visible. Once the row-ID stream is idle,
+GROUP_RESULT holds the last completed group.
+
+The count is known only after the group's last row block has been issued,
+so GROUP_RESULT cannot be used to size a buffer ahead of the stream. Buffers
+behind the row-ID stream are sized from GROUP_ROWS. ``rid_ready`` must never
+wait on GROUP_RESULT, because a sink that held it low would stop the issue
+and the group would never complete.
 
 
 Configuration and commands
@@ -461,16 +503,21 @@ waiting in the output buffers, for as long as an output is stalled. Software
 can commit the next configuration into bank p as soon as STATUS shows
 LOADED[p] = 0. A core reset also clears both LOADED bits.
 
-There are no counters. The block keeps no count of rows, beats, groups or
-errors that software can read, and raises no interrupt. The end of a group
-is seen on the streams (``last``) and in the LOADED bits.
+Apart from GROUP_RESULT (section 6.4), the block keeps no count of rows,
+beats, groups or errors that software can read, and it raises no interrupt.
+The end of a group is seen on the streams (``last``), in the LOADED bits and
+in GROUP_RESULT.
 
 
 Resets
 ======
 
 The two resets are independent. A reset of one domain leaves the other
-domain running.
+domain running. At power-up, ``rst_n`` and ``hresetn`` are held low
+together for at least twelve ``clk`` cycles with both clocks running, so
+that the synchronizers between the domains, which have no reset, hold
+known values when the resets end. Later resets need only the minimum
+lengths given below.
 
 Core reset
 ----------
@@ -493,24 +540,40 @@ ports work normally. While it is asserted:
 * The bitmap export is emptied.
 * ERROR bits 1 to 7 are cleared.
 * STATUS.CORE_RESET reads 1.
-* The AHB registers, including the staging registers, keep their values
-  and the register port stays fully usable.
+* GROUP_RESULT reads 0 in every read that can return CORE_RESET = 1, and
+  the group numbers restart at 0.
+* The other AHB registers, including the staging registers, keep their
+  values and the register port stays fully usable.
 
 After the release, the input ports raise ready as the slices come up, and
 the first code beat waits for a new commit. The staging registers still hold
 the last values written, so a single CMD write can commit them again.
+GROUP_RESULT reads 0 until the first group after the reset completes, and
+no group from before the reset is shown, provided that ``rst_n`` was low
+for at least five ``clk`` cycles.
+
+The minimum of three ``clk`` cycles resets the core as described above,
+as in release 1.0. It can, however, pass the synchronizer as an internal
+reset of only two ``clk`` cycles, which is shorter than an ``hclk`` period.
+STATUS.CORE_RESET can then read 0 throughout, and for about four ``hclk``
+cycles after the reset GROUP_RESULT can return the group from before the
+reset, or a value torn between that group and 0, before it reads 0.
 
 Register port reset
 -------------------
 
 ``hresetn`` is used synchronously by every ``hclk`` register. While it is
 low, every ``hclk`` register returns to its reset value (the staging
-registers to 0, BUSY and WRITE_WHILE_BUSY to 0), ``ahb_hreadyout`` is 1 and
-``ahb_hresp`` is OKAY, and transfers are ignored. A transfer in the first
-``hclk`` cycle after ``hresetn`` rises is taken normally.
+registers to 0, BUSY and WRITE_WHILE_BUSY to 0, GROUP_RESULT to 0),
+``ahb_hreadyout`` is 1 and ``ahb_hresp`` is OKAY, and transfers are
+ignored. A transfer in the first ``hclk`` cycle after ``hresetn`` rises is
+taken normally.
 
 The core finishes the groups it holds. The configuration banks, the LOADED
-bits, NEXT_BANK, ERROR bits 1 to 7 and the streams are not affected.
+bits, NEXT_BANK, ERROR bits 1 to 7 and the streams are not affected. The
+core keeps its count, and GROUP_RESULT reads the last completed group again
+within 8 ``hclk`` cycles after ``hresetn`` rises, or within 12 ``hclk``
+cycles of that group's last row-ID beat if that is later.
 
 Scan controls
 -------------
@@ -542,7 +605,7 @@ resource or reset is given below.
      - Ignored. WRITE_WHILE_BUSY is set.
    * - Read of any register while BUSY = 1
      - Normal read, no flag.
-   * - Write to ID, STATUS, ERROR or an unmapped address
+   * - Write to ID, STATUS, ERROR, GROUP_RESULT or an unmapped address
      - Ignored with OKAY and no flag, also while BUSY = 1.
    * - Write followed at once by a read of the same register
      - The read returns the new value.
@@ -572,3 +635,13 @@ resource or reset is given below.
      - The flag stays set.
    * - A group releases its bank and a COMMIT to that bank reaches the core in the same ``clk`` cycle
      - Order free. The commit is refused if it sees the bank still loaded and carried out otherwise.
+   * - Read of GROUP_RESULT in the ``hclk`` cycle in which it is updated
+     - Returns the whole old value or the whole new one.
+   * - A group completes while GROUP_RESULT is being updated
+     - The group is shown after that update. A completed group still waiting to be shown is replaced by it and skipped, which GROUP shows.
+   * - ``rst_n`` asserted while GROUP_RESULT is being updated or a completed group waits to be shown
+     - GROUP_RESULT reads 0 in every read that can return CORE_RESET = 1. The update in flight completes or is dropped. The group from before the reset is not shown after it if ``rst_n`` is low for at least five ``clk`` cycles (section 8.1).
+   * - ``rst_n`` and ``hresetn`` asserted together, in either order
+     - Each reset acts as it does alone. GROUP_RESULT reads 0 after both are released until the first group after the core reset completes, and no group from before the resets is shown if ``rst_n`` is low for at least five ``clk`` cycles.
+   * - Read of GROUP_RESULT in the first ``hclk`` cycle after ``rst_n`` or ``hresetn`` rises
+     - Returns a whole value, 0 or the current one.

@@ -75,6 +75,10 @@ in its commit. Four changes have been made since, listed below.
      - The bench's input acceptance case, which found a column taking a
        third beat at narrow widths as a group started.
 
+Release 1.1 adds the GROUP_RESULT register and raises the ID to
+0x5046_5202. This is a change of function, made on the routed top of
+release 1.0 (section 11). The slices do not change.
+
 Units
 =====
 
@@ -161,6 +165,9 @@ The top holds the units below.
      - Reset synchronizers and two-flop synchronizers
    * - ``pfr_top_config``
      - Two banks of OR, COL_EN, ROWS_M1 and RID_BASE
+   * - ``pfr_group_result``
+     - Selected-row count of each completed group and its copy into
+       ``hclk`` (release 1.1)
 
 Flow control
 ------------
@@ -401,8 +408,8 @@ Clock-domain crossings
 ----------------------
 
 Every crossing between ``clk`` and ``hclk`` is listed below. Each path of a
-crossing is bounded to one ``clk`` period without clock latency and left out
-of hold timing.
+crossing is bounded without clock latency and left out of hold timing. The
+bound is one ``clk`` period unless the table gives another.
 
 .. list-table::
    :header-rows: 1
@@ -430,6 +437,13 @@ of hold timing.
    * - ``hresetn``
      - into ``clk``
      - ``pfr_reset_sync``, gives ``hreset_core_n``
+   * - Group result request and acknowledge (release 1.1)
+     - both
+     - Toggle handshake, each toggle through a ``pfr_sync``
+   * - Group result hold register into ``result`` (release 1.1)
+     - ``clk`` to ``hclk``
+     - Qualified by the request toggle. Bounded to one ``hclk`` period
+       (section 11.4).
 
 The staging registers reach the configuration banks of the slices through
 the slice pins ``cfg_data``, so that bound is split between the levels. The
@@ -710,7 +724,8 @@ partition boundary. The chains end in slice 0, next to the scan ports on
 the south edge, because the scan outputs keep a quarter of the period in
 functional mode, and from slice 3 the path crossed the die and missed that
 budget by 6 ps after the tree. Chain 8 holds the ``hclk`` registers. The chains are
-stitched by the flow after the first placement, in placement order.
+stitched by the flow after the first placement, in placement order. Release
+1.1 adds flops to the top segment of chain 0 and to chain 8 (section 11.5).
 
 The chain lengths are listed below as estimates from the storage of section
 2. They are replaced by the counts of the first stitched netlist.
@@ -776,7 +791,8 @@ typical-only view, so it is an estimate.
      - 12 cycles (testbench)
    * - Throughput
      - 99% of ``LANES`` rows per cycle per column
-     - 99.9% (7,989 rows per 1,000 cycles, testbench)
+     - 99.84% (7,987 rows per 1,000 cycles in the lowest testbench run,
+       which the sign-off goal reads; 7,989 in the sustained workload run)
    * - Routing layers
      - slice M1 to M5, top M1 to M7
      - by construction
@@ -853,6 +869,7 @@ every group from its configuration and codes, predicts each output beat with
 its own model of the selection function, and checks every handshake, beat,
 register read and flag. It has twelve runs, some of which chain two tests,
 and each level's sign-off checks bench, coverage and mutants with it.
+Release 1.1 adds the tests of section 11.6.
 
 Port rules
 ----------
@@ -957,3 +974,424 @@ any cycle after the core reset, for the reasons given.
      - ``column_hit`` stuck at 1 in column 1's field writes
      - A staging write already needs a staging hit, and no group register
        decodes to column 1, so only column hits reach these writes.
+
+
+Group result
+============
+
+Release 1.1 adds GROUP_RESULT (Murchison-PFR Interface, section 6.4), the
+selected-row count of the last completed group. The unit
+``pfr_group_result`` counts the rows of the row-ID stage in ``clk`` and
+hands each result to a register in ``hclk``, which the register bank
+returns at 0x01C.
+
+Count
+-----
+
+The count follows the row-ID stage, whose row blocks the row-ID packer
+writes. The unit is placed with the crossing logic and the register bank
+(section 11.7), across the top from that stage, so the stage's
+``rid_valid``, ``rid_last`` and ``rid_total`` are first registered into
+``row_valid``, ``row_last`` and ``row_total``. Each valid copy adds its
+selected rows (0 to 8) to a 17-bit count. A group completes when the copy
+is valid and last, which is the stage's ``group_done`` seen one ``clk``
+cycle later. ``group_done`` marks the group's last row block written into
+the row-ID packer, and it also releases the group's configuration bank. At
+the completing edge ``latest`` takes the group number, VALID = 1 and the
+count plus the last block's rows, the count restarts at 0 and the group
+number increments.
+
+Blocks of group k+1 are issued while the last block of group k is still two
+stages from the packer, so a count taken at the issue would mix the two
+groups (the Murchison-PFR Design Review, finding 19). The copy delays the
+count and the completion by the same cycle, because all of them come from
+the one stage.
+
+The registers of the unit are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 30 36
+
+   * - Register
+     - Clock
+     - Bits
+     - Reset
+     - Content
+   * - ``row_valid``, ``row_last``, ``row_total``
+     - clk
+     - 6
+     - 0 on ``core_rst_n``
+     - Copy of the row-ID stage, one cycle later
+   * - ``count``
+     - clk
+     - 17
+     - 0 on ``core_rst_n``
+     - Selected rows of the running group so far
+   * - ``group``
+     - clk
+     - 8
+     - 0 on ``core_rst_n``
+     - Number of the running group modulo 256
+   * - ``latest``
+     - clk
+     - 26
+     - 0 on ``core_rst_n``
+     - GROUP, VALID and SELECTED of the last completed group
+   * - ``dirty``
+     - clk
+     - 1
+     - 1 on either reset
+     - ``latest`` has not been sent
+   * - ``request``
+     - clk
+     - 1
+     - 0 on ``core_rst_n``
+     - Request toggle
+   * - ``hold``
+     - clk
+     - 26
+     - none, loaded only with a new request
+     - Value being sent
+   * - ``request_seen``
+     - hclk
+     - 1
+     - 0 while CORE_RESET is 1
+     - Synchronized request, one cycle later, and the acknowledge
+   * - ``reset_recent``
+     - hclk
+     - 2
+     - none, set while CORE_RESET is 1
+     - Keeps copies off for two cycles after CORE_RESET falls
+   * - ``result``
+     - hclk
+     - 26
+     - 0 while copies are off (section 11.3)
+     - Value that GROUP_RESULT reads
+
+Handshake
+---------
+
+``dirty`` marks a value of ``latest`` that has not been sent. It is set by
+the completion and by either reset. When ``dirty`` is set, no request is
+outstanding (``request`` equals the synchronized acknowledge) and both
+``core_rst_n`` and ``hreset_core_n`` are high, the core loads ``hold`` from
+``latest``, toggles ``request`` and clears ``dirty``, unless a group
+completes in the same cycle. ``hold`` is therefore loaded only with a new
+request and never while one is outstanding, and no reset changes it.
+
+In ``hclk``, ``request`` passes a two-flop ``pfr_sync``, and
+``request_seen`` follows it one cycle later. When the two differ,
+``result`` copies all 26 bits of ``hold`` at that edge, unless copies are
+off (section 11.3), so a read returns the whole old or the whole new value.
+``request_seen`` returns through a second ``pfr_sync`` into ``clk`` as the
+acknowledge.
+
+A group that completes while a request is outstanding stays in ``latest``
+with ``dirty`` set, and it is sent when the acknowledge has returned. A
+later completion overwrites it before then, so GROUP_RESULT can skip a
+group, but the last completed group is always sent once the row-ID stream
+stops.
+
+The latency bound of 12 ``hclk`` cycles in the Murchison-PFR Interface,
+section 6.4, is derived as follows. It is counted here from the cycle of
+the row-ID stage's ``group_done``, which comes before the acceptance of the
+group's last row-ID beat.
+
+* The copy takes the stage at the end of the ``group_done`` cycle,
+  ``latest`` and ``dirty`` are set one cycle later and the request is sent
+  one cycle after that, 3 ``clk`` cycles in all.
+* The toggle is captured at the first ``hclk`` edge after it, passes the
+  second stage at the next edge and is copied at the one after that. With
+  one edge lost to metastability this is at most 4 ``hclk`` cycles.
+* A request that is still outstanding can need up to 4 ``hclk`` cycles to
+  be copied and 3 ``clk`` cycles for its acknowledge to return first.
+
+The worst case is a group that completes just as the request for the group
+before it is sent, with an edge lost to metastability at each of the three
+crossings on the way (two requests and an acknowledge). It takes 6 ``clk``
+and 8 ``hclk`` cycles, 5.5 + 20 = 25.5 ns or about 10.2 ``hclk`` cycles,
+against the bound of 12 (30 ns).
+
+Resets
+------
+
+The core reset clears the row copy, ``count``, ``group`` and ``latest``,
+sets ``dirty`` and returns ``request`` to 0. In ``hclk``, ``request_seen``
+is held at 0 while the synchronized core reset level that STATUS.CORE_RESET
+reads is 1. A request outstanding at the reset is thus dropped on both
+sides, neither side waits for the other, and after the reset the cleared
+value is sent as a new request. No reset changes ``hold``, and there is no
+rule for both resets together.
+
+Copies are off while ``hresetn`` is low, while CORE_RESET is 1 and for two
+more ``hclk`` cycles after it falls (``reset_recent``). While copies are
+off, ``result`` is held at 0 and a toggle that arrives is taken into
+``request_seen`` without a copy, unless CORE_RESET holds ``request_seen``
+at 0. The read mux returns 0 for GROUP_RESULT from the first cycle of
+CORE_RESET = 1, one edge before ``result`` itself clears, so every read
+that can return CORE_RESET = 1 reads GROUP_RESULT as 0.
+
+``hresetn`` alone leaves the handshake running. ``result`` is cleared
+synchronously, as every ``hclk`` register, and each toggle that arrives
+while ``hresetn`` is low is acknowledged without a copy. The core sees
+``hreset_core_n`` low, sets ``dirty`` and holds its next request.
+``hreset_core_n`` rises at most 3 ``clk`` cycles after ``hresetn``, the
+request follows one cycle later and its copy at most 4 ``hclk`` cycles
+after that, 3.6 + 10 = 13.6 ns or about 5.5 ``hclk`` cycles in all, within
+the 8 cycles of the Murchison-PFR Interface, section 8.2. A request sent
+before the reset is acknowledged without a copy during it, or it is copied
+after the release and then carries the last completed group. A group that
+completed after that request was sent is shown within the bound derived
+above.
+
+No copy that a read can return takes ``hold`` while it changes. The core
+loads ``hold`` only when it sees ``request`` equal to the synchronized
+acknowledge, and the bus side changes ``request_seen``, which is that
+acknowledge, at the very edge at which it copies. Every copy for a toggle
+is therefore over before the core can see the toggle acknowledged, two
+``clk`` edges later at the earliest. The next toggle leaves with the new
+``hold`` and is copied more than two ``hclk`` periods after it (section
+11.4). The resets only drop toggles, by returning ``request`` and
+``request_seen`` to 0, and never change ``hold``.
+
+A dropped toggle is the one way in which the core can load ``hold``
+without the acknowledge of the toggle before. After a core reset of L
+``clk`` cycles the core sends the cleared value L + 1 cycles after the
+reset asserted, at the earliest, while a toggle sent before the reset can
+still be on its way. CORE_RESET rises at most two ``hclk`` edges (5 ns)
+after the reset asserts, and copies are off from the edge after. A copy at
+an earlier edge comes at most 2.5 ns after the assertion, before the core
+can send for any L of 3 or more. A copy at the edge at which CORE_RESET
+rises can meet the send when L is 3 or 4 (3.6 or 4.5 ns), but a read in the
+next cycle returns 0 and ``result`` is cleared at the following edge, so
+that value is never read.
+
+The two extra cycles of ``reset_recent`` cover a short core reset. A toggle
+sent just before a reset of three ``clk`` cycles can reach the copy up to
+about two ``hclk`` cycles after CORE_RESET falls, when the request
+synchronizer takes an extra cycle to resolve. Without the extension it
+could be copied less than two ``hclk`` periods after the core loaded the
+cleared value into ``hold``, which the bound of section 11.4 does not cover
+(the Murchison-PFR Design Review, finding 24).
+
+The argument needs an internal core reset longer than an ``hclk`` period,
+which ``rst_n`` low for five ``clk`` cycles ensures. The minimum of three
+``clk`` cycles can pass the synchronizer as an internal reset of two cycles
+(1.82 ns), which CORE_RESET can miss. A toggle sent just before such a
+reset is then copied after it, and the group from before the reset can be
+read for about four ``hclk`` cycles until the cleared value arrives. That
+copy can also come less than an ``hclk`` period after the core loaded the
+cleared value into ``hold``, so such a read is not certain to return a
+whole value. The RTL keeps the 1.0 minimum at the pins, and the
+Murchison-PFR Interface, section 8.1, gives the five cycles (the
+Murchison-PFR Design Review, finding 26).
+
+The synchronizer stages and ``reset_recent`` have no reset, and
+``request_seen`` is cleared only through CORE_RESET. At power-up both
+resets are therefore held together for at least twelve ``clk`` cycles with
+both clocks running (the Murchison-PFR Interface, section 8). The core
+reset returns ``request`` to 0, CORE_RESET clears ``request_seen`` and sets
+``reset_recent``, and the synchronizer stages take these levels before
+either reset ends. After resets of only the minimum lengths the gate-level
+netlist can keep unknown values in the toggle, which the RTL resolves and
+silicon settles by itself (finding 27). The X-propagation check holds both
+resets for twelve cycles, on the RTL and on the routed netlist.
+
+``result`` changes only at a single ``hclk`` edge, so an access in the
+first ``hclk`` cycle after either reset returns a whole value, 0 or the
+current one.
+
+Crossing
+--------
+
+The synchronizers are ``pfr_sync`` of the existing kind, with no reset and
+no bypass, and they stay off the scan chains. The sign-off configuration
+lists ``request`` and ``request_seen`` as synchronizer crossings and
+``hold`` to ``result`` as a qualified crossing.
+
+The path from ``hold`` to ``result`` is bounded by ``set_max_delay
+-ignore_clock_latency`` of one ``hclk`` period (2.5 ns), with
+``set_false_path -hold``. ``hold`` and ``request`` are loaded at the same
+``clk`` edge. The toggle is captured at the earliest by the first ``hclk``
+edge after it, and ``result`` copies two ``hclk`` edges later, so ``hold``
+is stable for more than two ``hclk`` periods (5 ns) before the copy. The
+bound leaves the other 2.5 ns for the difference between the clock
+latencies of ``clk`` at ``hold`` and of ``hclk`` at ``result``. It is set
+to an ``hclk`` period rather than the ``clk`` period of the other
+crossings, because ``hold`` is placed with the core side of the unit and
+``result`` with the bus side by the register bank (section 11.7), so the
+path can be long.
+
+Scan
+----
+
+Every new flop except the four synchronizer stages (``u_request_sync`` and
+``u_acknowledge_sync``) is a scan flop on an existing chain of the top, and
+no port is added. The 85 ``clk`` flops of the table in section 11.1 join
+chain 0, the core chain whose last top flop lies nearest to them, between
+that flop and the lockup latch into the chain's first slice. The 29
+``hclk`` flops (``request_seen``, ``reset_recent`` and ``result``) join
+chain 8 ahead of its ``scan_out`` buffer. Chain 0 grows from 4,626 to 4,711
+bits and chain 8 from 625 to 654. ``reset_recent`` has no reset and is a
+scan flop all the same. The first stage of a
+synchronizer is kept off the chains, because a chain would give it a second
+load, which the sign-off crossing check refuses (the Murchison-PFR Design
+Review, finding 23).
+
+Verification
+------------
+
+The bench adds two tests for the change, each chained after an existing
+test in one of the twelve runs, as listed below. The run
+``+test=registers +then=commit_window`` checks ID = 0x5046_5202 and that a
+write to GROUP_RESULT is ignored. Every GROUP_RESULT read in every test is
+checked against a scoreboard that takes each group's SELECTED from the
+row-ID stream and checks it against the ones of the bitmap. A read must
+return 0 while the bench's copy of the core reset level is 1. Otherwise it
+returns 0 before the first group or after ``hresetn``, or the whole value
+of a group of the row-ID stream, never older than the one read before.
+After the traffic of a test has drained, GROUP_RESULT must hold the last
+group. The two new tests also require every group to be shown within 12
+``hclk`` cycles of its last row-ID beat, unless a later group is shown
+instead. A white-box check in every run fails the run if ``hold`` changed
+less than two ``hclk`` periods before a copy, or at the edge of one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Cases
+   * - ``+test=dict +then=group_result`` (seed 8)
+     - Back-to-back groups of 100% then 0% selectivity and of 0% then 100%,
+       with ``out0`` stalled so that the blocks of the second group queue
+       right behind the last block of the first. Groups of about 1% and of
+       50% selectivity, groups of 65,536 rows and groups of one row.
+       ``hresetn`` pulses of 6 ``hclk`` cycles around two groups of one row
+       at eight offsets, which must show a skipped group, a waiting group
+       replaced, and the last group again within 8 ``hclk`` cycles. Reads
+       in every ``hclk`` cycle until each group is shown, with at least one
+       update between two consecutive reads.
+   * - ``+test=fabric_reset +then=result_reset`` (seed 10)
+     - ``rst_n`` alone, low for 3 and for 10 ``clk`` cycles and falling at
+       six points from 5 to 13 cycles after the last group's code beats are
+       taken, with an update in flight and with a completed group waiting
+       (24 cases).
+       STATUS and GROUP_RESULT are read in turns in every ``hclk`` cycle
+       around each reset. ``hresetn`` alone in the middle of a group of
+       4,000 rows and right after the last row-ID beat of a group of one
+       row, with reads from the first ``hclk`` cycle after it.
+
+The resets between the two tests of a run assert ``rst_n`` and, within it,
+``hresetn``, and GROUP_RESULT must read 0 after them.
+
+The bench cannot show the need for ``reset_recent``. In zero-delay
+simulation a synchronizer never takes an extra cycle to resolve, so a
+toggle sent just before a short core reset always reaches the bus side
+while the synchronized reset level is still 1, and the case of section 11.3
+cannot arise. Mutants of ``reset_recent`` survive for that reason. For the
+same reason the bench cannot produce the internal reset of two cycles of
+section 11.3.
+
+The X-propagation check of the top holds both resets together for twelve
+``clk`` cycles, on the RTL and on the routed netlist, and then requires
+ID = 0x5046_5202 and GROUP_RESULT = 0.
+
+ECO
+---
+
+Release 1.1 is made by a script on the routed database of the 1.0 top. The
+new unit and the read gates, with the 1.0 nets that they read as ports,
+are synthesized on their own, and their cells are placed in free sites.
+The core side goes in the central band by the existing crossing
+logic (``u_cmd_sync``), the bus side by the register bank's address flops,
+and each read gate by the 1.0 driver of the read data net that it now
+follows. Only the inputs of the row-ID copy come from afar.
+
+The new flops get clock leaves of their own. For each clock, one trunk
+buffer is driven from the net that feeds the nearest 1.0 leaf buffer, and
+new leaf buffers behind it drive about 20 flops each, as the 1.0 leaves
+do. The trunk and the new leaves use the cell of that 1.0 leaf buffer. The
+``clk`` flops get five new leaves and the ``hclk`` flops two. Hanging the
+flops on the 1.0 leaf nets broke the clock slew limit at TT (95 ps). The
+trunk adds one buffer delay to the new flops, which meet the 1.0 registers
+only across a clock crossing, through the full cycle of the row-ID copy,
+along the scan chains and on the read path to the ports.
+
+No cell of release 1.0 moves or is removed. The read path changes by
+addition only. For each changed bit (16:0 and 31:23) the input of the
+output buffer is reconnected to a new gate, which takes the 1.0 read data
+net and returns ``result`` at address 0x01C, where release 1.0 reads 0.
+The gates of bits 0 and 1 also change the ID, since the step from
+0x5046_5201 to 0x5046_5202 clears bit 0 and sets bit 1. Bits 22:17 keep
+their 1.0 nets. Copying the resynthesized read cone instead would remove
+1.0 cells (the Murchison-PFR Design Review, finding 22).
+
+The repair may change only the new cells and the nets that the change
+touched, and it holds every other cell and net. Only the touched nets lose
+their wires, but detailed routing can still shift the wires of untouched
+nets where it needs room. It moved those of about 60 untouched 1.0 nets by
+up to 5 um, two of them nets of the ``hclk`` tree (the Murchison-PFR Design
+Review, finding 28). The sign-off run therefore counts every net whose
+wires differ from the 1.0 layout as ``nets_rerouted``, and that figure is
+recorded below. The 1.0 flow buffers its wires every 50 um, but the
+repair of the ECO is bounded by slew and load alone, because its long nets
+are the inputs of the row-ID copy and the crossings.
+
+The change alone synthesizes to N = 443 cells: 118 registers (114 that
+become scan flops and the 4 synchronizer stages), their logic and the read
+gates. The sign-off configuration of the ECO keeps the ports, pins, pin
+order, outline and placement of the 1.0 database and lists no exception.
+Its goals allow no moved cell, no removed cell and at most 2N = 886 added
+cells, which leaves room for the clock buffers, the repair buffers and
+fill.
+
+The figures are listed below. Those of the ECO stage are from its own run
+on the routed 1.0 top, and those of the sign-off run are given by that run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Figure
+     - ECO stage
+     - Sign-off run
+     - Goal
+   * - ``cells_added``
+     - 791
+     - TBD_FIGURE
+     - at most 886
+   * - ``cells_moved``
+     - 0
+     - TBD_FIGURE
+     - 0
+   * - ``cells_removed``
+     - 0
+     - TBD_FIGURE
+     - 0
+   * - ``nets_rerouted``
+     - 851 touched nets
+     - TBD_FIGURE
+     - recorded
+   * - Setup slack, SS
+     - +10.3 ps
+     - TBD_FIGURE
+     - met
+   * - Hold slack, FF
+     - +11.1 ps
+     - TBD_FIGURE
+     - met
+   * - Worst clock pin slew, TT
+     - 56.4 ps
+     - TBD_FIGURE
+     - at most 60 ps
+
+Of the 791 cells that the stage added, 443 are the change, 9 are clock
+buffers (2 trunk and 7 leaf buffers), 336 are slew, load and setup buffers
+(334 from the design repair and 3 from the setup repair, less 1 that the
+setup repair removed) and 3 are hold buffers from the hold repair. The
+stage rerouted the 851 nets that the change and its repair touched, and
+none after the repair on the routed wires. The slacks are the stage's own
+final timing. The worst clock pin slew at TT is that of the router's own
+timing, against 54.9 ps in release 1.0.
