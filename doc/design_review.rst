@@ -439,10 +439,13 @@ below in the same form.
        handshake running, with each toggle acknowledged without a copy.
        The Murchison-PFR Specification, section 11.3, shows why no copy
        that a read can return takes a changing hold register.
-     - The bench's white-box check of copy stability, which fails a run if
-       the hold register changed less than two ``hclk`` periods before any
-       copy, in all twelve runs. Bench run +test=fabric_reset
-       +then=result_reset.
+     - The copy-stability check, a monitor bound into the unit that fails
+       if the hold register changed less than two ``hclk`` periods before
+       any copy, with bench runs +test=dict +then=group_result and
+       +test=fabric_reset +then=result_reset. It found one more case after
+       this fix, the core sending again 0.6 ns before the copy of a toggle
+       that a three-cycle reset had dropped; sends now wait twelve ``clk``
+       cycles after a core reset.
    * - 26
      - A minimum core reset unseen by the register port. ``rst_n`` low for
        the minimum three ``clk`` cycles can pass the core reset

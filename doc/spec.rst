@@ -1043,6 +1043,11 @@ The registers of the unit are listed below.
      - 1
      - 1 on either reset
      - ``latest`` has not been sent
+   * - ``settle``
+     - clk
+     - 4
+     - 12 on ``core_rst_n``
+     - Counts down the wait before the first send after a core reset
    * - ``request``
      - clk
      - 1
@@ -1155,17 +1160,17 @@ is therefore over before the core can see the toggle acknowledged, two
 11.4). The resets only drop toggles, by returning ``request`` and
 ``request_seen`` to 0, and never change ``hold``.
 
-A dropped toggle is the one way in which the core can load ``hold``
-without the acknowledge of the toggle before. After a core reset of L
-``clk`` cycles the core sends the cleared value L + 1 cycles after the
-reset asserted, at the earliest, while a toggle sent before the reset can
-still be on its way. CORE_RESET rises at most two ``hclk`` edges (5 ns)
-after the reset asserts, and copies are off from the edge after. A copy at
-an earlier edge comes at most 2.5 ns after the assertion, before the core
-can send for any L of 3 or more. A copy at the edge at which CORE_RESET
-rises can meet the send when L is 3 or 4 (3.6 or 4.5 ns), but a read in the
-next cycle returns 0 and ``result`` is cleared at the following edge, so
-that value is never read.
+A dropped toggle is the one way in which the core could load ``hold``
+without the acknowledge of the toggle before, since a toggle sent just
+before a core reset can still be on its way to the copy when the reset has
+ended. The core therefore waits twelve ``clk`` cycles (10.9 ns) after a core
+reset before it sends again (``settle``). A toggle is copied or dropped at
+the bus side within four ``hclk`` cycles (10 ns) of leaving the core, an
+edge lost to metastability included, so ``hold`` never changes under such a
+copy. The copy-stability check found the need for the wait: without it, a
+core reset of three cycles let the core send again 0.6 ns before the copy
+of a dropped toggle. The wait delays only the cleared value after a reset,
+long before any new group can complete.
 
 The two extra cycles of ``reset_recent`` cover a short core reset. A toggle
 sent just before a reset of three ``clk`` cycles can reach the copy up to
@@ -1181,9 +1186,8 @@ which ``rst_n`` low for five ``clk`` cycles ensures. The minimum of three
 (1.82 ns), which CORE_RESET can miss. A toggle sent just before such a
 reset is then copied after it, and the group from before the reset can be
 read for about four ``hclk`` cycles until the cleared value arrives. That
-copy can also come less than an ``hclk`` period after the core loaded the
-cleared value into ``hold``, so such a read is not certain to return a
-whole value. The RTL keeps the 1.0 minimum at the pins, and the
+copy takes the group's ``hold`` whole, since the core does not send again
+for twelve cycles after the reset. The RTL keeps the 1.0 minimum at the pins, and the
 Murchison-PFR Interface, section 8.1, gives the five cycles (the
 Murchison-PFR Design Review, finding 26).
 
@@ -1228,11 +1232,11 @@ Scan
 
 Every new flop except the four synchronizer stages (``u_request_sync`` and
 ``u_acknowledge_sync``) is a scan flop on an existing chain of the top, and
-no port is added. The 85 ``clk`` flops of the table in section 11.1 join
+no port is added. The 89 ``clk`` flops of the table in section 11.1 join
 chain 0, the core chain whose last top flop lies nearest to them, between
 that flop and the lockup latch into the chain's first slice. The 29
 ``hclk`` flops (``request_seen``, ``reset_recent`` and ``result``) join
-chain 8 ahead of its ``scan_out`` buffer. Chain 0 grows from 4,626 to 4,711
+chain 8 ahead of its ``scan_out`` buffer. Chain 0 grows from 4,626 to 4,715
 bits and chain 8 from 625 to 654. ``reset_recent`` has no reset and is a
 scan flop all the same. The first stage of a
 synchronizer is kept off the chains, because a chain would give it a second
@@ -1254,8 +1258,12 @@ of a group of the row-ID stream, never older than the one read before.
 After the traffic of a test has drained, GROUP_RESULT must hold the last
 group. The two new tests also require every group to be shown within 12
 ``hclk`` cycles of its last row-ID beat, unless a later group is shown
-instead. A white-box check in every run fails the run if ``hold`` changed
-less than two ``hclk`` periods before a copy, or at the edge of one.
+instead. The testbench sees only the ports, as sign-off requires. A
+monitor bound into the unit (``make eco-check-copy``) runs with the bench's
+two runs that hold the new tests in the four-state simulator and fails if
+``hold`` changed less than two ``hclk`` periods before a copy, or at the
+edge of one. Its bad case, a hold register that loads at every completion,
+must be caught (``make eco-check-copy-bad``).
 
 .. list-table::
    :header-rows: 1
@@ -1339,13 +1347,14 @@ recorded below. The 1.0 flow buffers its wires every 50 um, but the
 repair of the ECO is bounded by slew and load alone, because its long nets
 are the inputs of the row-ID copy and the crossings.
 
-The change alone synthesizes to N = 443 cells: 118 registers (114 that
+The change alone synthesizes to N = 457 cells: 122 registers (118 that
 become scan flops and the 4 synchronizer stages), their logic and the read
 gates. The sign-off configuration of the ECO keeps the ports, pins, pin
 order, outline and placement of the 1.0 database and lists no exception.
-Its goals allow no moved cell, no removed cell and at most 2N = 886 added
-cells, which leaves room for the clock buffers, the repair buffers and
-fill.
+Its goals allow no moved cell, no removed cell and at most 2N = 914 added
+cells. The scan swap replaces flops one for one, so the room above N is
+for the clock buffers and the repair buffers, which came to 341 in the ECO
+stage. Fill is not counted, since fill cells are not cells of the netlist.
 
 The figures are listed below. Those of the ECO stage are from its own run
 on the routed 1.0 top, and those of the sign-off run are given by that run.
@@ -1359,9 +1368,9 @@ on the routed 1.0 top, and those of the sign-off run are given by that run.
      - Sign-off run
      - Goal
    * - ``cells_added``
-     - 791
+     - 798
      - TBD_FIGURE
-     - at most 886
+     - at most 914
    * - ``cells_moved``
      - 0
      - TBD_FIGURE
@@ -1371,11 +1380,11 @@ on the routed 1.0 top, and those of the sign-off run are given by that run.
      - TBD_FIGURE
      - 0
    * - ``nets_rerouted``
-     - 851 touched nets
+     - 858 touched nets
      - TBD_FIGURE
      - recorded
    * - Setup slack, SS
-     - +10.3 ps
+     - +9.0 ps
      - TBD_FIGURE
      - met
    * - Hold slack, FF
@@ -1383,15 +1392,18 @@ on the routed 1.0 top, and those of the sign-off run are given by that run.
      - TBD_FIGURE
      - met
    * - Worst clock pin slew, TT
-     - 56.4 ps
+     - 56.8 ps
      - TBD_FIGURE
      - at most 60 ps
 
-Of the 791 cells that the stage added, 443 are the change, 9 are clock
-buffers (2 trunk and 7 leaf buffers), 336 are slew, load and setup buffers
-(334 from the design repair and 3 from the setup repair, less 1 that the
-setup repair removed) and 3 are hold buffers from the hold repair. The
-stage rerouted the 851 nets that the change and its repair touched, and
+The added cells take 7,130 sites of 0.054 x 0.27 um (104.0 um\ :sup:`2`),
+0.34% of the 30,873 um\ :sup:`2` that fill held in release 1.0, so free
+sites lie within a few micrometres of every anchor. Of the 798 cells that
+the stage added, 457 are the change, 9 are clock
+buffers (2 trunk and 7 leaf buffers), 330 are slew, load and setup buffers
+(332 from the design repair and 2 from the setup repair, less 4 that the
+setup repair removed) and 2 are hold buffers from the hold repair. The
+stage rerouted the 858 nets that the change and its repair touched, and
 none after the repair on the routed wires. The slacks are the stage's own
 final timing. The worst clock pin slew at TT is that of the router's own
 timing, against 54.9 ps in release 1.0.
