@@ -32,6 +32,7 @@ slice-09-clean         slice  hand-off      +7.6    0         +10.6 (FF)  0     
 top-07-clean           top    hand-off      +9.2    0         +10.7 (FF)  0         0      64,275 um2, 62%
 slice-10-gates         slice  hand-off      +9.5    0         +9.9 (FF)   6         0      7,772 um2, 58%
 top-08-gates           top    hand-off      +10.9   0         +11.1 (FF)  33        0      64,395 um2, 62%
+eco-01-group-result    top    ECO           +9.0    0         +11.1 (FF)  n/a       0      64,499 um2, 62%
 =====================  =====  ============  ======  ========  ==========  ========  =====  =================
 
 The router's count in slice-03 is the one it ended with after 12 rounds, and
@@ -45,6 +46,9 @@ the bitmap macros stand, the slack is that of the extracted final layout, and
 top-04 ran on the routed hand-off views of slice-07. The overflow of slice-10
 and top-08 is that of their global routes, the top's with half of the
 channels' lower tracks taken as used; detailed routing left no violation.
+eco-01 is the release 1.1 ECO stage on top-08's routed database; its area
+adds the change's 104 um2 to the top's, and it has no global route of its
+own to overflow.
 
 2 Records
 ---------
@@ -77,6 +81,9 @@ channels' lower tracks taken as used; detailed routing left no violation.
   stage-to-stage losses, over five builds of both levels (slice-10, top-08).
 * ``signoff-03-release.rst``: release 1.0, both levels built from an empty
   clone at one commit and signed off, with the release bars.
+* ``eco-01-group-result.rst``: the release 1.1 ECO stage on the routed 1.0
+  top, from its first placement to the clock leaves and the wait after a
+  core reset.
 
 The pictures ``slice-03-route.png``, ``slice-05-route.png`` and
 ``slice-07-route.png`` show the slices of those runs as the router left them,
