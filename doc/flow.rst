@@ -325,6 +325,41 @@ the top views of the placed slice at SS and FF instead, to work on the top
 before the slice is routed. Their clock latency is not final.
 
 
+Functional ECO
+==============
+
+A change asked for as an ECO leaves the released level's sources and
+scripts as they are, so that make still rebuilds its database. The change
+is a set of patches in ``eco/`` (RTL, constraints, model, bench and the
+X-propagation bench), which ``make eco-src`` applies to a copy under
+``build/eco/src``. Its design file is rewritten to point at that copy, and
+the change has a sign-off configuration of its own
+(``signoff/pfr_top_eco.toml``) with the level's locked limits.
+
+The patched top is synthesized again, as the reference of equivalence.
+The change alone (``eco/pfr_group_eco.sv``) is synthesized on its own, with
+the released level's nets that it reads as ports, and the ECO stage
+(``flow/eco/7_eco.tcl``) adds its cells to the routed database:
+
+1. Record every cell's place and every net's pins, and find the released
+   nets that the change reads, by register name and by the port buffers.
+2. Create the change's cells and nets, reconnect the changed output
+   buffers, and swap the new flops to scan flops.
+3. Remove fill, lock the released cells, place the new cells at their
+   anchors and legalize them into free sites.
+4. Give the new flops clock leaf buffers behind one trunk per clock, and
+   link them into existing scan chains.
+5. Hold every released cell and untouched net, repair the new and
+   touched nets on global routes, route them, and repair and route again
+   on the extracted wires.
+6. Fill, prove that no released cell moved or went, and write the same
+   files as the final stage into ``build/pfr_top_eco``.
+
+``make eco`` runs the stage after ``make top``, ``make eco-handoff`` writes
+the changed level's views, and ``make eco-checks`` runs the project's
+checks on it. ``make signoff`` does all of these after the released levels.
+The ECO's decisive runs are recorded in ``runs/eco-01-group-result.rst``.
+
 Results
 =======
 
