@@ -442,7 +442,7 @@ foreach port $clock_ports {
     }
   }
   set leaf [lindex $nearest 0]
-  set trunk [odb::dbInst_create $block [$leaf getMaster] "eco_clock_${port}_trunk"]
+  set trunk [odb::dbInst_create $block [$leaf getMaster] "eco_clkbuf_${port}_trunk"]
   $trunk setLocation {*}$point
   $trunk setPlacementStatus PLACED
   [$trunk findITerm A] connect [[$leaf findITerm A] getNet]
@@ -454,7 +454,7 @@ foreach port $clock_ports {
   for {set index 0} {$index < $groups} {incr index} {
     set group [lrange $flops [expr {$index * [llength $flops] / $groups}] \
       [expr {($index + 1) * [llength $flops] / $groups - 1}]]
-    set buffer [odb::dbInst_create $block [$leaf getMaster] "eco_clock_${port}_$index"]
+    set buffer [odb::dbInst_create $block [$leaf getMaster] "eco_clkbuf_${port}_$index"]
     $buffer setLocation {*}[mean_point $group]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $trunk_net
@@ -755,6 +755,20 @@ foreach inst [$block getInsts] {
 puts "eco: cells added $added, moved $moved, removed $removed"
 if {$moved > 0 || $removed > 0} {
   gate_fault "$moved 1.0 cell(s) moved and $removed removed"
+}
+
+# ---- names -------------------------------------------------------------------
+# A netlist cannot give a cell and a net one name, so the sign-off run would
+# not read such a netlist.
+set clashes 0
+foreach inst [$block getInsts] {
+  if {[$block findNet [$inst getName]] ne "NULL"} {
+    incr clashes
+    puts "  cell and net of one name: [$inst getName]"
+  }
+}
+if {$clashes > 0} {
+  gate_fault "$clashes cell(s) share a name with a net"
 }
 
 # ---- final views ------------------------------------------------------------
