@@ -128,14 +128,15 @@ early-%: $$(EARLY_DB.$$*)
 
 # Both levels from their sources to the hand-off views and release 1.1's
 # ECO on the 1.0 top, then the command on each configuration and the
-# project's own checks on the final netlists. The ECO is judged first, so
-# that a run with the release bars can follow it while the 1.0 levels are
-# judged. Every step runs, and the target fails if any of them failed.
+# project's own checks on the final netlists. Both tops need the slice's
+# own run of the same layout, so the slice is judged first. The ECO comes
+# next, so that a run with the release bars can follow it while the 1.0 top
+# is judged. Every step runs, and the target fails if any of them failed.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_STEPS = \
+	"$(SIGNOFF) run signoff/pfr_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
 	"$(MAKE) eco-handoff" \
 	"$(SIGNOFF) run signoff/pfr_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
-	"$(SIGNOFF) run signoff/pfr_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
 	"$(SIGNOFF) run signoff/pfr_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
 	"$(MAKE) checks CHECK_STAGE=6_final" \
 	"$(MAKE) check-floorplan" \

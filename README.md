@@ -8,7 +8,9 @@ equality and dictionary predicates, and compact the surviving codes into
 selection per row, broadcasts the popcount prefix that steers the slices'
 compaction, compacts row IDs, stores the row group's selection bitmap in two
 256x256 macros and hosts the AHB-Lite registers. The specification is
-`doc/spec.rst` and the interface `doc/interface.rst`.
+`doc/spec.rst` and the interface `doc/interface.rst`. Release 1.1 adds the
+read-only register `GROUP_RESULT`, the selected-row count of each completed
+group, as a functional ECO on the routed top of release 1.0.
 
 ![Routed top level](runs/top-route.png)
 
@@ -92,7 +94,14 @@ mutant checks at both levels, the flow through placement of the slice with
 its stage gates, the equivalence check of the placed slice against its RTL,
 the early constraint checks of both levels, the floorplan check of the slice,
 the X-propagation and scan shift checks and the check of the generated cell
-lists, each with the bad case that it must reject.
+lists, each with the bad case that it must reject. For release 1.1 it also
+runs the patched model's tests, the ECO configuration's lock, design,
+bench, coverage and mutant checks on the patched copy, beside those of the
+1.0 levels, and the X-propagation check of the patched RTL. From an empty
+clone at commit `74c0391`, `make -j4 ci` took 14 minutes 49 seconds on this
+machine (15 cores, with another sign-off run beside it). The three mutant
+checks, run side by side, took 13 to 15 minutes of that. CI's limit is 180
+minutes.
 
 | Target | What it does |
 |---|---|
@@ -107,6 +116,9 @@ lists, each with the bad case that it must reject.
 | `make worst-paths` | the worst setup and hold endpoints of each level and mode by class |
 | `make layer-rc RC_LEVEL=...`, `make tech-setup`, `make check-tech-setup` | refit the layer RC, regenerate and check the cell lists |
 | `make bump-sources` | rewrite the top's bump feed points from its routed layout |
+| `make eco`, `make eco-handoff` | release 1.1: the patched copy of the sources, the ECO stage on the routed 1.0 top, its GDS and views |
+| `make eco-checks`, `make eco-pictures` | the project's own checks and the pictures of the 1.1 top |
+| `make bench-pfr_top_eco`, `make test-model-eco` | the 1.1 bench, coverage and mutants, and the patched model's tests |
 
 Results go to `build/`, which is not committed.
 
@@ -127,8 +139,9 @@ Python 3 with pytest (the model's tests).
 | `model/` | the Python reference model and its tests |
 | `tests/cases/` | test inputs that the project writes |
 | `constraints/` | SDC by level and mode |
-| `flow/` | technology set-up, floorplan, power grid, placement, clock tree, routing and ECO stages |
+| `flow/` | technology set-up, floorplan, power grid, placement, clock tree, routing and ECO stages; `flow/eco/` holds the release 1.1 ECO stage |
 | `tools/` | everything that names the project's EDA tools |
 | `signoff/`, `designs/` | sign-off configuration, limits and open items |
+| `eco/` | release 1.1 as patches to the sources, the change's own cells and the make rules of the ECO and its checks |
 | `doc/` | specification, interface, design review, integration notes, flow document and correlation and margin record |
 | `runs/` | the table of layout runs and a record of each decisive run |
