@@ -67,7 +67,9 @@ ECO_COPY_BAD   := tests/cases/copy_bad/hold_on_done.patch
 eco_copy_bench  = $(1)/tb/pfr_tb.sv $(1)/tb/pfr_copy_monitor.sv
 
 # $(call eco_copy_run,SOURCE_FOLDER,RUN,LOG)
-eco_copy_run = $(call simulate,pfr_tb,$(shell $(PYTHON) -c 'import json, sys; \
+# The file list is read when the command runs, since the bad case makes its
+# copy of the sources in the same recipe.
+eco_copy_run = $(call simulate,pfr_tb,$$($(PYTHON) -c 'import json, sys; \
 	print(*json.load(open(sys.argv[1]))["files"])' $(1)/designs/pfr_top.json | sed 's|$(ECO_SRC)|$(1)|g') \
 	$(call eco_copy_bench,$(1)),$(SEQ_MODEL),+test=$(word 1,$(subst $(comma), ,$(2))) \
 	+then=$(word 2,$(subst $(comma), ,$(2))) +seed=$(word 3,$(subst $(comma), ,$(2))) +period_ns=0.909,$(3))
