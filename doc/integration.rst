@@ -178,3 +178,41 @@ View                  Corner        Use and caveats
 
 The kit has one extraction rule set, so one SPEF serves every corner and
 both modes.
+
+
+Release 1.1
+===========
+
+Release 1.1 adds the read-only register GROUP_RESULT at word 0x01C and
+raises ID to 0x5046_5202 (the Murchison-PFR Interface, section 6). It was
+made as an ECO on the routed top of release 1.0, so the block's boundary is
+that of release 1.0: the same ports, pin shapes, pin order, outline,
+partitions, macros, supply mesh and feed points, and the same slices. The
+views of the 1.1 top are written by ``make eco-handoff`` (also part of
+``make handoff``) under ``build/pfr_top_eco/handoff/``, with the same names
+and uses as the views listed above.
+
+The changes that the chip can see are listed below, each against release
+1.0, from the run recorded in signoff-04-release-1.1.
+
+=====================  =======================  ========================================
+Item                   Release 1.0              Release 1.1
+=====================  =======================  ========================================
+Ports, pins, outline   as listed above          unchanged
+Register map           ID 0x5046_5201           ID 0x5046_5202, GROUP_RESULT at 0x01C
+Cells of the top       14,437 (synthesis)       14,756 (synthesis); 798 added by the ECO
+clk insertion at SS    579 ps                   580 ps (mean of the top's registers)
+Setup and hold, func   +0.0 ps SS, +10.8 ps FF  +0.0 ps SS, +10.8 ps FF
+Setup, shift at SS     +4,426 ps                +4,401 ps
+Power on the workload  76.8 mW                  77.0 mW
+Static IR drop         1.81% on VSS             1.81% on VSS, 1.01% on VDD
+Scan chains 0 and 8    4,626 and 625 flops      4,715 and 654 flops
+=====================  =======================  ========================================
+
+Two reset rules gain a condition. The guarantee that no group from before
+a core reset is read after it needs ``rst_n`` low for at least five
+``clk`` cycles; the three-cycle minimum still resets the core as in release
+1.0. At power-up both resets are held together for at least twelve
+``clk`` cycles with both clocks running, so that the new synchronizers
+flush before either reset ends. The scan chains keep their ports; chain 0
+grows from 4,626 to 4,715 flops and chain 8 from 625 to 654.

@@ -1357,7 +1357,13 @@ for the clock buffers and the repair buffers, which came to 341 in the ECO
 stage. Fill is not counted, since fill cells are not cells of the netlist.
 
 The figures are listed below. Those of the ECO stage are from its own run
-on the routed 1.0 top, and those of the sign-off run are given by that run.
+on the routed 1.0 top, and those of the sign-off run from release 1.1's
+whole sign-off run (signoff-04-release-1.1). The sign-off run counts 911
+rerouted nets, the 858 that the change touched and those whose wires
+detailed routing shifted. The new logic's worst setup slack is +127.7 ps at
+SS and its worst hold slack +15.0 ps at FF, and the crossing of the hold
+register into ``hclk`` has +2,151 ps against its 2,500 ps bound by the
+flow's own timing.
 
 .. list-table::
    :header-rows: 1
@@ -1369,31 +1375,31 @@ on the routed 1.0 top, and those of the sign-off run are given by that run.
      - Goal
    * - ``cells_added``
      - 798
-     - TBD_FIGURE
+     - 798
      - at most 914
    * - ``cells_moved``
      - 0
-     - TBD_FIGURE
+     - 0
      - 0
    * - ``cells_removed``
      - 0
-     - TBD_FIGURE
+     - 0
      - 0
    * - ``nets_rerouted``
      - 858 touched nets
-     - TBD_FIGURE
+     - 911
      - recorded
    * - Setup slack, SS
      - +9.0 ps
-     - TBD_FIGURE
+     - +0.0 ps (a lockup latch, as in 1.0)
      - met
    * - Hold slack, FF
      - +11.1 ps
-     - TBD_FIGURE
+     - +10.8 ps
      - met
    * - Worst clock pin slew, TT
      - 56.8 ps
-     - TBD_FIGURE
+     - 39.5 ps over the block
      - at most 60 ps
 
 The added cells take 7,130 sites of 0.054 x 0.27 um (104.0 um\ :sup:`2`),
