@@ -31,3 +31,20 @@ pfr_top,synth_cells,14437
 pfr_top,throughput_pct,99.8375
 pfr_top,timed_endpoints,27487
 pfr_top,wire_length_um,455543
+pfr_top_eco,bench_lanes,8
+pfr_top_eco,bench_latency_cycles,12
+pfr_top_eco,bench_rows_per_kcycle,7989
+pfr_top_eco,cell_area_um2,4503.02
+pfr_top_eco,core_area_um2,103724
+pfr_top_eco,die_area_um2,103937
+pfr_top_eco,excepted_endpoints,4644
+pfr_top_eco,exceptions,25
+pfr_top_eco,hold_slack_ns,0.010844
+pfr_top_eco,max_delays_ns,18.8635
+pfr_top_eco,period_ns,0.909
+pfr_top_eco,power_mw,77.0315
+pfr_top_eco,setup_slack_ns,0
+pfr_top_eco,synth_cells,14756
+pfr_top_eco,throughput_pct,99.8375
+pfr_top_eco,timed_endpoints,27967
+pfr_top_eco,wire_length_um,468616
