@@ -84,6 +84,9 @@ own to overflow.
 * ``eco-01-group-result.rst``: the release 1.1 ECO stage on the routed 1.0
   top, from its first placement to the clock leaves and the wait after a
   core reset.
+* ``signoff-04-release-1.1.rst``: release 1.1, the 1.0 levels and the ECO
+  built from an empty clone at one commit and signed off, with a before
+  and after table.
 
 The pictures ``slice-03-route.png``, ``slice-05-route.png`` and
 ``slice-07-route.png`` show the slices of those runs as the router left them,

@@ -18,6 +18,15 @@ The picture shows the routed top: four slice strips, the band between slices
 1 and 2 with the monitor keep-out west of the two standing bitmap macros, and
 the partition channels.
 
+**Release 1.1 (commit `89c3796`) passed `make signoff`; its run with the
+release bars had not finished when this was written.** Built from an empty
+clone, the slice, the 1.0 top and the 1.1 top end their whole sign-off runs
+in SIGNOFF PASS, and every one of the project's own checks passes on the
+1.1 top, the copy-stability check of its new crossing included. Two steps
+needed a second go, recorded in `runs/signoff-04-release-1.1.rst`: the ECO
+was judged before the slice at that commit, and one bad case read its file
+list too early.
+
 **Release 1.0 (commit `60b29bc`) is signed off.** Built from an empty
 clone, both levels end their whole sign-off runs in SIGNOFF PASS, every
 layout stage passed its setup gate, and every one of the project's own
@@ -59,6 +68,35 @@ views, so it is an estimate.
 | Coverage | 90% of lines and branches | slice 100% and 100%; top 99.4% and 98.5% | sign-off `coverage` |
 | DRC and LVS | no class of error beyond a stock block's | pass at both levels | sign-off `drc`, `lvs` |
 
+## Release 1.1 targets and measured results
+
+Every figure below comes from release 1.1, the run recorded in
+`runs/signoff-04-release-1.1.rst`: the 1.0 levels and the ECO built from an
+empty clone at commit `89c3796` and judged with `make signoff` and
+`SIGNOFF_FLAGS=--record`, the ECO then with the release bars. The limits
+are those of the 1.0 top, and the ECO's own goals are derived in the
+specification, section 11.7. Figures that include a macro are estimates,
+as above.
+
+| Target | Specification | Release 1.0 | Release 1.1 | Source |
+|---|---|---|---|---|
+| `cells_moved`, `cells_removed` | 0 and 0 | | 0 and 0 | sign-off `frozen`, `goals` |
+| `cells_added` | at most 2N = 914 (N = 457, the change alone) | | 798 | sign-off `goals` |
+| Nets rerouted | recorded | | 911 (the change touched 858) | sign-off `frozen`, ECO stage |
+| Setup at SS with 5% OCV | met | +0.0 ps (lockup latch borrowing) | +0.0 ps (the same latch) | sign-off `slack` |
+| Hold at FF | met | +10.8 ps | +10.8 ps | sign-off `slack` |
+| Setup and hold of the new logic | met | | setup +127.7 ps (SS), hold +15.0 ps (FF) at the group result registers; the crossing into `hclk` +2,151 ps against its 2,500 ps bound | `make eco-checks` (worst paths), the flow's timing |
+| Clock slew at TT | at most 60 ps | 39.5 ps | 39.5 ps (56.8 ps at the new leaves by the flow's timing) | sign-off `clocks` |
+| Static IR drop, top | at most 2% | 1.81% | 1.81% (12.7 mV on VSS), 1.01% on VDD | sign-off `ir` |
+| Power on the workload | estimate | 76.8 mW | 77.0 mW (+0.3 mW) | sign-off `power` |
+| SLVT share | at most 32% | 9.1% | 9.1% (3,049 of 33,570 cells) | `make eco-checks` |
+| Outline | at most 105,000 um2 | 103,937 um2 | 103,937 um2 (unchanged) | sign-off `goals` |
+| Throughput, latency | 99%, 16 cycles | 99.84%, 12 cycles | 99.84%, 12 cycles | sign-off `goals` |
+| Mutants | 85% of 30, 70% of 20 | 90%, 90% | 90%, 90% | sign-off `mutants` |
+| Coverage | 90% of lines and branches | 99.4%, 98.5% | 99.4%, 98.6% | sign-off `coverage` |
+| Layer RC correlation, top | 36.4 ps at 95% | 9.0 ps | 11.0 ps | `make eco-checks` |
+| DRC and LVS | as a stock block | pass | pass | sign-off `drc`, `lvs` |
+
 ## Status
 
 The RTL was frozen at commit `c81a5bc`. A later RTL change needs a reason
@@ -81,8 +119,25 @@ layout stage gated on setup; the generated cell lists; the scan shift,
 X-propagation, floorplan, SLVT and routing-layer checks; the layer RC fit
 and its correlation check; flat timing across the levels.
 
+Release 1.1 is a functional ECO, as the requirements ask of a change made
+after release: release 1.0's RTL, bench, model, constraints and scripts
+are unchanged, and `make signoff` rebuilds release 1.0 bit for bit with
+the figures in `runs/signoff.csv`. Closed for 1.1: the register in the
+interface and the specification, with the crossing, resets, scan placement
+and the ECO's derivations; the release 1.1 review (findings 19 to 28) and
+its fixes; the patches in `eco/`; the bench's two new tests, its
+scoreboard on every read, coverage and mutants on the patched copy in CI;
+the copy-stability check of the crossing; the ECO stage, its sign-off
+configuration with the frozen 1.0 database, its hand-off views and its own
+checks under make; the run records `runs/eco-01-group-result.rst` and
+`runs/signoff-04-release-1.1.rst`.
+
 Open: nothing is on the pending list (`signoff/pending`), since no check
-misses. The slice's global-route gate passed by 0.3 ps and its clock-tree
+misses. Two reset conditions of 1.1 rest on reasoning alone, because a
+zero-delay simulation resolves every synchronizer at once: the guarantee
+that no group from before a core reset is read after it needs `rst_n` low
+for five `clk` cycles, and both resets are held together for twelve at
+power-up (design review findings 26 and 27). The slice's global-route gate passed by 0.3 ps and its clock-tree
 stage ends near 0 ps, both on the column inputs, whose hold buffers the
 fast corner needs.
 
