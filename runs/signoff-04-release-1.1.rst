@@ -54,9 +54,11 @@ hold +10.8 ps, 76.8 mW, 1.81% drop.
   coverage     99.4% of lines, 98.6% of branches; mutants 90% and 90%
   levels       build/signoff/pfr_slice/report.json says PASS
 
-The run with the release bars (``--release``, into
-``build/signoff/release_pfr_top_eco``) was still going when this record was
-written.
+The release bars (``--release``, into ``build/signoff/release_pfr_top_eco``)
+then gave ``SIGNOFF PASS pfr_top_eco: 31 passed``, with the record check
+comparing the figures of ``runs/signoff.csv`` with the run above and the
+levels check reading the slice's run of this build. It took 57 minutes at
+eight jobs.
 
 3 Before and after
 ------------------

@@ -18,14 +18,13 @@ The picture shows the routed top: four slice strips, the band between slices
 1 and 2 with the monitor keep-out west of the two standing bitmap macros, and
 the partition channels.
 
-**Release 1.1 (commit `89c3796`) passed `make signoff`; its run with the
-release bars had not finished when this was written.** Built from an empty
-clone, the slice, the 1.0 top and the 1.1 top end their whole sign-off runs
-in SIGNOFF PASS, and every one of the project's own checks passes on the
-1.1 top, the copy-stability check of its new crossing included. Two steps
-needed a second go, recorded in `runs/signoff-04-release-1.1.rst`: the ECO
-was judged before the slice at that commit, and one bad case read its file
-list too early.
+**Release 1.1 (commit `89c3796`) is signed off.** Built from an empty
+clone, the slice, the 1.0 top and the 1.1 top end their whole sign-off
+runs in SIGNOFF PASS, the 1.1 top passes the release bars too, and every
+one of the project's own checks passes on it, the copy-stability check of
+its new crossing included. Two steps needed a second go, recorded in
+`runs/signoff-04-release-1.1.rst`: the ECO was judged before the slice at
+that commit, and one bad case read its file list too early.
 
 **Release 1.0 (commit `60b29bc`) is signed off.** Built from an empty
 clone, both levels end their whole sign-off runs in SIGNOFF PASS, every
@@ -73,7 +72,8 @@ views, so it is an estimate.
 Every figure below comes from release 1.1, the run recorded in
 `runs/signoff-04-release-1.1.rst`: the 1.0 levels and the ECO built from an
 empty clone at commit `89c3796` and judged with `make signoff` and
-`SIGNOFF_FLAGS=--record`, the ECO then with the release bars. The limits
+`SIGNOFF_FLAGS=--record`, the ECO then with the release bars, which it
+passed (31 checks). The limits
 are those of the 1.0 top, and the ECO's own goals are derived in the
 specification, section 11.7. Figures that include a macro are estimates,
 as above.
