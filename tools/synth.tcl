@@ -41,6 +41,20 @@ read_rtl -top $top -unit_per_file {*}$rtl_options $::env(SYNTH_FILES)
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# Cells that the RTL instances for a later metal change (the revision tie
+# cells) stay as cells, and their output nets stay as nets with their loads,
+# so that no constant is folded into the logic that reads them.
+if {[info exists ::env(SYNTH_KEEP_CELLS)] && $::env(SYNTH_KEEP_CELLS) ne ""} {
+    foreach pattern $::env(SYNTH_KEEP_CELLS) {
+        set cells [get_cells $pattern]
+        if {[llength $cells] == 0} {
+            error "kept cells $pattern match no instance"
+        }
+        set_dont_touch $cells
+        set_dont_touch [get_nets -of_objects [get_pins $pattern/*]]
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------

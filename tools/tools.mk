@@ -22,6 +22,7 @@ SYNTHESIZE = \
 	SYNTH_LIBS='$(SLOW_LIBS)' \
 	SYNTH_MACRO_LIBS='$(MACRO_LIBS.$*)' \
 	SYNTH_DONT_USE='$(DONT_USE)' \
+	SYNTH_KEEP_CELLS='$(KEEP_CELLS.$*)' \
 	$(GATESYN) tools/synth.tcl > $(BUILD)/$*/synth.log 2>&1 \
 	|| { tail -20 $(BUILD)/$*/synth.log; exit 1; }
 
