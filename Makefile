@@ -56,14 +56,18 @@ RESETS.pfr_top       := rst_n hresetn
 BLACKBOXES.pfr_slice :=
 BLACKBOXES.pfr_top   := pfr_slice
 
+# Instanced kit cells that synthesis keeps, with the nets they drive: the
+# revision byte's tie cells, which a metal change may reconnect.
+KEEP_CELLS.pfr_slice :=
+KEEP_CELLS.pfr_top   := u_regs.u_revision.u_tie*
+
 include tools/tools.mk
 include flow/flow.mk
 include flow/flat/flat.mk
 include flow/rc/rc.mk
 include tools/sim.mk
 include tests/tests.mk
-include eco/eco.mk
-include eco/checks.mk
+include flow/islands.mk
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -86,7 +90,7 @@ FORCE:
 # ----------------------------------------------------------------------------
 SYNTH_INPUTS = $(SYNTH_RTL.$(1)) tools/synth.tcl constraints/$(1).sdc constraints/$(1).func.sdc
 SYNTH_SETTINGS = $(SYNTH_TOOL_VERSION) $(SLOW_LIBS) $(MACRO_LIBS.$(1)) $(DONT_USE) \
-                 $(BLACKBOXES.$(1)) $(RESETS.$(1))
+                 $(BLACKBOXES.$(1)) $(RESETS.$(1)) $(KEEP_CELLS.$(1))
 
 $(BUILD)/%/1_synth.sum: $$(call SYNTH_INPUTS,$$*) FORCE
 	$(call content_stamp,$(call SYNTH_SETTINGS,$*))
@@ -126,25 +130,21 @@ early: early-pfr_slice early-pfr_top
 early-%: $$(EARLY_DB.$$*)
 	$(SIGNOFF) run signoff/$*.toml --early $< -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*.early
 
-# Both levels from their sources to the hand-off views and release 1.1's
-# ECO on the 1.0 top, then the command on each configuration and the
-# project's own checks on the final netlists. Both tops need the slice's
-# own run of the same layout, so the slice is judged first. The ECO comes
-# next, so that a run with the release bars can follow it while the 1.0 top
-# is judged. Every step runs, and the target fails if any of them failed.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
+# Both levels from their sources to the hand-off views, then the command on
+# each level and the project's own checks on the final layouts. The top needs
+# the slice's own run of the same layout, so the slice is judged first. Every
+# step runs, and the target fails if any of them failed. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv from the run.
 SIGNOFF_STEPS = \
 	"$(SIGNOFF) run signoff/pfr_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
-	"$(MAKE) eco-handoff" \
-	"$(SIGNOFF) run signoff/pfr_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
 	"$(SIGNOFF) run signoff/pfr_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
 	"$(MAKE) checks CHECK_STAGE=6_final" \
 	"$(MAKE) check-floorplan" \
+	"$(MAKE) check-islands" \
 	"$(MAKE) check-targets flat-timing" \
 	"$(MAKE) rc-correlation RC_LEVEL=pfr_slice" \
 	"$(MAKE) rc-correlation RC_LEVEL=pfr_top" \
-	"$(MAKE) worst-paths" \
-	"$(MAKE) eco-checks"
+	"$(MAKE) worst-paths"
 
 signoff: slice top
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
@@ -161,11 +161,7 @@ MODEL_PYTHON ?= /usr/bin/python3
 test-model:
 	$(MODEL_PYTHON) -m pytest -q model
 
-# The model of release 1.1, in its patched copy
-test-model-eco: eco-src
-	cd $(ECO_SRC) && $(MODEL_PYTHON) -m pytest -q -p no:cacheprovider model
-
-.PHONY: test-model test-model-eco
+.PHONY: test-model
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -173,7 +169,7 @@ test-model-eco: eco-src
 # Checks of every landing
 ci: test-model bench early equivalence check-floorplan-pfr_slice check-floorplan-bad \
     check-xprop check-xprop-bad check-scan-pfr_slice check-scan-bad check-tech-setup check-tech-setup-bad \
-    test-model-eco bench-pfr_top_eco eco-check-xprop
+    check-copy check-copy-bad check-islands-bad check-overflow-bad
 
 # The scan checks read the placed slice, which CI builds for them.
 check-scan-pfr_slice check-scan-bad: | $(BUILD)/pfr_slice/4_place.v

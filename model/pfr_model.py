@@ -3,11 +3,13 @@
 # ----------------------------------------------------------------------------
 """Reference model of Murchison-PFR at its ports.
 
-The model predicts the content and order of every output beat and the error
-flags from the group configurations and the four input streams. It has no
-notion of cycles. Ready patterns on the outputs change only when beats
-appear, never their content or order, so ``run`` accepts a ready pattern and
-ignores it.
+The model predicts the content and order of every output beat, the error
+flags and the GROUP_RESULT word of every completed group from the group
+configurations and the four input streams. It has no notion of cycles, so it
+gives the value that GROUP_RESULT holds once the streams are idle, and not
+the groups that the register skips while groups complete faster than it is
+updated. Ready patterns on the outputs change only when beats appear, never
+their content or order, so ``run`` accepts a ready pattern and ignores it.
 """
 
 from __future__ import annotations
@@ -30,7 +32,7 @@ MAX_ROWS = 65536
 # Register map
 # ============================================================================
 
-ID_VALUE = 0x50465201
+ID_VALUE = 0x50465203
 
 ADDR_ID = 0x000
 ADDR_CMD = 0x004
@@ -39,16 +41,35 @@ ADDR_ERROR = 0x00C
 ADDR_GROUP_ROWS = 0x010
 ADDR_GROUP_RID_BASE = 0x014
 ADDR_GROUP_COMBINE = 0x018
+ADDR_GROUP_RESULT = 0x01C
 
 CMD_COMMIT = 0x1
 CMD_CLEAR_ERRORS = 0x2
 
 COLUMN_STRIDE = 0x20
 
+RESULT_SELECTED_BITS = 17
+RESULT_VALID = 1 << 23
+RESULT_GROUP_SHIFT = 24
+
 
 def column_address(column: int, register: str) -> int:
     offsets = {"CTRL": 0x100, "LO": 0x104, "HI": 0x108, "EQ0": 0x10C, "EQ1": 0x110}
     return offsets[register] + COLUMN_STRIDE * column
+
+
+def group_result_word(group: int, selected: int) -> int:
+    """GROUP_RESULT of group number ``group`` since the core reset."""
+    if not 0 <= selected <= MAX_ROWS:
+        raise ValueError(f"selected rows {selected} out of range 0..{MAX_ROWS}")
+    return (group % 256) << RESULT_GROUP_SHIFT | RESULT_VALID | selected
+
+
+def decode_group_result(word: int) -> tuple[int, bool, int]:
+    """GROUP, VALID and SELECTED of a GROUP_RESULT word."""
+    if word >> RESULT_SELECTED_BITS & 0x3F:
+        raise ValueError(f"GROUP_RESULT {word:#010x} has bits 22:17 set")
+    return word >> RESULT_GROUP_SHIFT & 0xFF, bool(word & RESULT_VALID), word & ((1 << RESULT_SELECTED_BITS) - 1)
 
 
 class ModelError(Exception):
@@ -256,6 +277,12 @@ class Result:
     groups_done: int = 0
     held_beats: list[int] = field(default_factory=lambda: [0] * COLUMNS)
     selections: list[list[bool]] = field(default_factory=list)
+    group_results: list[int] = field(default_factory=list)
+
+    @property
+    def group_result(self) -> int:
+        """GROUP_RESULT once the streams are idle, 0 before the first group."""
+        return self.group_results[-1] if self.group_results else 0
 
 
 # ============================================================================
@@ -422,15 +449,16 @@ class _Packer:
 def run(groups: Sequence[GroupConfig],
         streams: Sequence[Sequence[InBeat]],
         ready: object = None) -> Result:
-    """Predict every output beat and the error flags.
+    """Predict every output beat, the error flags and the group results.
 
     ``groups`` are the configurations in commit order after a core reset.
     ``streams`` holds the beats of each of the four columns in order.
     ``ready`` may describe the output ready pattern and has no effect.
 
     A trailing group that is not complete on every column yields the full
-    beats of the row blocks that every column has received, and no last
-    beat. Code beats beyond the configured groups are counted as held.
+    beats of the row blocks that every column has received, no last beat and
+    no group result. Code beats beyond the configured groups are counted as
+    held.
     """
     del ready
     if len(streams) != COLUMNS:
@@ -456,6 +484,7 @@ def run(groups: Sequence[GroupConfig],
         _run_group(config, parts, rows, complete, result)
         if not complete:
             break
+        result.group_results.append(group_result_word(index, sum(result.selections[-1])))
         result.groups_done += 1
     return result
 

@@ -380,3 +380,98 @@ def test_vector_file_is_current():
     tags = [int(line[:2], 16) for line in records]
     first_input = next(i for i, tag in enumerate(tags) if tag >= 0x10)
     assert all(tag >= 0x10 for tag in tags[first_input:])
+
+
+# ============================================================================
+# Group result
+# ============================================================================
+
+def bitmap_ones(result):
+    return sum(bin(beat.data).count("1") for beat in result.bmp)
+
+
+def row_ids(result):
+    return sum(beat.count for beat in result.rid)
+
+
+def test_release_1_1_registers():
+    assert pfr.ID_VALUE == 0x50465203
+    assert pfr.ADDR_GROUP_RESULT == 0x01C
+    assert pfr.ADDR_GROUP_RESULT not in dict(gen_vectors.first_group().register_writes())
+
+
+def test_group_result_word_fields():
+    assert pfr.group_result_word(0, 0) == 0x00800000
+    assert pfr.group_result_word(41, 65536) == 0x29810000
+    assert pfr.group_result_word(256 + 3, 7) == 0x03800007
+    assert pfr.decode_group_result(0x29810000) == (41, True, 65536)
+    assert pfr.decode_group_result(0) == (0, False, 0)
+    with pytest.raises(ValueError):
+        pfr.decode_group_result(0x00840000)
+    with pytest.raises(ValueError):
+        pfr.group_result_word(0, 65537)
+
+
+def test_group_result_counts_row_ids_and_bitmap_ones():
+    col0 = [row % 7 for row in range(300)]
+    config = group(300, col_en=0b0001, tests={0: ColumnConfig(width=8, range_en=True, lo=2, hi=4)})
+    result = pfr.run([config], streams_for(config, [col0] * 4))
+    selected = sum(1 for code in col0 if 2 <= code <= 4)
+    assert row_ids(result) == bitmap_ones(result) == selected
+    assert result.group_results == [pfr.group_result_word(0, selected)]
+    assert result.group_result == result.group_results[-1]
+
+
+def test_group_result_before_any_group_is_0():
+    assert pfr.Result().group_result == 0
+    config = group(20, widths=(32, 8, 8, 8), col_en=0)
+    streams = streams_for(config, [list(range(20))] * 4)
+    streams[0] = streams[0][:1]
+    result = pfr.run([config], streams)
+    assert result.groups_done == 0
+    assert result.group_results == []
+    assert result.group_result == 0
+
+
+def test_group_result_of_group_with_no_row():
+    config = group(5, col_en=0b0001, tests={0: ColumnConfig(width=8, eq0_en=True, eq0=200)})
+    result = pfr.run([config], streams_for(config, [[1, 2, 3, 4, 5]] * 4))
+    assert result.group_result == 0x00800000
+    assert pfr.decode_group_result(result.group_result) == (0, True, 0)
+
+
+def test_group_result_of_full_group_every_row():
+    config = group(pfr.MAX_ROWS, widths=(1, 1, 1, 1), col_en=0)
+    result = pfr.run([config], streams_for(config, [[0] * pfr.MAX_ROWS] * 4))
+    assert row_ids(result) == bitmap_ones(result) == pfr.MAX_ROWS
+    assert result.group_result == 0x00810000
+
+
+def test_group_results_back_to_back_none_then_every_row():
+    none = group(24, col_en=0, combine_or=True)
+    every = group(24, col_en=0, combine_or=False)
+    codes = [list(range(24))] * 4
+    streams = [a + b + c for a, b, c in zip(streams_for(none, codes), streams_for(every, codes),
+                                            streams_for(none, codes))]
+    result = pfr.run([none, every, none], streams)
+    assert result.group_results == [0x00800000, 0x01800018, 0x02800000]
+
+
+def test_group_number_counts_modulo_256():
+    config = group(1, col_en=0)
+    streams = [pfr.code_beats([0], 8) * 258 for _ in range(4)]
+    result = pfr.run([config] * 258, streams)
+    assert len(result.group_results) == 258
+    assert [pfr.decode_group_result(word)[0] for word in result.group_results[254:]] == [254, 255, 0, 1]
+    assert result.group_result == 0x01800001
+
+
+def test_trailing_incomplete_group_keeps_last_result():
+    first = group(8, widths=(32, 8, 8, 8), col_en=0)
+    second = group(16, widths=(32, 8, 8, 8), col_en=0)
+    streams = [a + b for a, b in zip(streams_for(first, [list(range(8))] * 4),
+                                      streams_for(second, [list(range(16))] * 4))]
+    streams[0] = streams[0][:-1]
+    result = pfr.run([first, second], streams)
+    assert result.groups_done == 1
+    assert result.group_results == [0x00800008]

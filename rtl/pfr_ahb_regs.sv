@@ -29,6 +29,7 @@ module pfr_ahb_regs (
   input  logic             commit_refused,
   input  logic             commit_aborted,
   input  logic [3:0]       mismatch,
+  input  logic [25:0]      group_result,
 
   output logic [15:0]      stage_rows_m1,
   output logic [31:0]      stage_rid_base,
@@ -52,9 +53,11 @@ module pfr_ahb_regs (
   localparam logic [9:0] ADDR_ROWS    = 10'h004;
   localparam logic [9:0] ADDR_RID     = 10'h005;
   localparam logic [9:0] ADDR_COMBINE = 10'h006;
+  localparam logic [9:0] ADDR_RESULT  = 10'h007;
   localparam logic [4:0] COLUMN_PAGE  = 5'b00010;
 
-  localparam logic [31:0] ID_VALUE = 32'h5046_5201;
+  // ID[31:8] is constant; the revision byte ID[7:0] comes from tie cells.
+  localparam logic [23:0] ID_BASE = 24'h50_4652;
 
   localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
   localparam logic [1:0] HTRANS_SEQ    = 2'b11;
@@ -309,6 +312,12 @@ module pfr_ahb_regs (
 
   logic [31:0] read_value;
   logic [31:0] column_value;
+  logic [7:0]  revision;
+
+  // Revision byte, beside the read multiplexer that takes it
+  pfr_revision u_revision (
+    .revision (revision)
+  );
 
   always_comb begin
     case (field)
@@ -325,12 +334,13 @@ module pfr_ahb_regs (
       read_value = column_value;
     end else begin
       case (data_addr)
-        ADDR_ID:      read_value = ID_VALUE;
+        ADDR_ID:      read_value = {ID_BASE, revision};
         ADDR_STATUS:  read_value = {27'd0, core_reset, next_bank, loaded, busy};
         ADDR_ERROR:   read_value = {24'd0, mismatch, 1'b0, commit_aborted, commit_refused, write_while_busy};
         ADDR_ROWS:    read_value = {16'd0, stage_rows_m1};
         ADDR_RID:     read_value = stage_rid_base;
         ADDR_COMBINE: read_value = {24'd0, stage_col_en, 3'd0, stage_or};
+        ADDR_RESULT:  read_value = core_reset ? '0 : {group_result[25:17], 6'd0, group_result[16:0]};
         default:      read_value = '0;
       endcase
     end

@@ -152,6 +152,8 @@ module pfr_top
   logic             rid_stage_valid;
   logic             rid_stage_last;
   logic             rid_stage_parity;
+  logic [3:0]       rid_stage_total;
+  logic [25:0]      group_result;
 
   pfr_ahb_regs u_regs (
     .hclk           (hclk),
@@ -177,6 +179,7 @@ module pfr_top
     .commit_refused (commit_refused_sync),
     .commit_aborted (commit_aborted_sync),
     .mismatch       (mismatch_sync),
+    .group_result   (group_result),
     .stage_rows_m1  (stage_rows_m1),
     .stage_rid_base (stage_rid_base),
     .stage_or       (stage_or),
@@ -547,7 +550,6 @@ module pfr_top
 
   logic [LANES-1:0]     rid_stage_mask;
   logic [3*LANES-1:0]   rid_stage_prefix;
-  logic [3:0]           rid_stage_total;
   logic [32*LANES-1:0]  rid_stage_lanes;
 
   pfr_rid_gen #(
@@ -618,6 +620,23 @@ module pfr_top
   assign rid_last  = rid_fifo_data[260];
   assign rid_count = rid_fifo_data[259:256];
   assign rid_data  = rid_fifo_data[255:0];
+
+  // ==========================================================================
+  // Group result
+  // ==========================================================================
+
+  pfr_group_result u_group_result (
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .hreset_core_n (hreset_core_n),
+    .rid_valid     (rid_stage_valid),
+    .rid_last      (rid_stage_last),
+    .rid_total     (rid_stage_total),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .core_reset    (core_reset_sync),
+    .result        (group_result)
+  );
 
   // ==========================================================================
   // Bitmap store

@@ -22,6 +22,7 @@ GATES.pfr_top   = $(NETLIST.pfr_slice) $(NETLIST.pfr_top)
 CELL_MODELS  := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
 MACRO_MODELS := rtl/macros/fakeregfile_64x64.sv rtl/macros/fakeram7_256x256.sv
 SEQ_MODEL    := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+TIE_MODEL    := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 
 # ----------------------------------------------------------------------------
 # Common functions
@@ -89,7 +90,7 @@ check-scan-bad:
 check-xprop-pfr_slice check-xprop-pfr_top: check-xprop-%:
 	@mkdir -p $(CHECK_DIR)/xprop_$*
 	@$(call run_check,x-propagation,$(CHECK_DIR)/xprop_$*/sim.log,\
-	  $(call simulate,$*_xprop_tb,$(RTL.$*) $(XPROP_TB_DIR)/$*_xprop_tb.sv,$(SEQ_MODEL),\
+	  $(call simulate,$*_xprop_tb,$(RTL.$*) $(XPROP_TB_DIR)/$*_xprop_tb.sv,$(SEQ_MODEL) $(TIE_MODEL),\
 	  +level=$*,$(CHECK_DIR)/xprop_$*/sim.log))
 
 check-xprop-netlist-pfr_slice check-xprop-netlist-pfr_top: check-xprop-netlist-%:
@@ -115,18 +116,63 @@ check-xprop-bad:
 	@patch -s -p1 -d $(XPROP_BAD_DIR) < $(XPROP_PATCH)
 	@status=0; timeout $(CHECK_TIMEOUT) \
 	  $(call simulate,pfr_top_xprop_tb,$(addprefix $(XPROP_BAD_DIR)/,$(RTL.pfr_top)) \
-	  tests/xprop/pfr_top_xprop_tb.sv,$(SEQ_MODEL),+level=pfr_top.bad,$(XPROP_BAD_DIR)/sim.log) || status=$$?; \
+	  tests/xprop/pfr_top_xprop_tb.sv,$(SEQ_MODEL) $(TIE_MODEL),+level=pfr_top.bad,$(XPROP_BAD_DIR)/sim.log) || status=$$?; \
 	grep -Eo "x-propagation pfr_top.bad: FAIL.*" $(XPROP_BAD_DIR)/sim.log || true; \
 	if [ $$status -ne 0 ] && grep -q "x-propagation pfr_top.bad: FAIL, control outputs unknown" $(XPROP_BAD_DIR)/sim.log; \
 	then echo "check-xprop-bad: PASS, the missing reset was detected"; \
 	else echo "check-xprop-bad: FAIL, the missing reset was not detected (exit $$status)"; exit 1; fi
 
 # ----------------------------------------------------------------------------
+# Copy stability of the group result crossing
+# ----------------------------------------------------------------------------
+# The hold register must stand still for two hclk periods before every copy
+# into hclk. A monitor bound into the unit checks it in the bench's two runs
+# that hold the group result tests. The testbench itself sees only the ports,
+# as sign-off requires, so the monitor stays out of the design file.
+COPY_RUNS    := dict,group_result,8 fabric_reset,result_reset,10
+COPY_BAD_DIR := $(CHECK_DIR)/copy_bad
+COPY_PATCH   := tests/cases/copy_bad/hold_on_done.patch
+COPY_MODELS  := $(SEQ_MODEL) $(TIE_MODEL)
+
+# $(call copy_run,RTL_FOLDER,RUN,LOG), RUN as TEST,THEN,SEED
+copy_run = $(call simulate,pfr_tb,$(patsubst rtl/%,$(1)/%,$(RTL.pfr_top)) tb/pfr_tb.sv tb/pfr_copy_monitor.sv,\
+	$(COPY_MODELS),+test=$(word 1,$(subst $(comma), ,$(2))) +then=$(word 2,$(subst $(comma), ,$(2))) \
+	+seed=$(word 3,$(subst $(comma), ,$(2))) +period_ns=0.909,$(3))
+
+# $(call copy_check,RUN), one run's result line; sets failed on a miss
+define copy_check
+	log=$(CHECK_DIR)/copy/$(1).log; status=0; \
+	timeout $(CHECK_TIMEOUT)0 $(call copy_run,rtl,$(1),$$log) || status=$$?; \
+	line=$$(grep -Eo "copy-stability pfr_top: (PASS|FAIL).*" $$log | tail -1 || true); \
+	grep -q "^BENCH PASS" $$log || line="copy-stability pfr_top: FAIL, bench run $(1) did not pass (exit $$status)"; \
+	[ -n "$$line" ] || line="copy-stability pfr_top: FAIL, no result (exit $$status), see $$log"; \
+	echo "$(1): $$line"; case "$$line" in *": PASS"*) ;; *) failed=1 ;; esac;
+endef
+
+check-copy:
+	@mkdir -p $(CHECK_DIR)/copy
+	@failed=0; $(foreach run,$(COPY_RUNS),$(call copy_check,$(run))) exit $$failed
+
+# A copy of the RTL has the hold register load at every completion. The
+# target passes only when the check reports copies too soon.
+check-copy-bad:
+	@rm -rf $(COPY_BAD_DIR)
+	@mkdir -p $(COPY_BAD_DIR)
+	@cp -r rtl $(COPY_BAD_DIR)/rtl
+	@patch -s -p1 -d $(COPY_BAD_DIR) < $(COPY_PATCH)
+	@status=0; timeout $(CHECK_TIMEOUT)0 $(call copy_run,$(COPY_BAD_DIR)/rtl,dict$(comma)group_result$(comma)8,\
+	  $(COPY_BAD_DIR)/sim.log) || status=$$?; \
+	grep -Eo "copy-stability pfr_top: (PASS|FAIL).*" $(COPY_BAD_DIR)/sim.log || true; \
+	if grep -q "copy-stability pfr_top: FAIL, [1-9]" $(COPY_BAD_DIR)/sim.log; \
+	then echo "check-copy-bad: PASS, the early copies were caught"; \
+	else echo "check-copy-bad: FAIL, the early copies were not caught (exit $$status)"; exit 1; fi
+
+# ----------------------------------------------------------------------------
 # Entry points
 # ----------------------------------------------------------------------------
 checks: check-xprop check-xprop-bad check-scan check-scan-bad check-xprop-netlist-pfr_slice \
-        check-xprop-netlist-pfr_top
+        check-xprop-netlist-pfr_top check-copy check-copy-bad
 
 .PHONY: checks check-scan check-scan-pfr_slice check-scan-pfr_top check-scan-bad check-xprop \
         check-xprop-pfr_slice check-xprop-pfr_top check-xprop-netlist-pfr_slice \
-        check-xprop-netlist-pfr_top check-xprop-bad
+        check-xprop-netlist-pfr_top check-xprop-bad check-copy check-copy-bad
