@@ -4,7 +4,7 @@
 
 source $::env(FLOW_DIR)/setup.tcl
 
-read_db $build_dir/4_1_global.odb
+read_db $build_dir/4_1_spares.odb
 
 set block [ord::get_db_block]
 set db [ord::get_db]

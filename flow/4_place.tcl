@@ -77,6 +77,7 @@ report_checks -path_delay max -from [all_registers] -to [all_registers] \
 report_checks -path_delay max -group_path_count 20 -format end >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_design_area > $build_dir/4_place.area.rpt
+report_spare_clocks 4_place
 
 # ---- gates ------------------------------------------------------------------
 gate_macros

@@ -67,6 +67,7 @@ foreach {iterm net} $memory_clocks {
 # The router's own options, such as its bound on skew, come from tools/.
 set tool_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_tree_buffers {*}$tool_args
+hold_spare_flops
 
 # A memory clock pin loads its gate with 25 fF, which the single-drive gate of
 # the RTL passes with a 400 ps edge. The gate is sized up and fed from one

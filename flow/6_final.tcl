@@ -31,6 +31,7 @@ read_spef $build_dir/6_final.spef.new
 write_sdc $build_dir/6_final.sdc
 report_stage 6_final
 report_clocks 6_final
+report_spare_clocks 6_final
 
 # ---- checks -----------------------------------------------------------------
 drt::check_drc -output_file $build_dir/6_final.drc.rpt
@@ -41,6 +42,7 @@ if {$violations > 0} {
 }
 gate_macros
 gate_supplies placed
+gate_setup final $final_setup_guard
 gate_close final
 
 file rename -force $build_dir/6_final.spef.new $build_dir/6_final.spef

@@ -42,7 +42,9 @@ PDN_INPUTS       = $(BUILD)/$(1)/2_floorplan.odb $(BUILD)/$(1)/1_synth.sdc $(FLO
                    $(BLOCK_VIEWS.$(1))
 GLOBAL_INPUTS    = $(BUILD)/$(1)/3_pdn.odb $(BUILD)/$(1)/1_synth.sdc $(FLOW_COMMON) \
                    $(FLOW_DIR)/settings/$(1).tcl $(FLOW_DIR)/4_1_global.tcl $(BLOCK_VIEWS.$(1))
-SCAN_INPUTS      = $(BUILD)/$(1)/4_1_global.odb $(FLOW_COMMON) $(FLOW_DIR)/settings/$(1).tcl \
+SPARES_INPUTS    = $(BUILD)/$(1)/4_1_global.odb $(FLOW_COMMON) $(FLOW_DIR)/settings/$(1).tcl \
+                   $(FLOW_DIR)/4_1_spares.tcl $(FLOW_DIR)/spares.py $(BLOCK_VIEWS.$(1))
+SCAN_INPUTS      = $(BUILD)/$(1)/4_1_spares.odb $(FLOW_COMMON) $(FLOW_DIR)/settings/$(1).tcl \
                    $(FLOW_DIR)/4_2_scan.tcl $(BLOCK_CHAINS.$(1)) $(BLOCK_VIEWS.$(1))
 PLACE_INPUTS     = $(BUILD)/$(1)/4_2_scan.odb $(BUILD)/$(1)/1_synth.sdc $(FLOW_COMMON) \
                    $(FLOW_DIR)/settings/$(1).tcl $(FLOW_DIR)/4_place.tcl $(BLOCK_VIEWS.$(1))
@@ -122,6 +124,23 @@ check-tech-setup-bad:
 
 .PHONY: tech-setup check-tech-setup check-tech-setup-bad
 
+# The stages' overflow gate on the release 1.0 top's last global route,
+# which left 32 tracks of overflow. The target passes only when the gate
+# stops on it.
+OVERFLOW_BAD := tests/cases/overflow_bad/congestion.rpt
+
+check-overflow-bad:
+	@mkdir -p $(BUILD)/checks
+	@printf 'source $(FLOW_DIR)/tech/gates.tcl\nset stage_start [clock milliseconds]\ngate_overflow bad_case $(OVERFLOW_BAD)\ngate_close bad_case\n' \
+	  > $(BUILD)/checks/overflow_bad.tcl
+	@status=0; tclsh $(BUILD)/checks/overflow_bad.tcl > $(BUILD)/checks/overflow_bad.log 2>&1 || status=$$?; \
+	cat $(BUILD)/checks/overflow_bad.log; \
+	if [ $$status -ne 0 ] && grep -q "^GATE FAIL: bad_case left 32 track" $(BUILD)/checks/overflow_bad.log; \
+	then echo "check-overflow-bad: PASS, the overflow stopped the gate"; \
+	else echo "check-overflow-bad: FAIL, the overflow did not stop the gate (exit $$status)"; exit 1; fi
+
+.PHONY: check-overflow-bad
+
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
@@ -142,6 +161,14 @@ $(BUILD)/%/4_1_global.sum: $$(call GLOBAL_INPUTS,$$*) FORCE
 
 $(BUILD)/%/4_1_global.odb: $(BUILD)/%/4_1_global.sum
 	$(call run_stage,4_1_global)
+
+$(BUILD)/%/4_1_spares.sum: $$(call SPARES_INPUTS,$$*) FORCE
+	$(call content_stamp,$(FLOW_SETTINGS))
+
+$(BUILD)/%/4_1_spares.odb: $(BUILD)/%/4_1_spares.sum
+	$(call run_stage,4_1_spares)
+
+$(BUILD)/%/4_1_spares.islands.json: $(BUILD)/%/4_1_spares.odb ;
 
 $(BUILD)/%/4_2_scan.sum: $$(call SCAN_INPUTS,$$*) FORCE
 	$(call content_stamp,$(FLOW_SETTINGS))
@@ -359,7 +386,7 @@ floorplan pdn place cts route final gds top pictures:
 check-floorplan: check-floorplan-pfr_slice check-floorplan-pfr_top check-floorplan-bad
 
 .PRECIOUS: $(BUILD)/%.sum $(BUILD)/%.odb $(BUILD)/%.def $(BUILD)/%.spef $(BUILD)/%.v $(BUILD)/%.sdc \
-           $(BUILD)/%.gds $(BUILD)/%/4_2_scan.chains.rpt
+           $(BUILD)/%.gds $(BUILD)/%/4_2_scan.chains.rpt $(BUILD)/%/4_1_spares.islands.json
 .PHONY: tech floorplan pdn place cts route final gds handoff views pictures slice top \
         check-floorplan check-floorplan-bad
 

@@ -97,3 +97,30 @@ proc register_clock_mean {clock} {
   }
   return [expr {$total / $count}]
 }
+
+# ---- spare flops ------------------------------------------------------------
+# One line per spare flop with the clocks that the timing finds at its clock
+# pin, or '-' for none. The island check reads it.
+proc report_spare_clocks {stage} {
+  set channel [open $::build_dir/$stage.spares.rpt w]
+  puts $channel "# spare flop, clocks at its clock pin"
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name] || ![string match $::scan_flop_pattern [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clocks [lmap clock [get_property [get_pins $name/CLK] clocks] {get_name $clock}]
+    puts $channel "$name [expr {[llength $clocks] ? [join [lsort -unique $clocks] ,] : "-"}]"
+  }
+  close $channel
+}
+
+# Spare flops stay free for the tree builder and are held once it is built,
+# so that repair neither moves nor sizes them.
+proc hold_spare_flops {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]] && [string match $::scan_flop_pattern [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+}

@@ -46,4 +46,28 @@ set route_setup_margin   25
 # specification's section on stage margins
 set cts_setup_guard      -10
 set route_setup_guard    5
-set detail_setup_guard   0
+set detail_setup_guard   -10
+set final_setup_guard    0
+
+# ---- spare cells ------------------------------------------------------------
+# Every island holds the fixed set below, the two logic kinds that the level
+# uses most beside it, two scan flops and a tie cell of each polarity. The
+# count is the larger of the level's floor and the target share, and more
+# islands are added where the distance rule needs them.
+set spare_radius            50.0
+set spare_plan_margin       3.0
+set spare_share             {0.01 0.03}
+set spare_share_target      0.015
+set spare_island_rows       3
+set spare_gap_sites         2
+set spare_halo_sites        1
+set spare_kinds             {inv INVx1 2 inv INVx2 1 buf BUFx2 2 nand2 NAND2x1 2 nor2 NOR2x1 2
+                             aoi22 AOI22x1 1 oai22 OAI22x1 1 xor2 XOR2x1 1 xnor2 XNOR2x1 1}
+set spare_extra_kinds       2
+set spare_common_patterns   {INV* BUF* HB* SDF* DFF* DHL* DLL* ICG* TIE* NAND2x* NOR2x* AOI22x* OAI22x*
+                             XOR2x* XNOR2x* FA* HA* TAPCELL* FILL* DECAP*}
+set spare_physical_patterns {TAPCELL* FILL* DECAP*}
+set spare_high_tied         {nand2}
+set spare_flop              SDFHx1
+set spare_flop_count        2
+set spare_clock_gate        ICGx1

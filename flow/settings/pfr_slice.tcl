@@ -35,3 +35,11 @@ set place_density        0.62
 set anchor_port_buffers  0
 set setup_margin         46
 set place_setup_guard    46
+
+# ---- spare cells ------------------------------------------------------------
+set spare_min_islands    16
+set spare_anchors        {cursor u_cursor.* packer u_packer.*}
+set spare_clocks         {clk {port rst_n}}
+set spare_flop_domains   {default clk}
+set spare_edge_role      strip
+set kept_tie_cells       {}

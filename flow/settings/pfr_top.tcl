@@ -50,3 +50,25 @@ set place_setup_guard    60
 set max_wire_length      50
 set route_setup_margin   40
 set route_setup_guard    15
+
+# ---- spare cells ------------------------------------------------------------
+# The released core reset reaches the slices' rst_n pins, and the register
+# bank's island holds the hclk spares.
+set spare_min_islands    10
+set spare_anchors        {register_bank u_regs.* rid_packer {u_rid_packer.* u_issue.*}}
+set spare_clocks         {clk {pin u_slice0 rst_n} hclk {port hresetn}}
+set spare_flop_domains   {default clk register_bank hclk}
+set spare_edge_role      margin
+set kept_tie_cells       {u_regs.u_revision.u_tie*}
+
+# ---- column input ports -----------------------------------------------------
+# A column of 259 inputs on M4 alone is 12.4 um tall, more than a channel.
+# Where it does not fit, the inputs take M4 and M6 tracks inside the channel,
+# 1 um clear of both slices and clear of the M6 straps (offset, pitch and the
+# span of a strap pair, as the supply grid is set). The grid counts the
+# offset from the core and snaps it, which put the straps of release 1.1
+# 0.116 um above these figures, so every pin keeps 0.4 um from the pair.
+set input_port_layers    {M4 M6}
+set input_port_clearance 1.0
+set strap_rows           {M6 2.7 10.8 0.672}
+set strap_keep           0.4
