@@ -102,8 +102,9 @@ source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ---- rows -------------------------------------------------------------------
-# Rows are taken out of the slice's supply gap and the keep-out, so that no
-# rail or cell lands there. The pieces beside a cut stay.
+# Rows are taken out of the slice's supply gap, the keep-out, the band's
+# macro span and the top's west margins beside the slices, so that no rail
+# or cell lands there. The pieces beside a cut stay.
 foreach region $plan_row_cuts {
   lassign [lmap value $region {expr {round($value * $micron)}}] x0 y0 x1 y1
   foreach row [$block getRows] {

@@ -10,6 +10,8 @@ set_dont_use $dont_use_cells
 unset_dont_use [get_lib_cells $hold_delay_cells]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+set block [ord::get_db_block]
+
 # ---- routes -----------------------------------------------------------------
 foreach {layer share} $route_adjustments {
   set_global_routing_layer_adjustment $layer $share
@@ -48,9 +50,50 @@ global_route -end_incremental
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+
+# The clock tree stage pads input paths against the reference register of
+# its own estimate. Here the reference has moved, and hold cells that no
+# longer serve held the slice's column inputs at 0.2 ps of setup, under the
+# stage's guard, since setup repair leaves hold cells alone. On paths under
+# a floor 2 ps above the guard the hold cells are taken out, and hold repair
+# puts back what hold needs without going under the floor.
+set setup_floor [expr {$route_setup_guard + 2}]
+set hold_cells {}
+foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                -slack_max $setup_floor] {
+  set pin [get_full_name [get_property $path endpoint]]
+  set inst [$block findInst [file dirname $pin]]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set net [[$inst findITerm [file tail $pin]] getNet]
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {} || ![string match $repair_buffer_pattern [[$driver getMaster] getName]]} {
+      break
+    }
+    if {[string match hold* [$driver getName]]} {
+      lappend hold_cells [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+set hold_cells [lsort -unique $hold_cells]
+puts "hold cells taken out on paths under $setup_floor ps: [llength $hold_cells]"
+if {[llength $hold_cells] > 0} {
+  remove_buffers {*}$hold_cells
+  estimate_parasitics -global_routing
+}
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent \
+  -setup_margin $setup_floor
 global_route -start_incremental
 detailed_placement
+file delete -force $build_dir/6_1_global_route.congestion.rpt
 global_route -end_incremental
 check_placement -verbose
 
@@ -64,6 +107,7 @@ gate_supplies placed
 gate_unconstrained
 gate_slvt $slvt_pattern $slvt_cap
 gate_setup global_route $route_setup_guard
+gate_overflow global_route $build_dir/6_1_global_route.congestion.rpt
 gate_close global_route
 
 write_db $build_dir/6_1_global_route.odb

@@ -53,8 +53,19 @@ set eco_setup_margin 10
 # The nets that feed several macros were kept whole for placement and
 # routing. Here they are released, so that repair can buffer the few whose
 # slew the routed wire has pushed past the limit.
+# Nets driven by a held cell (the spares' and the revision byte's ties) stay
+# held.
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net isDoNotTouch] && ![$net isSpecial]} {
+  if {![$net isDoNotTouch] || [$net isSpecial]} {
+    continue
+  }
+  set held 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getInst] isDoNotTouch]} {
+      set held 1
+    }
+  }
+  if {!$held} {
     $net setDoNotTouch 0
   }
 }
@@ -142,8 +153,10 @@ foreach name $touched {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental
+file delete -force $build_dir/6_3_eco.congestion.rpt
+global_route -end_incremental -congestion_report_file $build_dir/6_3_eco.congestion.rpt
 puts "eco: [llength $touched] nets touched"
+gate_overflow eco $build_dir/6_3_eco.congestion.rpt
 
 # ---- routes -----------------------------------------------------------------
 if {[llength $touched] > 0} {

@@ -233,6 +233,32 @@ def spread(names, start, end, grid, layer):
     return [(name, grid.track(round(start + pitch * (index + 0.5)), layer)) for index, name in enumerate(names)]
 
 
+def input_slots(settings, grid, face, step, gap, count):
+    """Port places for a column of inputs that one M4 track each would carry
+    past the end of its channel: M4 and M6 tracks inside the channel, clear
+    of both slices and of the M6 supply straps, nearest the spine edge first.
+    Beyond the channel the wires would have to turn along the die edge,
+    where the slices leave the router a margin of 4 um."""
+    clearance = nm(settings["input_port_clearance"])
+    low, high = gap[0] + clearance, gap[1] - clearance
+    strap_layer, strap_offset, strap_pitch, strap_span = settings["strap_rows"]
+    strap_offset, strap_pitch, strap_span = nm(strap_offset), nm(strap_pitch), nm(strap_span)
+    keep = nm(settings["strap_keep"])
+    slots = []
+    for layer in settings["input_port_layers"]:
+        offset, pitch = grid.tracks[layer]
+        y = offset + ((low - offset) // pitch + 1) * pitch
+        while y <= high:
+            phase = (y - strap_offset) % strap_pitch
+            if layer != strap_layer or strap_span + keep < phase < strap_pitch - keep:
+                slots.append((layer, y))
+            y += pitch
+    slots.sort(key=lambda slot: (abs(slot[1] - face), slot[0]))
+    if len(slots) < count:
+        sys.exit(f"{count} inputs need places beside the spine edge at {face / NM} um, found {len(slots)}")
+    return slots[:count]
+
+
 def sort_ports(ports):
     return sorted(ports, key=lambda name: bus_key(name))
 
@@ -375,9 +401,19 @@ def plan_top(facts, settings, grid):
         face = max(y for _, _, y in inputs) if not mirrored else min(y for _, _, y in inputs)
         step = -1 if mirrored else 1
         offset = nm(settings["input_port_offset"])
-        for order, (_, port, _) in enumerate(sorted(inputs)):
-            y = face + step * (offset + order * grid.y)
-            pins.append((port, horizontal, 0, grid.track(y, horizontal)))
+        column = [face + step * (offset + order * grid.y) for order in range(len(inputs))]
+        gaps = [chip["band"]] + [tuple(channel) for channel in chip["channels"]]
+        gap = min(gaps, key=lambda g: min(abs(g[0] - face), abs(g[1] - face)))
+        if gap[0] <= min(column) and max(column) <= gap[1]:
+            slots = [(horizontal, grid.track(y, horizontal)) for y in column]
+            order = sorted(inputs)
+        else:
+            # The stream's control inputs pass a gate of the core reset on
+            # their way to the slice, so they take the slots nearest its edge.
+            slots = input_slots(settings, grid, face, step, gap, len(inputs))
+            order = sorted(inputs, key=lambda item: ("_data[" in item[1], item[0]))
+        for (_, port, _), (layer, y) in zip(order, slots):
+            pins.append((port, layer, 0, y))
 
     # Row IDs and bitmap words leave the band on M6, the bitmap in its lower
     # half.
@@ -403,13 +439,19 @@ def plan_top(facts, settings, grid):
     # that run along its edge and would leave their cells unfed.
     keepout = chip["keepout"]
     channels = [(0, low, width, high) for low, high in chip["channels"]]
+
+    # The west margin beside each slice has no rows. The column inputs' port
+    # buffers, held at their ports, spilled into it from the channels and
+    # their wires crossed the slice's edge there, where release 1.0's and the
+    # first 1.2 builds' global routes overflowed.
+    west = [(0, block["y"], block["x"], block["y"] + block["height"]) for block in placed[:len(blocks)]]
     ram_cut = (x_start, chip["band"][0], x_start + span, chip["band"][1])
     return {
         "level": "pfr_top",
         "die": chip["die"],
         "core": (0, grid.row, width, height - grid.row),
         "row_cuts": [(keepout[0] - clearance, keepout[1] - clearance, keepout[2] + clearance, keepout[3] + clearance),
-                     ram_cut],
+                     ram_cut] + west,
         "macros": placed,
         "pins": pins,
         "hard_blockages": [keepout],

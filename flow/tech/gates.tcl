@@ -236,3 +236,26 @@ proc gate_setup {stage guard} {
     gate_fault "worst setup slack [format %.1f $slack] ps is under the $stage guard of $guard ps"
   }
 }
+
+# ---- global-route overflow --------------------------------------------------
+# The router writes its congestion report only where gcell edges overflow,
+# one entry per edge with its excess, so a missing report is a clean route.
+# Detailed routing starts only from a route with no overflow.
+proc gate_overflow {stage report} {
+  set excess 0
+  set edges 0
+  if {[file exists $report]} {
+    set channel [open $report]
+    while {[gets $channel line] >= 0} {
+      if {[regexp {congestion:(\d+)} $line -> count]} {
+        incr excess $count
+        incr edges
+      }
+    }
+    close $channel
+  }
+  puts "overflow: $stage $excess track(s) on $edges gcell edge(s)"
+  if {$excess > 0} {
+    gate_fault "$stage left $excess track(s) of overflow on $edges gcell edge(s), see $report"
+  }
+}
