@@ -171,7 +171,9 @@ ci: test-model bench early equivalence check-floorplan-pfr_slice check-floorplan
     check-xprop check-xprop-bad check-scan-pfr_slice check-scan-bad check-tech-setup check-tech-setup-bad \
     check-copy check-copy-bad check-islands-bad check-overflow-bad
 
-# The scan checks read the placed slice, which CI builds for them.
+# The scan checks and the island bad case read the placed slice, which CI
+# builds for them.
 check-scan-pfr_slice check-scan-bad: | $(BUILD)/pfr_slice/4_place.v
+check-islands-bad: | $(BUILD)/pfr_slice/4_place.def
 
 .PHONY: ci
