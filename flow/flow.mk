@@ -366,7 +366,14 @@ TOP_TARGETS.route     := $(BUILD)/pfr_top/6_2_detail_route.odb
 TOP_TARGETS.final     := $(BUILD)/pfr_top/6_final.spef
 TOP_TARGETS.gds       := $(BUILD)/pfr_top/6_final.gds
 TOP_TARGETS.top       := $(HANDOFF.pfr_top)
-TOP_TARGETS.pictures  := $(BUILD)/pfr_top/4_place.png $(BUILD)/pfr_top/6_final.png
+# The placed level with its spare islands selected
+$(BUILD)/%/4_place.islands.png: $(BUILD)/%/4_place.def $(FLOW_DIR)/islands_picture.tcl $$(filter %.lef,$$(BLOCK_VIEWS.$$*))
+	DEF=$< PICTURE=$@ RESOLUTION=$(if $(filter pfr_top,$*),0.4,0.25) \
+	  BLOCK_LEFS='$(filter %.lef,$(BLOCK_VIEWS.$*))' FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+	  $(VIEWER) -gui -exit $(FLOW_DIR)/islands_picture.tcl > $(BUILD)/$*/islands_picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*/islands_picture.log; exit 1; }
+
+TOP_TARGETS.pictures  := $(BUILD)/pfr_top/4_place.png $(BUILD)/pfr_top/6_final.png $(BUILD)/pfr_top/4_place.islands.png
 
 tech:      $(LAYER_MAP)
 views:     $(BLOCK_VIEWS.pfr_top)
@@ -378,7 +385,7 @@ cts:       $(BUILD)/pfr_slice/5_cts.odb
 route:     $(BUILD)/pfr_slice/6_2_detail_route.odb
 final:     $(BUILD)/pfr_slice/6_final.spef
 gds:       $(BUILD)/pfr_slice/6_final.gds
-pictures:  $(BUILD)/pfr_slice/4_place.png $(BUILD)/pfr_slice/6_final.png
+pictures:  $(BUILD)/pfr_slice/4_place.png $(BUILD)/pfr_slice/6_final.png $(BUILD)/pfr_slice/4_place.islands.png
 handoff:   slice top
 floorplan pdn place cts route final gds top pictures:
 	$(MAKE) views

@@ -255,7 +255,12 @@ proc gate_overflow {stage report} {
     close $channel
   }
   puts "overflow: $stage $excess track(s) on $edges gcell edge(s)"
-  if {$excess > 0} {
+  if {$excess == 0} {
+    return
+  }
+  if {[info exists ::env(FLOW_EXPLORE)] && $::env(FLOW_EXPLORE) eq "1"} {
+    puts "overflow: $stage MISSED in an exploratory run"
+  } else {
     gate_fault "$stage left $excess track(s) of overflow on $edges gcell edge(s), see $report"
   }
 }
