@@ -36,9 +36,11 @@
     "files": [
       "rtl/pfr_sync.sv",
       "rtl/pfr_reset_sync.sv",
+      "rtl/pfr_revision.sv",
       "rtl/pfr_ahb_regs.sv",
       "rtl/pfr_cmd_sync.sv",
       "rtl/pfr_status_sync.sv",
+      "rtl/pfr_group_result.sv",
       "rtl/pfr_top_config.sv",
       "rtl/pfr_aligner.sv",
       "rtl/pfr_combiner.sv",
@@ -64,9 +66,9 @@
       "+test=short +seed=5",
       "+test=stall +seed=6",
       "+test=stall +seed=7",
-      "+test=dict +seed=8",
+      "+test=dict +then=group_result +seed=8",
       "+test=core_reset +then=reset_edge +seed=9",
-      "+test=fabric_reset +seed=10",
+      "+test=fabric_reset +then=result_reset +seed=10",
       "+test=registers +then=commit_window +seed=11",
       "+test=vectors +seed=12"
     ],
