@@ -441,10 +441,10 @@ def plan_top(facts, settings, grid):
     channels = [(0, low, width, high) for low, high in chip["channels"]]
 
     # The west margin beside each slice has no rows. The column inputs' port
-    # buffers, held at their ports, spilled into it from the channels and
-    # their wires crossed the slice's edge there, where release 1.0's and the
-    # first 1.2 builds' global routes overflowed.
+    # buffers spilled into it from the channels, and their wires crossed the
+    # slice's edge there, where the global routes overflowed.
     west = [(0, block["y"], block["x"], block["y"] + block["height"]) for block in placed[:len(blocks)]]
+
     ram_cut = (x_start, chip["band"][0], x_start + span, chip["band"][1])
     return {
         "level": "pfr_top",

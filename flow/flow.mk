@@ -366,12 +366,18 @@ TOP_TARGETS.route     := $(BUILD)/pfr_top/6_2_detail_route.odb
 TOP_TARGETS.final     := $(BUILD)/pfr_top/6_final.spef
 TOP_TARGETS.gds       := $(BUILD)/pfr_top/6_final.gds
 TOP_TARGETS.top       := $(HANDOFF.pfr_top)
-# The placed level with its spare islands selected
-$(BUILD)/%/4_place.islands.png: $(BUILD)/%/4_place.def $(FLOW_DIR)/islands_picture.tcl $$(filter %.lef,$$(BLOCK_VIEWS.$$*))
-	DEF=$< PICTURE=$@ RESOLUTION=$(if $(filter pfr_top,$*),0.4,0.25) \
+# The placed level with its spare cells selected and each island framed,
+# since an island is only a few pixels of a whole-die picture
+$(BUILD)/%/4_place.islands.png: $(BUILD)/%/4_place.def $(BUILD)/%/4_1_spares.islands.json \
+  $(FLOW_DIR)/islands_picture.tcl $(FLOW_DIR)/mark_islands.py $$(filter %.lef,$$(BLOCK_VIEWS.$$*))
+	DEF=$< PICTURE=$@.raw.png RESOLUTION=0.25 \
 	  BLOCK_LEFS='$(filter %.lef,$(BLOCK_VIEWS.$*))' FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
 	  $(VIEWER) -gui -exit $(FLOW_DIR)/islands_picture.tcl > $(BUILD)/$*/islands_picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/$*/islands_picture.log; exit 1; }
+	eval convert $@.raw.png -fill none -stroke yellow -strokewidth 4 \
+	  $$($(PYTHON) $(FLOW_DIR)/mark_islands.py $(BUILD)/$*/4_1_spares.islands.json --resolution 0.25 \
+	  --height $$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["die"][3])' \
+	  $(BUILD)/$*/2_floorplan.plan.json) | tr '\n' ' ') -colors 64 $@
 
 TOP_TARGETS.pictures  := $(BUILD)/pfr_top/4_place.png $(BUILD)/pfr_top/6_final.png $(BUILD)/pfr_top/4_place.islands.png
 

@@ -21,6 +21,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "picture: $spares spare cells selected"
 
-save_image -resolution $::env(RESOLUTION) \
+set die [[ord::get_db_block] getDieArea]
+set micron [[ord::get_db_block] getDbUnitsPerMicron]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $micron}}]
+save_image -area $area -resolution $::env(RESOLUTION) \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Nets/Signal false} $::env(PICTURE)
