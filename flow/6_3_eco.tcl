@@ -38,6 +38,62 @@ proc net_states {} {
   return $states
 }
 
+# ---- macro input hold -------------------------------------------------------
+# Hold repair pads a macro input on the stem that it shares with setup-
+# critical paths (a dictionary writer's word feeds the address and data pins
+# of all eight regfiles), so it stops short of its margin there. A macro
+# input under its own margin gets a delay cell on its own branch where its
+# setup leaves room for it. Returns the number of cells added.
+proc mend_macro_hold {} {
+  set added 0
+  foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+                  -slack_max $::macro_hold_margin] {
+    set pin [get_property $path endpoint]
+    set name [get_full_name $pin]
+    set master [[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]]
+    if {$master eq "NULL" || ![$master isBlock]} {
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    if {$setup < $::eco_setup_margin + $::macro_hold_room} {
+      puts [format "macro hold: %s left, %.1f ps of setup" $name $setup]
+      continue
+    }
+    incr added
+    incr ::macro_hold_count
+    puts [format "macro hold: %s at %.1f ps of hold, %.1f ps of setup" $name [get_property $path slack] $setup]
+    insert_buffer -buffer_cell $::macro_hold_cell -load_pins [get_pins $name] \
+      -buffer_name macro_hold_$::macro_hold_count -net_name macro_hold_net_$::macro_hold_count
+  }
+  puts "macro hold: $added delay cell(s) at macro inputs"
+  return $added
+}
+set macro_hold_count 0
+
+# Nets whose pins changed since a snapshot, with those that a repair tried
+# and took back, which keep no detailed wires. Their wires are destroyed.
+proc reroute_touched {before} {
+  set touched {}
+  dict for {name pins} [net_states] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      lappend touched $name
+    }
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    set pin_count [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {![$net isSpecial] && $pin_count > 1 && [$net getWire] eq "NULL" && [$net getName] ni $touched} {
+      lappend touched [$net getName]
+    }
+  }
+  foreach name $touched {
+    set wire [[[ord::get_db_block] findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  return $touched
+}
+
 set before [net_states]
 
 # ---- repair -----------------------------------------------------------------
@@ -49,6 +105,14 @@ set eco_hold_margin 5
 # Sign-off read the top's worst input path 8 ps later than this stage's own
 # timing did, so setup is repaired with a 10 ps margin.
 set eco_setup_margin 10
+
+# A delay cell at a macro input costs at most this much setup at SS. The
+# macro inputs keep more hold than the rest: the final extraction read the
+# 1.2 slice's regfile address below this stage's estimate, and sign-off
+# 3.6 ps below the final extraction.
+set macro_hold_cell   HB1xp67_ASAP7_75t_R
+set macro_hold_room   20
+set macro_hold_margin 13
 
 # The nets that feed several macros were kept whole for placement and
 # routing. Here they are released, so that repair can buffer the few whose
@@ -126,49 +190,55 @@ if {[electrical_misses] > 0} {
   repair_design {*}$wire_length_args
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 }
+mend_macro_hold
 detailed_placement
 set unbuffered [ports_meeting_logic]
 if {[llength $unbuffered] > 0} {
   gate_fault "[llength $unbuffered] port(s) meet logic with no buffer, such as [[lindex $unbuffered 0] getName]"
 }
 
-set touched {}
-dict for {name pins} [net_states] {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    lappend touched $name
-  }
-}
-
-# A repair that is taken back leaves the netlist as it was, but the nets it
-# tried keep no detailed wires. Those are routed again too.
-foreach net [[ord::get_db_block] getNets] {
-  set pin_count [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-  if {![$net isSpecial] && $pin_count > 1 && [$net getWire] eq "NULL" && [$net getName] ni $touched} {
-    lappend touched [$net getName]
-  }
-}
-foreach name $touched {
-  set wire [[[ord::get_db_block] findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+set touched [reroute_touched $before]
 file delete -force $build_dir/6_3_eco.congestion.rpt
 global_route -end_incremental -congestion_report_file $build_dir/6_3_eco.congestion.rpt
 puts "eco: [llength $touched] nets touched"
 gate_overflow eco $build_dir/6_3_eco.congestion.rpt
 
 # ---- routes -----------------------------------------------------------------
+lassign [split $signal_layers -] bottom_layer top_layer
 if {[llength $touched] > 0} {
-  lassign [split $signal_layers -] bottom_layer top_layer
   detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -output_drc $build_dir/6_3_eco.drc.rpt -verbose 1
 } else {
   file delete $build_dir/6_3_eco.drc.rpt
 }
 
-# ---- gates ------------------------------------------------------------------
 set violations [detailed_route_violations $build_dir/6_3_eco.drc.rpt]
+
+# ---- macro inputs on extracted wires ----------------------------------------
+# The route above moves many wires, and the final extraction read the 1.2
+# slice's regfile address 23 ps nearer hold than this stage's estimate, so
+# the macro inputs are checked again on the extracted wires, and only the
+# nets of the cells added for them are routed again.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_3_eco.spef
+read_spef $build_dir/6_3_eco.spef
+set before [net_states]
+global_route -start_incremental
+if {[mend_macro_hold] > 0} {
+  detailed_placement
+  set touched [reroute_touched $before]
+  file delete -force $build_dir/6_3_eco.congestion.rpt
+  global_route -end_incremental -congestion_report_file $build_dir/6_3_eco.congestion.rpt
+  puts "eco: [llength $touched] nets touched on extracted wires"
+  gate_overflow eco_macro_hold $build_dir/6_3_eco.congestion.rpt
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $build_dir/6_3_eco_hold.drc.rpt -verbose 1
+  incr violations [detailed_route_violations $build_dir/6_3_eco_hold.drc.rpt]
+} else {
+  global_route -end_incremental
+}
+
+# ---- gates ------------------------------------------------------------------
 puts "router violations: $violations"
 if {$violations > 0} {
   gate_fault "$violations router violation(s)"
