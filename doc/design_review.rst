@@ -489,3 +489,208 @@ below in the same form.
 
 The rows above are the complete result of the review of the finished
 change.
+
+
+Findings of the release 1.2 review
+==================================
+
+Release 1.2 is the block's next base layout, with the function of release
+1.1 in the RTL, islands of spare cells at both levels and a revision byte
+set by tie cells. Its plan was reviewed independently once, against the
+requirements, the plan of the change and the sign-off command's
+documentation. Each finding is fixed in the Murchison-PFR architecture,
+section 10, and in the design. The findings are numbered on from those
+above and listed below in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 29
+     - Islands in the band alone cannot meet the distance rule. The port
+       buffers of the south edge (AHB, scan and ``hclk``) sit at most 4 um
+       from the die edge, at least 82 um below the band, and the buffers
+       of ``in0``, ``out0``, ``in3`` and ``out3`` beside slices 0 and 3 lie
+       up to 82 um from it. The island check fails on every build of the
+       top.
+     - serious
+     - The top's islands cover the band first and then go into the edge
+       margins and the channels wherever the rule still needs them. The
+       rule covers every cell of the top, port buffers, fill and tap cells
+       included.
+     - The island check on the final top DEF (``make check-islands``,
+       ``flow/check_islands.py``), which gives the largest distance from a
+       standard cell to its nearest island and fails above 50 um. Its bad
+       case, ``make check-islands-bad``.
+   * - 30
+     - ``dont_touch`` does not hold spares in place. Clock-tree and hold
+       buffers placed next to an island are legalized by shifting their
+       row neighbours, spares included, so the final DEF shows spares
+       moved and the island check fails on every build.
+     - serious
+     - Every spare is locked when it is placed, flops included. Each island
+       keeps one free site at each end and two between neighbouring
+       spares, where those buffers can land.
+     - The island check at both levels, which fails on a spare that is
+       moved, resized or not locked.
+   * - 31
+     - The 1.1 ECO stage is not a metal-only flow. A fix of release 1.3
+       that joins a spare AOI22 beside the packer loads a loop driver. The
+       1.1 stage repairs that by upsizing or buffering, which changes the
+       base layers, and its frozen table keeps neither ``base_layers`` nor
+       any bound on ``cells_resized``, so the change passes as metal-only.
+       The stage also cannot change a slice.
+     - serious
+     - Release 1.3 needs a metal-only stage for each level, starting from
+       that level's routed 1.2 database, and a sign-off configuration that
+       keeps ``base_layers``, ports, pins, pin order, outline and clock
+       tree with no cell added, removed, resized or moved. A slice change
+       is signed off at the slice first and then at the top on the slice's
+       new views. Release 1.2 drops the 1.1 ECO stage and provides the
+       spares that such a stage uses (Murchison-PFR Specification, section
+       13.6).
+     - The sign-off runs of release 1.3, checks frozen and goals, to be
+       filed with release 1.3.
+   * - 32
+     - Spare flops behind an always enabled clock gate are untimed. The
+       timer passes no clock edge through a gate whose enable is held at 1,
+       so a fix of release 1.3 that registers a corrected packer term in a
+       spare flop is neither timed nor repaired by the flow, and only
+       sign-off after routing sees it.
+     - serious
+     - The spare flops of each domain sit behind one clock gate whose
+       enable is a live net, the released core reset for ``clk`` and
+       ``hresetn`` for ``hclk``. The island check fails on a spare flop that
+       the flow's timing leaves unclocked, and on a spare clock gate
+       enabled by a tie cell.
+     - The flow's unclocked-register report (``<stage>.spares.rpt``) at
+       placement and at the final stage of both levels, which the island
+       check reads.
+   * - 33
+     - A spare flop that a fix uses may be left off the chains. A fix that
+       puts a packer state bit into a spare flop leaves a functional
+       register that no chain loads or observes, so the block is no longer
+       full scan while the scan shift check still passes.
+     - serious
+     - The spare flops are on the chains of their domain from release 1.2,
+       with D tied low, so a fix changes no chain.
+     - The scan shift check through every chain, spares included. The
+       island check, which fails on a spare flop whose scan input or output
+       is not on a chain.
+   * - 34
+     - The island count falls below its own floor. Spreading islands by the
+       50 um rule alone gives about 6 islands of 16 cells in a slice, 0.4%
+       of its cells, below the floor of 1%.
+     - minor
+     - At least 16 islands in a slice and 10 at the top, and at least as
+       many as a share of 1.5% of the level's cells at global placement
+       needs, spread after the rule is met.
+     - The island check's count of islands and share of spares at both
+       levels, and the spare stage's own count.
+   * - 35
+     - Spares may raise the SLVT share. Spares drawn from the most used
+       cells may be SLVT and push a slice over 32%.
+     - minor
+     - Spares use the level's most common threshold voltage other than
+       SLVT, RVT at both levels, and count in the share.
+     - The SLVT share check (``make check-targets``) and the flow's SLVT
+       gate at each stage. The island check, which fails on an SLVT spare.
+   * - 36
+     - The revision wrapper and coverage. ``pfr_revision`` holds only cell
+       instances, and if coverage counts it, its constant bits never
+       toggle.
+     - minor
+     - The Murchison-PFR Specification, section 12, states how coverage
+       treats the wrapper. It must be excluded from coverage in the top's
+       sign-off configuration with its reason, and the bench's ID reads
+       cover it instead.
+     - Sign-off coverage of the top. The ID reads of bench runs
+       +test=registers and +test=fabric_reset, and the X-propagation check.
+
+
+Findings of the review of the finished release 1.2
+==================================================
+
+The finished release 1.2 is reviewed independently once more, against the
+requirements, the plan of the change and the change itself. Its findings
+are numbered on from those above and listed below in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 37
+     - Spare flops get no clock while a reset is held, since the enable of
+       their clock gate is the released reset itself. A state bit that a
+       later fix builds in a spare flop keeps its power-up value through
+       the reset and loads from it at the first edge after the release.
+     - serious
+     - Kept as the plan sets it (Murchison-PFR architecture, section 10):
+       the enable must be a live net for the flow's timing. The
+       specification, section 13.6, states that a spare flop takes its
+       first edge one cycle after the release, so a fix that needs a reset
+       state takes its reset term from a register that the reset still
+       holds at that edge.
+     - Documented limitation; no test.
+   * - 38
+     - The slice's detailed route lost 6.6 ps from a global route that met
+       its guard by 0.9 ps and ended at -0.7 ps, under the detailed-route
+       guard of 0. Hold cells taken out at global route left 306 ends
+       under their hold margin until hold repair put 347 back.
+     - serious
+     - The zero guard moved behind the ECO stage, whose repair on extracted
+       wires closes the last misses, and the detailed-route guard lies
+       10 ps below it (specification, section Stage margins). Hold repair
+       at global route runs with a setup floor 2 ps above the stage guard.
+     - The final stage's setup gate at both levels; hold at sign-off.
+   * - 39
+     - A column input pin moved onto M6 could land inside a supply strap:
+       the floorplan placed the strap rows from the die origin, while the
+       grid counts them from the core and snaps them, 0.116 um higher.
+     - serious
+     - Every M6 input pin keeps 0.4 um from the strap pair's assumed rows.
+     - The placed top's DEF: the nearest M6 pin edge lies 0.288 um from a
+       strap.
+   * - 40
+     - The island check could not run: its make rules were not included.
+     - serious
+     - The root Makefile includes them; ``make signoff`` and CI run it.
+     - ``make check-islands``, ``make check-islands-bad``.
+   * - 41
+     - The ECO stage released ``dont_touch`` on every net, the revision
+       ties' and the islands' tie nets included, before repair.
+     - serious
+     - Nets driven by a held cell stay held. Synthesis stops when a kept
+       cell pattern matches no instance.
+     - The island check at the final stage, which fails on a tie net that
+       reaches anything but its island's spares.
+   * - 42
+     - The revision wrapper's bits never toggle, so the coverage check,
+       which holds such RTL to toggles, fails on it.
+     - serious
+     - An exclusion of ``pfr_revision`` with its reason in the top's
+       sign-off configuration.
+     - Sign-off coverage of the top.
+   * - 43
+     - The overflow gate had never been seen to fail, and the ECO stage's
+       reroute was not gated.
+     - minor
+     - ``make check-overflow-bad`` runs the gate on the release 1.0 top's
+       congestion report, and the ECO stage gates its own reroute.
+     - ``make check-overflow-bad`` in CI.
+   * - 44
+     - The integration notes still gave the column inputs of slices 0 and 3
+       as one M4 pin per track beside the band-facing edge.
+     - minor
+     - The notes give the new pin rows of release 1.2.
+     - Integration notes, section Ports.

@@ -47,8 +47,12 @@ LEF view.
 ==============================================  =====  =========  ================================
 Ports                                           Edge   Layer      Position
 ==============================================  =====  =========  ================================
-``in{c}_*``                                     west   M4         beside slice c's band-facing
+``in1_*``, ``in2_*``                             west   M4         beside slice c's band-facing
                                                                   edge, one per M4 track
+``in0_*``, ``in3_*``                             west   M4, M6     inside the channel beside slice
+                                                                  c, 1 um clear of both slices,
+                                                                  control inputs nearest slice c
+                                                                  (release 1.2)
 ``clk``, ``rst_n``                              west   M4         middle of the band
 ``out{c}_*``                                    east   M4         in line with slice c's outputs
 ``rid_*``, ``bmp_*``                            east   M6         band, ``bmp_*`` in its lower half
@@ -216,3 +220,23 @@ a core reset is read after it needs ``rst_n`` low for at least five
 ``clk`` cycles with both clocks running, so that the new synchronizers
 flush before either reset ends. The scan chains keep their ports; chain 0
 grows from 4,626 to 4,715 flops and chain 8 from 625 to 654.
+
+
+Release 1.2
+===========
+
+Release 1.2 is the block's next base layout, with the function of release
+1.1, spare-cell islands at both levels and ID 0x5046_5203, whose revision
+byte comes from tie cells of the layout (the Murchison-PFR Interface,
+section 6.5). Its ports, port budgets and outline are those of release 1.1.
+One change reaches the boundary: the column input pins of slices 0 and 3
+stand on M4 and M6 tracks inside their channels, as listed under Ports,
+because a column of one pin per M4 track was taller than the channel and
+its wires overflowed the margin beside the next slice.
+
+Release 1.2 is not signed off, and its views are not handed off: the top's
+layout still misses its global-route gates (the run record
+release-1.2-layout). The figures of this document remain those of
+release 1.1 until then. The spares add 437 cells to each slice and 608 to
+the top, all RVT, with their places in the islands that the spare stage
+writes (``build/LEVEL/4_1_spares.islands.json``).

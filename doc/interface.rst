@@ -312,13 +312,16 @@ Register map
 The registers are listed below. Offsets are byte addresses on
 ``ahb_haddr[11:0]``, and the column registers repeat for c = 0 to 3 at a
 stride of 0x20. Unused bits of RW registers read 0 and ignore writes.
-Release 1.1 adds GROUP_RESULT and raises ID from 0x5046_5201 to
-0x5046_5202. The other registers are those of release 1.0.
+Release 1.1 added GROUP_RESULT and raised ID from 0x5046_5201 to
+0x5046_5202. Release 1.2 raises ID to 0x5046_5203 and takes its revision
+byte from tie cells of the layout (section 6.5). The other registers are
+those of release 1.1.
 
 ==============  ==================  ======  ============  ======================
 Offset          Name                Access  Reset         Content
 ==============  ==================  ======  ============  ======================
-0x000           ID                  RO      0x5046_5202   Constant
+0x000           ID                  RO      0x5046_5203   Block and revision
+                                                          (release 1.2)
 0x004           CMD                 WO      (reads 0)     Commands
 0x008           STATUS              RO      see 6.3       Command and bank state
 0x00C           ERROR               RO      0x0000_0000   Sticky error flags
@@ -428,6 +431,24 @@ so GROUP_RESULT cannot be used to size a buffer ahead of the stream. Buffers
 behind the row-ID stream are sized from GROUP_ROWS. ``rid_ready`` must never
 wait on GROUP_RESULT, because a sink that held it low would stop the issue
 and the group would never complete.
+
+Identification
+--------------
+
+ID identifies the block and its layout revision. Its fields are listed
+below.
+
+==============  =====  ==========  ============================================
+Register        Bits   Field       Meaning
+==============  =====  ==========  ============================================
+ID              7:0    REVISION    Layout revision, 0x03 in release 1.2
+ID              31:8   BLOCK       0x504652 in every release
+==============  =====  ==========  ============================================
+
+Each bit of REVISION is driven by a tie cell of the layout, one cell per
+bit, rather than by logic. A later change made in the metal layers alone
+can therefore set another revision, and software should read REVISION to
+tell such layouts apart. BLOCK does not change.
 
 
 Configuration and commands

@@ -75,9 +75,29 @@ in its commit. Four changes have been made since, listed below.
      - The bench's input acceptance case, which found a column taking a
        third beat at narrow widths as a group started.
 
-Release 1.1 adds the GROUP_RESULT register and raises the ID to
-0x5046_5202. This is a change of function, made on the routed top of
-release 1.0 (section 11). The slices do not change.
+Release 1.1 added the GROUP_RESULT register and raised the ID to
+0x5046_5202. It was a change of function, and the freeze held it to an ECO
+on the routed top of release 1.0 (section 11), which left the slices as
+they were.
+
+Release 1.2 is the block's next base layout (Murchison-PFR architecture,
+section 10). Its RTL holds the function of release 1.1, both levels carry
+islands of spare cells (section 13), and the revision byte of the ID is
+driven by tie cells of the layout (section 12), which gives ID =
+0x5046_5203. The ports, the interface timing, the budgets and the targets
+are those of release 1.0.
+
+A new base layout is built from the RTL again, so the freeze rule that held
+release 1.1 to an ECO does not apply to it. The patches of release 1.1 to
+the RTL, bench, model and constraints are therefore written into the
+sources themselves, and the ECO and its patches have left the project. A
+base that carried its function as patches could not be rebuilt cleanly,
+because every build would replay the ECO on the older layout, and a metal
+change on it would rest on the cells that the ECO added rather than on a
+layout planned for such changes. The RTL of release 1.2 differs from that
+of release 1.0 by the unit ``pfr_group_result`` with its read at 0x01C,
+whose function is that of release 1.1, and by the revision wrapper
+``pfr_revision``.
 
 Units
 =====
@@ -168,6 +188,9 @@ The top holds the units below.
    * - ``pfr_group_result``
      - Selected-row count of each completed group and its copy into
        ``hclk`` (release 1.1)
+   * - ``pfr_revision``
+     - Eight tie cells that drive the revision byte of the ID, inside
+       ``pfr_ahb_regs`` (release 1.2)
 
 Flow control
 ------------
@@ -641,7 +664,8 @@ The pin sides are listed below.
      - 227 pins near the middle of the 360 um edge, on M3 and M5
    * - Top ``in{c}_*``
      - west
-     - In line with slice c's input pins
+     - In line with slice c's input pins on M4, inside the channel on M4
+       and M6 for slices 0 and 3
    * - Top ``out{c}_*``
      - east
      - In line with slice c's output pins
@@ -658,6 +682,19 @@ The pin sides are listed below.
 At the M4 pitch of 48 nm, 263 pins on every other track take 25 um of a
 slice's 36 um edge. The 522 row-ID and bitmap pins need 2.75 M4 tracks
 each in the band, so they are split between M4 and M6.
+
+The column inputs of slices 1 and 2 face the band, where the top's input
+ports stand in a column of M4 tracks in line with the slice's pins. Those
+of slices 0 and 3 face a channel. A column of 259 inputs (``in{c}_data``,
+``in{c}_valid``, ``in{c}_dict`` and ``in{c}_last``) on M4 alone is
+259 x 48 nm = 12.4 um tall, more than the 11.99 um channel. In release 1.0
+its last wires therefore turned along the die edge into the 4 um margin,
+and the top's global route overflowed there by 33 tracks on 11 gcell edges
+(Murchison-PFR Correlation and Margin Record, section 3.4). From release
+1.2 the input ports of slices 0 and 3 take M4 and M6 tracks inside their
+channel, 1 um clear of both slices and clear of the M6 supply straps,
+those nearest the slice's input edge first. The flow's overflow gate
+(section 9.1) now stops a run that overflows.
 
 
 Power grid and IR drop
@@ -725,7 +762,10 @@ the south edge, because the scan outputs keep a quarter of the period in
 functional mode, and from slice 3 the path crossed the die and missed that
 budget by 6 ps after the tree. Chain 8 holds the ``hclk`` registers. The chains are
 stitched by the flow after the first placement, in placement order. Release
-1.1 adds flops to the top segment of chain 0 and to chain 8 (section 11.5).
+1.1 added flops to the top segment of chain 0 and to chain 8 (section 11.5).
+In release 1.2 the chain stage stitches those flops and the spare flops
+(section 13.5) with the other flops of their domain, so the spares are on
+the chains from the start.
 
 The chain lengths are listed below as estimates from the storage of section
 2. They are replaced by the counts of the first stitched netlist.
@@ -812,8 +852,15 @@ Stage               Guard slice  Guard top    Aim slice    Aim top
 Placement           46           60           46           60
 Clock tree          -10          -10          15           15
 Global route        5            15           25           40
-Detailed route      0            0            none         none
+Detailed route      -10          -10          none         none
+Final               0            0            10           10
 ==================  ===========  ===========  ===========  ===========
+
+Up to release 1.1 the detailed-route guard was 0 and the final stage had
+none. Release 1.2 moved the zero guard behind the ECO stage, whose repair
+on the extracted wires is there to close the last misses, and left the
+detailed-route guard 10 ps below it, as at the clock tree stage. The cause
+is given at the end of this section.
 
 The guards rest on the worst slack of each stage in the builds of this
 block, listed below. Build A is the flow as it stood before the gates. In
@@ -856,9 +903,45 @@ repair must keep, so its guard lies 10 ps below it. Global-route repair
 then lifted its starting slack by 3.5 to 80 ps, and the gate there judges
 the result.
 
+Release 1.2 read the margins again on its new layouts, with the spares in
+place. The slice's global route first ended at 0.2 ps, under its guard: its
+worst paths were the column inputs, held by hold cells that the clock tree
+stage had added against the reference register of its own estimate. At
+global route the reference had moved, and those paths met hold by 31 ps
+at FF without the cells, but setup repair leaves hold cells alone. Global
+route now takes the hold cells out of every path under a floor 2 ps above
+its guard and lets hold repair put back only what hold needs, without
+going under the floor. The slice then left global route at +5.9 ps. Its
+detailed route lost 6.6 ps, on the write data of a dictionary regfile,
+whose 50 ps hold need at every corner keeps four hold cells on the path,
+and ended at -0.7 ps, where an earlier build of the same flow had gained
+4.7 ps. A loss of that size would need a global-route guard of about
+12 ps, which the column inputs cannot reach, so the zero guard moved
+behind the ECO stage, which repairs on extracted wires: the slice's final
+stage ended at +2.8 ps (SS) with hold at +8.9 ps (FF). The top's figures
+are in the run record release-1.2-layout.
+
+The ECO stage extracts the layout after its own route and checks the macro
+inputs again. The dictionary writer's word feeds the address and data pins
+of all eight regfiles, and hold repair pads it on the stem that those
+share, so it stops short of its margin where the write data's setup is
+tight. The ECO route then moved a regfile address 23 ps nearer hold than
+the stage's estimate, and sign-off read it at -0.5 ps. Every macro input
+under 13 ps of hold on the extracted wires, whose setup has 30 ps to spare,
+gets a delay cell on its own branch, and only those nets are routed again.
+
 The ECO stage repairs setup to 10 ps and hold to 5 ps on the extracted
 layout, because the sign-off run read the top's worst input path 8 ps later
 than the flow's own final timing.
+
+Global route also ends with an overflow gate, because detailed routing must
+start from a route with no overflow. The router writes its congestion
+report only when gcell edges overflow, and the stage deletes the report
+before its last incremental route, so the gate reads that route alone. It
+fails the stage on any overflow and gives the excess tracks and the number
+of gcell edges. Both levels of release 1.0 started detailed routing with a
+little overflow, which it cleared without violations (Murchison-PFR
+Correlation and Margin Record, section 3.4). The gate is new in release 1.2.
 
 
 Verification
@@ -869,7 +952,9 @@ every group from its configuration and codes, predicts each output beat with
 its own model of the selection function, and checks every handshake, beat,
 register read and flag. It has twelve runs, some of which chain two tests,
 and each level's sign-off checks bench, coverage and mutants with it.
-Release 1.1 adds the tests of section 11.6.
+Release 1.1 added the tests of section 11.6, which the bench of release
+1.2 holds within the same twelve runs. The checks of the revision byte are
+given in section 12.
 
 Port rules
 ----------
@@ -984,6 +1069,14 @@ selected-row count of the last completed group. The unit
 ``pfr_group_result`` counts the rows of the row-ID stage in ``clk`` and
 hands each result to a register in ``hclk``, which the register bank
 returns at 0x01C.
+
+Release 1.1 made this change as an ECO on the routed 1.0 top, and this
+section keeps its design and its record. Release 1.2 holds the same
+function in the RTL, with the registers, handshake, resets, crossing and
+tests given below. Its cells are placed by the flow with the rest of the
+top, and the chain stage stitches its flops in placement order, so the
+placement of sections 11.1 and 11.7 and the chain positions of section
+11.5 are those of release 1.1 alone.
 
 Count
 -----
@@ -1243,13 +1336,18 @@ synchronizer is kept off the chains, because a chain would give it a second
 load, which the sign-off crossing check refuses (the Murchison-PFR Design
 Review, finding 23).
 
+In release 1.2 the chain stage places the unit's scan flops on the chains
+of their domain in placement order with the other flops of the top, the
+``hclk`` ones on chain 8, and the synchronizer stages stay off the chains.
+
 Verification
 ------------
 
 The bench adds two tests for the change, each chained after an existing
 test in one of the twelve runs, as listed below. The run
-``+test=registers +then=commit_window`` checks ID = 0x5046_5202 and that a
-write to GROUP_RESULT is ignored. Every GROUP_RESULT read in every test is
+``+test=registers +then=commit_window`` checks the ID (0x5046_5202 in
+release 1.1, 0x5046_5203 from release 1.2) and that a write to
+GROUP_RESULT is ignored. Every GROUP_RESULT read in every test is
 checked against a scoreboard that takes each group's SELECTED from the
 row-ID stream and checks it against the ones of the bitmap. A read must
 return 0 while the bench's copy of the core reset level is 1. Otherwise it
@@ -1259,11 +1357,11 @@ After the traffic of a test has drained, GROUP_RESULT must hold the last
 group. The two new tests also require every group to be shown within 12
 ``hclk`` cycles of its last row-ID beat, unless a later group is shown
 instead. The testbench sees only the ports, as sign-off requires. A
-monitor bound into the unit (``make eco-check-copy``) runs with the bench's
+monitor bound into the unit (``make check-copy``) runs with the bench's
 two runs that hold the new tests in the four-state simulator and fails if
 ``hold`` changed less than two ``hclk`` periods before a copy, or at the
 edge of one. Its bad case, a hold register that loads at every completion,
-must be caught (``make eco-check-copy-bad``).
+must be caught (``make check-copy-bad``).
 
 .. list-table::
    :header-rows: 1
@@ -1304,10 +1402,13 @@ section 11.3.
 
 The X-propagation check of the top holds both resets together for twelve
 ``clk`` cycles, on the RTL and on the routed netlist, and then requires
-ID = 0x5046_5202 and GROUP_RESULT = 0.
+the ID (0x5046_5203 from release 1.2) and GROUP_RESULT = 0.
 
 ECO
 ---
+
+This subsection records the ECO of release 1.1. Release 1.2 holds the
+change in the RTL, and its flow has no ECO stage of this kind.
 
 Release 1.1 is made by a script on the routed database of the 1.0 top. The
 new unit and the read gates, with the 1.0 nets that they read as ports,
@@ -1413,3 +1514,300 @@ stage rerouted the 858 nets that the change and its repair touched, and
 none after the repair on the routed wires. The slacks are the stage's own
 final timing. The worst clock pin slew at TT is that of the router's own
 timing, against 54.9 ps in release 1.0.
+
+
+Revision byte
+=============
+
+The ID register reads 0x5046_5203 from release 1.2 (Murchison-PFR Interface,
+section 6.5). Its upper 24 bits, 0x504652, are a constant of the register
+bank's read multiplexer. The revision byte ID[7:0] comes from the wrapper
+``pfr_revision`` (``u_regs.u_revision``), which sits beside the read
+multiplexer and holds one tie cell of the kit per bit and nothing else. The
+cells are listed below.
+
+==========================  =========================  ======  =====
+Instance                    Cell                       Bits    Value
+==========================  =========================  ======  =====
+``u_tie0``, ``u_tie1``      ``TIEHIx1_ASAP7_75t_R``    0, 1    1
+``u_tie2`` to ``u_tie7``    ``TIELOx1_ASAP7_75t_R``    2 to 7  0
+==========================  =========================  ======  =====
+
+Synthesis keeps the eight cells and their output nets with the loads that
+they reach in the read multiplexer (the top's ``KEEP_CELLS`` in the
+Makefile). Otherwise it would fold the constants into the multiplexer, and
+the layout would hold no net that a metal change could move. Each bit of the
+revision byte is therefore one net from one tie cell to the multiplexer.
+
+A metal change flips a bit by cutting the bit's net from its tie cell and
+joining it to a tie cell of the other polarity. That can be a sibling in the
+wrapper (``u_tie0`` or ``u_tie1`` for a 1, ``u_tie2`` to ``u_tie7`` for a 0)
+or the tie cell of the register bank's spare island (section 13.3). The cut
+tie cell stays in place with its output open.
+
+The bench reads ID = 0x5046_5203 in ``+test=registers`` and after
+``hresetn`` in ``+test=fabric_reset``, and the X-propagation check requires
+it on the RTL and on the routed netlist, where the tie cells are simulated
+from the kit's models.
+
+The wrapper has no procedure or branch, so sign-off coverage holds it to
+toggles, and its eight bits never toggle because they are constants by
+design. It must therefore be excluded from coverage in the top's sign-off
+configuration, with that reason. The ID reads above cover it instead.
+
+
+Spare cells
+===========
+
+A fault found after tape-out is cheapest to fix in the metal layers alone,
+where the cells, their places and the fill stay and only wires and vias
+change. Releases 1.0 and 1.1 hold no spare cells, so no fix of theirs can be
+made that way. Release 1.2 places islands of spare cells at both levels,
+after global placement and before the scan chains are stitched. Each spare
+is a real cell of the netlist that drives nothing until a fix connects it.
+
+Spares are counted apart from the logic, so the cell budgets of section 9
+compare with the synthesized logic as before, and the slice's starting
+utilization of 47% is measured without them. The spares of the slice exist
+in all four copies.
+
+Islands
+-------
+
+Every island of a level holds the same 19 cells, listed below. Spares use
+the level's most common threshold voltage other than SLVT, which the spare
+stage finds by counting the level's cells. It is RVT at both levels. The
+spares count in the level's SLVT share like any other cell, so they can only
+lower it (the Murchison-PFR Design Review, finding 35).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 10 30
+
+   * - Kind
+     - Cells
+     - Count
+     - Inputs
+   * - Inverter
+     - ``INVx1`` (2), ``INVx2`` (1)
+     - 3
+     - tied low
+   * - Buffer
+     - ``BUFx2``
+     - 2
+     - tied low
+   * - NAND2
+     - ``NAND2x1``
+     - 2
+     - tied high
+   * - NOR2
+     - ``NOR2x1``
+     - 2
+     - tied low
+   * - AOI22, OAI22
+     - ``AOI22x1``, ``OAI22x1``
+     - 2
+     - tied low
+   * - XOR2, XNOR2
+     - ``XOR2x1``, ``XNOR2x1``
+     - 2
+     - tied low
+   * - Most used other logic
+     - ``AO32x1``, ``OA332x1`` in the slice, ``AO32x1``, ``OA222x2`` at the top
+     - 2
+     - tied low
+   * - Scan flop
+     - ``SDFHx1``
+     - 2
+     - D tied low
+   * - Tie
+     - ``TIEHIx1``, ``TIELOx1``
+     - 2
+     - none
+
+The fixed kinds give inversion, buffering and the small two-level functions
+from which most gate-level fixes are built. The two most used other kinds
+are found by query at the spare stage, over the level's cells at global
+placement apart from the fixed kinds, flops, latches, clock gates, ties,
+adders and physical cells. A fix to the level's logic is most likely to need
+a term of the shape that synthesis chose there. The two scan flops, of the
+type that the flow swaps in, let a fix add a register stage or a state bit.
+
+Every gate input is tied to one of the island's own tie cells, and every
+gate output is left open. A fix cuts an input from its tie net, joins a
+signal to it, and takes the output to its loads. The tie cells of an island
+also serve a fix that needs a constant.
+
+Each island is three rows tall, with its cells spread over the rows by
+width. Two free sites are left between neighbouring spares and one at each
+end of the island, so that clock, hold and repair buffers placed later next
+to an island find room beside it.
+
+Count and distance
+------------------
+
+Every standard cell of a level, port buffers, fill and tap cells included,
+must lie within 50 um of an island. The distance is taken from the cell's
+centre to the nearest point of the island's outline.
+
+The slice has at least 16 islands and the top at least 10. A level has more
+where a spare share of 1.5% needs them, counted against its standard cells
+at global placement without fill, tap and decap cells, and the top adds
+islands wherever the distance rule needs them. The share on the final layout
+must lie between 1% and 3%. Later stages add clock, hold and repair buffers,
+which lower it. The floor of 16 islands alone would give the slice about
+1.1%, close to the lower bound, and the 1.5% target sets its count instead.
+Islands spread by the distance rule alone would be far fewer (the
+Murchison-PFR Design Review, finding 34).
+
+The islands of the final layouts are listed below, from the layouts
+recorded in release-1.2-layout.
+
+=====  =====  =======  ======  =====  ================
+Level  Floor  Islands  Spares  Share  Largest distance
+=====  =====  =======  ======  =====  ================
+slice  16     23       437     1.23%  31.9 um
+top    10     32       608     1.78%  47.4 um
+=====  =====  =======  ======  =====  ================
+
+Placement
+---------
+
+The spare stage places the islands in three steps, as listed below.
+
+1. Anchored islands. The slice places one island beside the cursor and
+   one beside the packer. The top places one beside the register bank,
+   which holds the ``hclk`` spare flops, and one beside the row-ID packer
+   and the issue control. Each goes to the free place nearest the mean
+   position of its unit's cells.
+2. Cover of the distance rule. Islands are added one at a time, each where
+   it brings the most of the level within reach. At the top they are
+   placed in the band first, and then in the edge margins and the channels
+   only where the rule still needs them, since the port buffers of the
+   south edge and those beside slices 0 and 3 lie up to 82 um from the
+   band (the Murchison-PFR Design Review, finding 29). The slice uses the
+   whole strip.
+3. Spread up to the count. Each further island goes where the nearest
+   island is farthest away, in the band at the top and in the middle half
+   of the strip's rows in the slice, away from the edge rows that hold the
+   ports and their buffers.
+
+The planner samples every fourth row at steps of 2 um, and the ports, and
+covers the samples to 3 um inside the rule, so that the cells between the
+samples also meet it. Islands keep clear of the macros and their halos, of
+fixed cells and of hard blockages. In the slice they lie in the logic rows,
+clear of the macro block.
+
+Protection
+----------
+
+Every spare is locked when it is placed, flops included, so that the
+legalization of clock, hold and repair buffers moves none of them (the
+Murchison-PFR Design Review, finding 30). The spare gates, the tie cells and
+the tie nets are also ``dont_touch``, so that repair, resizing and buffer
+removal leave them as they are. The spare flops become ``dont_touch`` only
+after the clock tree is built, because the tree builder cannot connect the
+clock pin of a ``dont_touch`` flop. From then on the repairs neither move
+nor size them.
+
+Clocks and scan
+---------------
+
+The spare flops of each clock domain are clocked behind one clock gate
+(``ICGx1``), whose enable is a live net, as listed below. The timer
+propagates no clock through a gate whose enable is a constant, so a gate
+enabled by a tie would leave the spare flops untimed, and a fix that used
+one would be neither timed nor repaired by the flow (the Murchison-PFR
+Design Review, finding 32). The clock tree then reaches each gate like any
+other, and the gate is placed at the mean position of its flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Level
+     - Domain
+     - Enable of the clock gate
+   * - slice
+     - ``clk``
+     - The slice's ``rst_n`` port
+   * - top
+     - ``clk``
+     - The released core reset (``core_rst_n``) at the slices' ``rst_n``
+       pins
+   * - top
+     - ``hclk``
+     - ``hresetn``
+
+The test enable of each gate is ``scan_en``. Every spare flop has its D tied
+low through its island's tie cell and its scan enable on ``scan_en``. The
+chain stage stitches the spare flops with the other flops of their domain in
+placement order, the ``hclk`` ones on chain 8. The block stays full scan,
+and a fix that uses a spare flop changes no clock net and no chain (the
+Murchison-PFR Design Review, finding 33).
+
+A spare flop has no clock while its domain's reset is held, and takes its
+first edge one cycle after the release. A fix that keeps state in one takes
+its reset term from a register that the reset still holds at that edge
+(the Murchison-PFR Design Review, finding 37).
+
+Later changes
+-------------
+
+A fix in the metal layers uses the spares as listed below. The 1.1 ECO stage
+is not such a flow, because it can add, resize and place cells (the
+Murchison-PFR Design Review, finding 31). A metal-only stage for each level
+is future work for release 1.3, and release 1.2 gives it islands at known
+places, locked and untouched, with inputs on tie nets that a fix can cut,
+outputs open, and flops that are clocked, timed and on the chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Change
+     - Spares used
+   * - Revision bit
+     - A sibling tie cell of ``pfr_revision`` or the tie cell of the
+       register bank's island (section 12)
+   * - Logic fix near the register bank
+     - The gates and ``hclk`` flops of the register bank's island
+   * - Logic fix in the row-ID or issue path
+     - The island beside the row-ID packer and the issue control, or one
+       in the band
+   * - Logic fix inside a slice
+     - An island of the slice. The fix applies to all four copies, and it
+       is signed off at the slice first and then at the top on the slice's
+       new views.
+
+Checks
+------
+
+The spare stage writes each level's islands, with every cell's master, place
+and role, and checks the count and the share as it places them. The flow
+writes a report of the spare flops at placement and at the final stage
+(``<stage>.spares.rpt``), with the clocks that its timing finds at each
+spare flop's clock pin, or none.
+
+The island check (``make check-islands``, ``flow/check_islands.py``) reads
+the final DEF of each level with that level's islands and the final spare
+flop report. It lists every island with its place, role and contents, and
+the largest distance from a standard cell to its nearest island. It fails in
+each case listed below. Its bad case (``make check-islands-bad``) must fail.
+
+* A spare is missing, moved, resized, not locked or SLVT.
+* A gate output is connected, or a gate input is on any net other than its
+  island's ties.
+* A tie net reaches a cell other than its island's spares.
+* A spare flop's D is not on its island's tie-low net, its clock does not
+  come from its domain's spare clock gate, its scan enable does not come
+  from ``scan_en``, or its scan input or output is not on a chain.
+* A spare clock gate's enable is driven by a tie cell.
+* A spare flop has no clock in the spare flop report.
+* The level has fewer islands than its floor, or a spare share outside
+  1% to 3%.
+* A standard cell lies more than 50 um from every island.
+
+The scan shift check covers the spare flops on every chain, and the SLVT
+share check (``make check-targets``) counts the spares with the rest of each
+level.
