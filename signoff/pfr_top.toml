@@ -189,6 +189,16 @@ scheme = "qualified"
 from   = ["u_regs.cmd_commit*", "u_regs.cmd_clear*", "u_regs.stage_*", "u_regs.g_column*"]
 reason = "command bits and staging registers are held while a command is in flight and are loaded in clk only after the synchronized request"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_group_result.request", "u_group_result.request$*", "u_group_result.request_seen*"]
+reason = "group result request and acknowledge, toggles each read through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_group_result.hold*"]
+reason = "the hold register changes only with a new request toggle and is copied into hclk one edge after the synchronized toggle, two hclk periods after it settled"
+
 # ----------------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------------
