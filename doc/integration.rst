@@ -47,9 +47,9 @@ LEF view.
 ==============================================  =====  =========  ================================
 Ports                                           Edge   Layer      Position
 ==============================================  =====  =========  ================================
-``in1_*``, ``in2_*``                             west   M4         beside slice c's band-facing
+``in1_*``, ``in2_*``                            west   M4         beside slice c's band-facing
                                                                   edge, one per M4 track
-``in0_*``, ``in3_*``                             west   M4, M6     inside the channel beside slice
+``in0_*``, ``in3_*``                            west   M4, M6     inside the channel beside slice
                                                                   c, 1 um clear of both slices,
                                                                   control inputs nearest slice c
                                                                   (release 1.2)
@@ -234,9 +234,30 @@ stand on M4 and M6 tracks inside their channels, as listed under Ports,
 because a column of one pin per M4 track was taller than the channel and
 its wires overflowed the margin beside the next slice.
 
-Release 1.2 is not signed off, and its views are not handed off: the top's
-layout still misses its global-route gates (the run record
-release-1.2-layout). The figures of this document remain those of
-release 1.1 until then. The spares add 437 cells to each slice and 608 to
-the top, all RVT, with their places in the islands that the spare stage
+Release 1.2 is not signed off: both levels end their sign-off runs open on
+one item, the equivalence check's spare flops (the run record
+signoff-05-release-1.2), and no run with the release bars has been made.
+``make handoff`` builds the 1.2 views under ``build/LEVEL/handoff/`` with
+the names and uses listed above; they are not handed off yet. The changes
+that the chip would see are listed below, each against release 1.1.
+
+=====================  =======================  ========================================
+Item                   Release 1.1              Release 1.2
+=====================  =======================  ========================================
+Pins                   as listed above          ``in0_*`` and ``in3_*`` on M4 and M6
+                                                inside their channels
+Register map           ID 0x5046_5202           ID 0x5046_5203, revision byte by tie
+                                                cells
+Spare cells            none                     437 in each slice, 608 at the top, RVT
+Setup and hold, func   +0.0 ps SS, +10.8 ps FF  +0.0 ps SS, +11.6 ps FF
+Setup, shift at SS     +4,401 ps                +4,310 ps
+clk insertion at SS    580 ps                   567 ps (mean of the top's registers)
+Power on the workload  77.0 mW                  80.2 mW
+Static IR drop         1.81% on VSS             1.83%
+Scan chains 0 and 8    4,715 and 654 flops      4,665 and 656 flops, spares included
+=====================  =======================  ========================================
+
+The spare flops have no reset and are clocked only while the resets are
+released, so they take their first edge a cycle after a reset ends; no
+chain ends on one. Their places are in the islands that the spare stage
 writes (``build/LEVEL/4_1_spares.islands.json``).

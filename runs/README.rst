@@ -33,6 +33,8 @@ top-07-clean           top    hand-off      +9.2    0         +10.7 (FF)  0     
 slice-10-gates         slice  hand-off      +9.5    0         +9.9 (FF)   6         0      7,772 um2, 58%
 top-08-gates           top    hand-off      +10.9   0         +11.1 (FF)  33        0      64,395 um2, 62%
 eco-01-group-result    top    ECO           +9.0    0         +11.1 (FF)  n/a       0      64,499 um2, 62%
+release-1.2-layout     slice  hand-off      +12.6   0         +9.4 (FF)   0         0      5,939 um2 of cells
+release-1.2-layout     top    hand-off      +13.1   0         +11.6 (FF)  0         0      4,593 um2 of cells
 =====================  =====  ============  ======  ========  ==========  ========  =====  =================
 
 The router's count in slice-03 is the one it ended with after 12 rounds, and
@@ -49,6 +51,9 @@ channels' lower tracks taken as used; detailed routing left no violation.
 eco-01 is the release 1.1 ECO stage on top-08's routed database; its area
 adds the change's 104 um2 to the top's, and it has no global route of its
 own to overflow.
+The release-1.2-layout rows are the final builds of both levels with their
+spare islands (commit ``ad0f61d``); their area is that of the level's own
+standard cells, spares included, as sign-off measured it.
 
 2 Records
 ---------
@@ -87,8 +92,15 @@ own to overflow.
 * ``signoff-04-release-1.1.rst``: release 1.1, the 1.0 levels and the ECO
   built from an empty clone at one commit and signed off, with a before
   and after table.
+* ``release-1.2-layout.rst``: release 1.2's layouts with spare islands, the
+  overflow at the top's west edge and its fix, and the stage margins.
+* ``signoff-05-release-1.2.rst``: release 1.2 built from an empty clone and
+  judged at both levels, open on the spare flops' equivalence, with a
+  before and after table.
 
 The pictures ``slice-03-route.png``, ``slice-05-route.png`` and
 ``slice-07-route.png`` show the slices of those runs as the router left them,
 and ``slice-route.png``, ``slice-place.png``, ``top-route.png`` and
-``top-place.png`` the layouts of slice-10 and top-08.
+``top-place.png`` the layouts of slice-10 and top-08. ``slice-1.2-islands.png``
+and ``top-1.2-islands.png`` frame the spare islands of the placed levels of
+release 1.2.

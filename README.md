@@ -8,9 +8,12 @@ equality and dictionary predicates, and compact the surviving codes into
 selection per row, broadcasts the popcount prefix that steers the slices'
 compaction, compacts row IDs, stores the row group's selection bitmap in two
 256x256 macros and hosts the AHB-Lite registers. The specification is
-`doc/spec.rst` and the interface `doc/interface.rst`. Release 1.1 adds the
+`doc/spec.rst` and the interface `doc/interface.rst`. Release 1.1 added the
 read-only register `GROUP_RESULT`, the selected-row count of each completed
-group, as a functional ECO on the routed top of release 1.0.
+group, as a functional ECO on the routed top of release 1.0. Release 1.2 is
+the next base layout: the function of release 1.1 in the RTL itself, islands
+of spare cells at both levels for later fixes in metal alone, and an ID
+revision byte driven by tie cells (ID 0x5046_5203).
 
 ![Routed top level](runs/top-route.png)
 
@@ -18,19 +21,35 @@ The picture shows the routed top: four slice strips, the band between slices
 1 and 2 with the monitor keep-out west of the two standing bitmap macros, and
 the partition channels.
 
+**Release 1.2 is not signed off.** Built from an empty clone at commit
+`afd8c21` with one `make signoff`, both levels meet every stage gate of the
+flow with no global-route overflow, and their spare islands pass the
+island check. The slice ends in SIGNOFF OPEN (27 passed) and the top, judged
+again at commit `8c29dfe` after its configuration regained the group result
+crossings, in SIGNOFF OPEN (27 passed): the sign-off command's equivalence
+check leaves the spare flops undecided, since they have no counterpart in
+the synthesized netlist, an item of the tool's in `signoff/pending`, and
+the top's levels check follows the slice's open verdict. Every other check
+passes, and so does every own check. No run with the release bars has been
+made. The run is recorded in `runs/signoff-05-release-1.2.rst` and the
+layouts that led to it in `runs/release-1.2-layout.rst`.
+
 **Release 1.1 (commit `89c3796`) is signed off.** Built from an empty
 clone, the slice, the 1.0 top and the 1.1 top end their whole sign-off
 runs in SIGNOFF PASS, the 1.1 top passes the release bars too, and every
 one of the project's own checks passes on it, the copy-stability check of
-its new crossing included. Two steps needed a second go, recorded in
-`runs/signoff-04-release-1.1.rst`: the ECO was judged before the slice at
-that commit, and one bad case read its file list too early.
+its new crossing included (`runs/signoff-04-release-1.1.rst`). It is
+rebuilt from commit `2b22073` with one `make signoff` from an empty clone,
+which judges the slice before the ECO and the ECO before the 1.0 top. At
+`89c3796` the ECO was judged before the slice and needed a second run; the
+whole run at `2b22073` has not been repeated from an empty clone.
 
 **Release 1.0 (commit `60b29bc`) is signed off.** Built from an empty
 clone, both levels end their whole sign-off runs in SIGNOFF PASS, every
 layout stage passed its setup gate, and every one of the project's own
 checks passes: scan shift, X-propagation, floorplan, SLVT, routing layers,
-flat timing across the levels and layer RC correlation.
+flat timing across the levels and layer RC correlation. It is rebuilt from
+commit `60b29bc` with `make signoff`.
 
 ## Targets and measured results
 
@@ -76,7 +95,8 @@ empty clone at commit `89c3796` and judged with `make signoff` and
 passed (31 checks). The limits
 are those of the 1.0 top, and the ECO's own goals are derived in the
 specification, section 11.7. Figures that include a macro are estimates,
-as above.
+as above. The make targets named here are those of the release 1.1
+commits.
 
 | Target | Specification | Release 1.0 | Release 1.1 | Source |
 |---|---|---|---|---|
@@ -96,6 +116,35 @@ as above.
 | Coverage | 90% of lines and branches | 99.4%, 98.5% | 99.4%, 98.6% | sign-off `coverage` |
 | Layer RC correlation, top | 36.4 ps at 95% | 9.0 ps | 11.0 ps | `make eco-checks` |
 | DRC and LVS | as a stock block | pass | pass | sign-off `drc`, `lvs` |
+
+## Release 1.2 measured results
+
+Every figure below comes from release 1.2's run, recorded in
+`runs/signoff-05-release-1.2.rst`: both levels built from an empty clone at
+commit `afd8c21` with `make signoff` and `SIGNOFF_FLAGS=--record`, the top
+judged again at `8c29dfe`. The limits are release 1.0's. Figures that
+include a macro are estimates, as above.
+
+| Target | Specification | Release 1.1 | Release 1.2 | Source |
+|---|---|---|---|---|
+| Setup at SS with 5% OCV | met | slice +13.5 ps; top +0.0 ps (lockup latch) | slice +13.0 ps; top +0.0 ps (the same lockup latches' borrowing) | sign-off `slack` |
+| Hold at FF | met | slice +8.8 ps; top +10.8 ps | slice +8.1 ps; top +11.6 ps | sign-off `slack` |
+| Setup in shift mode at SS | met | top +4,401 ps | slice +2,743 ps; top +4,310 ps | sign-off `slack` |
+| Stage gates | met at every stage | met | met at both levels; closest: the slice's clock tree stage at -0.0 ps against -10 ps | stage logs, `runs/release-1.2-layout.rst` |
+| Global-route overflow | 0 | slice 0; top 33 tracks on 11 edges | 0 at both levels | the flow's overflow gate |
+| Spare islands | at least 16 and 10, within 50 um | none | slice 23 islands, 437 cells (1.23%), 31.9 um; top 32 islands, 608 cells (1.78%), 47.4 um | `make check-islands` |
+| Cells | estimate | slice 24,940; top 14,756 after synthesis | slice 24,940; top 14,840 after synthesis; 35,605 and 34,158 placed | sign-off `size`, `placement` |
+| Power on the workload | estimate | slice 16.86 mW; top 77.0 mW | slice 17.56 mW; top 80.2 mW | sign-off `power` |
+| Static IR drop | 1% slice plus 2% top | 0.21%; 1.81% | 0.15%; 1.83% | sign-off `ir` |
+| SLVT share | at most 32% | 11.8%; 9.1% | 11.7%; 7.0% | `make check-targets` |
+| Clock slew at TT | at most 60 ps | 39.5 ps (top) | slice 36.3 ps; top 38.1 ps | sign-off `clocks` |
+| Layer RC correlation | 36.4 ps at 95% | 22.7 ps; 11.0 ps | 14.2 ps; 15.2 ps | `make rc-correlation` |
+| Outline | at most 105,000 um2 | 103,937 um2 | 103,937 um2 (unchanged) | sign-off `goals` |
+| Throughput, latency | 99%, 16 cycles | 99.84%, 12 cycles | 99.84%, 12 cycles | sign-off `goals` |
+| Coverage | 90% of lines and branches | top 99.4%, 98.6% | slice 100%, 100%; top 100%, 99.7% | sign-off `coverage` |
+| Mutants | 85% of 30, 70% of 20 | 90%, 90% | slice 93%, 85%; top 90%, 90% | sign-off `mutants` |
+| Equivalence | proved | proved | open at both levels: the spare flops undecided (tool); the own check proves the placed slice | sign-off `equiv`, `make equivalence` |
+| DRC and LVS | as a stock block | pass | pass at both levels | sign-off `drc`, `lvs` |
 
 ## Status
 
@@ -119,10 +168,10 @@ layout stage gated on setup; the generated cell lists; the scan shift,
 X-propagation, floorplan, SLVT and routing-layer checks; the layer RC fit
 and its correlation check; flat timing across the levels.
 
-Release 1.1 is a functional ECO, as the requirements ask of a change made
-after release: release 1.0's RTL, bench, model, constraints and scripts
-are unchanged, and `make signoff` rebuilds release 1.0 bit for bit with
-the figures in `runs/signoff.csv`. Closed for 1.1: the register in the
+Release 1.1 was a functional ECO, as the requirements ask of a change made
+after release: at its commits release 1.0's RTL, bench, model, constraints
+and scripts were unchanged, and `make signoff` rebuilt release 1.0 bit for
+bit with the figures in `runs/signoff.csv`. Closed for 1.1: the register in the
 interface and the specification, with the crossing, resets, scan placement
 and the ECO's derivations; the release 1.1 review (findings 19 to 28) and
 its fixes; the patches in `eco/`; the bench's two new tests, its
@@ -132,31 +181,56 @@ configuration with the frozen 1.0 database, its hand-off views and its own
 checks under make; the run records `runs/eco-01-group-result.rst` and
 `runs/signoff-04-release-1.1.rst`.
 
-Open: nothing is on the pending list (`signoff/pending`), since no check
-misses. Two reset conditions of 1.1 rest on reasoning alone, because a
-zero-delay simulation resolves every synchronizer at once: the guarantee
-that no group from before a core reset is read after it needs `rst_n` low
-for five `clk` cycles, and both resets are held together for twelve at
-power-up (design review findings 26 and 27). The slice's global-route gate passed by 0.3 ps and its clock-tree
-stage ends near 0 ps, both on the column inputs, whose hold buffers the
-fast corner needs.
+Release 1.2 folds release 1.1 into the RTL, as a new base does, so `eco/`
+and the ECO stage are gone; release 1.1 is rebuilt from its own commit.
+Closed for 1.2: the fold of the RTL, bench (twelve runs), model, constraints
+and X-propagation bench, with the copy-stability check and its bad case on
+the RTL; the revision wrapper `pfr_revision`, kept by synthesis and the
+layout; the spare-cell stage at both levels with its island list and
+spare flop clock report; the island check and its bad case; the
+global-route overflow gate at global route and at the ECO stage's reroute,
+seen to fail on release 1.0's congestion report; the column inputs of
+slices 0 and 3 inside their channels and the west margins without rows;
+both levels laid out anew through every stage gate with no overflow; the
+ECO stage's second round on the extracted wires for macro inputs' hold;
+the specification's revision and spare-cell sections, the interface's ID,
+the integration notes' pins, and the design review's rows for the release
+1.2 plan (29 to 36) and for a review of the change (37 to 44).
+
+Open for 1.2, each in `signoff/pending` where the sign-off command judges
+it:
+
+* The sign-off command's equivalence check leaves the spare flops'
+  next states undecided at both levels (34 of the slice's 46, 19 of the
+  top's 64). They have no counterpart in the synthesized netlist, and the
+  command's documentation gives spares no entry, so the item is the tool's;
+  the project's own equivalence check proves the placed slice with its
+  spares equal to the RTL, and no own check stands in at the top. With it
+  open, neither level can end in SIGNOFF PASS, and the top's levels check
+  stays open with the slice's verdict.
+* No run with the release bars has been made. `make signoff` builds the 1.2
+  hand-off views of both levels, but they are not handed off, and the
+  integration notes keep release 1.1's figures beside the 1.2 changes.
+* Two reset conditions of 1.1 still rest on reasoning alone, because a
+  zero-delay simulation resolves every synchronizer at once: the guarantee
+  that no group from before a core reset is read after it needs `rst_n` low
+  for five `clk` cycles, and both resets are held together for twelve at
+  power-up (design review findings 26 and 27).
 
 ## Building and testing
 
 The test command is `make ci`, which CI runs through `.ci/run`. It runs the
 model's tests, the sign-off command's lock, design, bench, coverage and
 mutant checks at both levels, the flow through placement of the slice with
-its stage gates, the equivalence check of the placed slice against its RTL,
-the early constraint checks of both levels, the floorplan check of the slice,
-the X-propagation and scan shift checks and the check of the generated cell
-lists, each with the bad case that it must reject. For release 1.1 it also
-runs the patched model's tests, the ECO configuration's lock, design,
-bench, coverage and mutant checks on the patched copy, beside those of the
-1.0 levels, and the X-propagation check of the patched RTL. From an empty
-clone at commit `74c0391`, `make -j4 ci` took 14 minutes 49 seconds on this
-machine (15 cores, with another sign-off run beside it). The three mutant
-checks, run side by side, took 13 to 15 minutes of that. CI's limit is 180
-minutes.
+its stage gates and its spare islands, the equivalence check of the placed
+slice against its RTL, the early constraint checks of both levels, the
+floorplan check of the slice, the X-propagation, scan shift and
+copy-stability checks and the check of the generated cell lists, each with
+the bad case that it must reject, and the bad cases of the island check and
+the overflow gate. From an empty clone at commit `d72b6b0`, `make -j4 ci`
+took 16 minutes 35 seconds on this machine (15 cores), beside a whole
+sign-off run of the slice; the two levels' mutant checks take most of it. CI's
+limit is 180 minutes.
 
 | Target | What it does |
 |---|---|
@@ -168,12 +242,12 @@ minutes.
 | `make signoff` | both levels to their views, the whole sign-off run of each, slice first, and the project's own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make handoff` | the hand-off views of both levels, listed in the integration notes |
 | `make checks`, `make check-targets`, `make flat-timing`, `make rc-correlation` | the project's own checks on the layouts |
+| `make pictures` | pictures of both levels, the placed ones with their spare islands selected |
 | `make worst-paths` | the worst setup and hold endpoints of each level and mode by class |
 | `make layer-rc RC_LEVEL=...`, `make tech-setup`, `make check-tech-setup` | refit the layer RC, regenerate and check the cell lists |
 | `make bump-sources` | rewrite the top's bump feed points from its routed layout |
-| `make eco`, `make eco-handoff` | release 1.1: the patched copy of the sources, the ECO stage on the routed 1.0 top, its GDS and views |
-| `make eco-checks`, `make eco-pictures` | the project's own checks and the pictures of the 1.1 top |
-| `make bench-pfr_top_eco`, `make test-model-eco` | the 1.1 bench, coverage and mutants, and the patched model's tests |
+| `make check-islands`, `make check-islands-bad` | the island check on each level's final layout, and its bad case |
+| `make check-copy`, `make check-overflow-bad` | the copy-stability check of the group result crossing, and the overflow gate's bad case |
 
 Results go to `build/`, which is not committed.
 
@@ -194,9 +268,8 @@ Python 3 with pytest (the model's tests).
 | `model/` | the Python reference model and its tests |
 | `tests/cases/` | test inputs that the project writes |
 | `constraints/` | SDC by level and mode |
-| `flow/` | technology set-up, floorplan, power grid, placement, clock tree, routing and ECO stages; `flow/eco/` holds the release 1.1 ECO stage |
+| `flow/` | technology set-up, floorplan, power grid, placement, spare cells, clock tree, routing and ECO stages, and the flow's own checks |
 | `tools/` | everything that names the project's EDA tools |
 | `signoff/`, `designs/` | sign-off configuration, limits and open items |
-| `eco/` | release 1.1 as patches to the sources, the change's own cells and the make rules of the ECO and its checks |
 | `doc/` | specification, interface, design review, integration notes, flow document and correlation and margin record |
 | `runs/` | the table of layout runs and a record of each decisive run |
