@@ -917,9 +917,11 @@ whose 50 ps hold need at every corner keeps four hold cells on the path,
 and ended at -0.7 ps, where an earlier build of the same flow had gained
 4.7 ps. A loss of that size would need a global-route guard of about
 12 ps, which the column inputs cannot reach, so the zero guard moved
-behind the ECO stage, which repairs on extracted wires: the slice's final
-stage ended at +2.8 ps (SS) with hold at +8.9 ps (FF). The top's figures
-are in the run record release-1.2-layout.
+behind the ECO stage, which repairs on extracted wires. In the final
+builds of release 1.2 every gate passes: the slice ends global route at
++14.4 ps, detailed route at +12.0 ps and the final stage at +12.6 ps, the
+top at +32.8, -2.2 and +13.1 ps, both with no overflow (the run record
+release-1.2-layout).
 
 The ECO stage extracts the layout after its own route and checks the macro
 inputs again. The dictionary writer's word feeds the address and data pins
