@@ -87,11 +87,12 @@ Detailed route     4.9         12.0               10.9        -2.2
 Final              not gated   +12.6, hold +9.4   not gated   +13.1, hold +11.6
 =================  ==========  =================  ==========  =================
 
-Every gate passes by more than 2 ps except the slice's clock tree stage,
-which ends at -0.0 ps against its guard of -10 ps. Its worst paths are the
-column inputs, whose hold cells the same repair must keep, and global
-route takes those cells out where they no longer serve and lifts the slice
-to +14.4 ps, so the tree stage's guard lies 10 ps below it on purpose. The
+Every gate passes by more than 2 ps; the closest is the top's detailed
+route, 7.8 ps above its -10 ps guard. The slice's clock tree stage ends at
+-0.0 ps, 10 ps above its guard: its worst paths are the column inputs,
+whose hold cells the same repair must keep, and global route takes out
+those that no longer serve and lifts the slice to +14.4 ps, so that guard
+lies 10 ps below the stage's usual result on purpose. The
 top's detailed route lost 35 ps from its global route, more than any
 earlier build, and the ECO stage's repair brought it to +13.1 ps.
 

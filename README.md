@@ -130,7 +130,7 @@ include a macro are estimates, as above.
 | Setup at SS with 5% OCV | met | slice +13.5 ps; top +0.0 ps (lockup latch) | slice +13.0 ps; top +0.0 ps (the same lockup latches' borrowing) | sign-off `slack` |
 | Hold at FF | met | slice +8.8 ps; top +10.8 ps | slice +8.1 ps; top +11.6 ps | sign-off `slack` |
 | Setup in shift mode at SS | met | top +4,401 ps | slice +2,743 ps; top +4,310 ps | sign-off `slack` |
-| Stage gates | met at every stage | met | met at both levels; closest: the slice's clock tree stage at -0.0 ps against -10 ps | stage logs, `runs/release-1.2-layout.rst` |
+| Stage gates | met at every stage | met | met at both levels, each by more than 2 ps; closest: the top's detailed route, -2.2 ps against -10 ps | stage logs, `runs/release-1.2-layout.rst` |
 | Global-route overflow | 0 | slice 0; top 33 tracks on 11 edges | 0 at both levels | the flow's overflow gate |
 | Spare islands | at least 16 and 10, within 50 um | none | slice 23 islands, 437 cells (1.23%), 31.9 um; top 32 islands, 608 cells (1.78%), 47.4 um | `make check-islands` |
 | Cells | estimate | slice 24,940; top 14,756 after synthesis | slice 24,940; top 14,840 after synthesis; 35,605 and 34,158 placed | sign-off `size`, `placement` |
