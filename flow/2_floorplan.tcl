@@ -5,7 +5,7 @@
 source $::env(FLOW_DIR)/setup.tcl
 
 # ---- netlist and constraints ------------------------------------------------
-read_verilog $build_dir/1_synth.v
+read_verilog $build_dir/1_2_spares.v
 link_design $level
 read_checked_sdc $build_dir/1_synth.sdc
 set_dont_use $dont_use_cells
@@ -26,8 +26,12 @@ set micron [$block getDbUnitsPerMicron]
 set cell_area 0.0
 set cell_count 0
 set macros {}
+# Spares count apart from the logic, so the core is sized without them.
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   set width [expr {[$master getWidth] / double($micron)}]
   set height [expr {[$master getHeight] / double($micron)}]
   if {![$master isBlock]} {

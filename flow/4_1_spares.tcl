@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# 4_1_spares.tcl : spare-cell islands after global placement
+# 4_1_spares.tcl : netlist's spare islands placed and locked
 # ----------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/setup.tcl
@@ -22,62 +22,62 @@ proc json_string {text} {
   return "\"[string map {\" \\\" \\ \\\\} $text]\""
 }
 
-# ---- threshold voltage and island contents ----------------------------------
-# Spares take the level's most common flavour other than SLVT, and the two
-# logic kinds that the level uses most beside the fixed set.
-set flavour_count {}
-set kind_count {}
+# ---- islands of the netlist -------------------------------------------------
+# The netlist step named every spare spare_NN_<cell>, with the same cells in
+# each island. The first island gives the contents that the planner lays out.
 set cell_count 0
+set island_members {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || ![regexp {^(\w+)_ASAP7_75t_(\w+)$} [$master getName] -> base flavour]} {
+  if {[$master isBlock]} {
     continue
   }
-  if {[lsearch -glob $spare_physical_patterns $base] >= 0} {
+  if {[regexp {^(spare_\d+)_(\w+)$} [$inst getName] -> island cell]} {
+    dict lappend island_members $island [list $cell $inst]
     continue
   }
-  incr cell_count
-  dict incr flavour_count $flavour
-  set common 0
-  foreach pattern $spare_common_patterns {
-    if {[string match $pattern $base]} {
-      set common 1
-    }
-  }
-  if {!$common} {
-    dict incr kind_count $base
+  if {[regexp {^(\w+)_ASAP7_75t_\w+$} [$master getName] -> base] && [lsearch -glob $spare_physical_patterns $base] < 0} {
+    incr cell_count
   }
 }
-set spare_flavour {}
-foreach {flavour count} [lsort -stride 2 -index 1 -integer -decreasing $flavour_count] {
-  if {$flavour ne "SL"} {
-    set spare_flavour $flavour
-    break
+set island_names [lsort [dict keys $island_members]]
+if {[llength $island_names] == 0} {
+  gate_fault "the netlist holds no spare island"
+}
+
+proc cell_role {master} {
+  switch -glob [$master getName] {
+    TIE*    {return tie}
+    SDF*    {return flop}
+    default {return gate}
   }
 }
-set extra_kinds [lrange [dict keys [lsort -stride 2 -index 1 -integer -decreasing $kind_count]] 0 [expr {$spare_extra_kinds - 1}]]
-puts "spares: flavour $spare_flavour, most used other kinds $extra_kinds, $cell_count standard cells"
 
 set island_cells {}
-set contents $spare_kinds
-foreach base $extra_kinds {
-  lappend contents [string tolower [regsub {x\d+.*$} $base {}]] $base 1
+set contents {}
+foreach member [lsort -index 0 [dict get $island_members [lindex $island_names 0]]] {
+  lassign $member cell inst
+  set master [$inst getMaster]
+  lappend contents $cell [$master getName]
+  lappend island_cells "\{\"name\": [json_string $cell], \"master\": [json_string [$master getName]],\
+    \"kind\": [json_string [cell_role $master]], \"type\": [json_string [regsub {_\d+$} $cell {}]],\
+    \"width\": [$master getWidth]\}"
 }
-lappend contents flop $spare_flop $spare_flop_count tiehi TIEHIx1 1 tielo TIELOx1 1
-set kind_index {}
-foreach {kind base count} $contents {
-  set master [$db findMaster ${base}_ASAP7_75t_$spare_flavour]
-  if {$master eq "NULL"} {
-    gate_fault "spare master ${base}_ASAP7_75t_$spare_flavour not found"
-    continue
+set flop_domains {}
+foreach island $island_names {
+  set found {}
+  foreach member [lsort -index 0 [dict get $island_members $island]] {
+    lassign $member cell inst
+    lappend found $cell [[$inst getMaster] getName]
+    if {[cell_role [$inst getMaster]] eq "flop"} {
+      dict set flop_domains $island [[[$inst findITerm CLK] getNet] getName]
+    }
   }
-  set role [expr {$kind eq "flop" ? "flop" : ($kind in {tiehi tielo} ? "tie" : "gate")}]
-  for {set index 0} {$index < $count} {incr index} {
-    set name [expr {$role eq "tie" ? $kind : "${kind}_[dict incr kind_index $kind; expr {[dict get $kind_index $kind] - 1}]"}]
-    lappend island_cells "\{\"name\": [json_string $name], \"master\": [json_string [$master getName]],\
-      \"kind\": [json_string $role], \"type\": [json_string $kind], \"width\": [$master getWidth]\}"
+  if {$found ne $contents} {
+    gate_fault "island $island holds other cells than [lindex $island_names 0]"
   }
 }
+puts "spares: [llength $island_names] islands of [llength $island_cells] cells in the netlist, $cell_count standard cells"
 gate_close spare_contents
 
 # ---- rows, fixed objects and ports ------------------------------------------
@@ -171,28 +171,7 @@ foreach {role patterns} $spare_anchors {
   lappend anchors "\{\"role\": [json_string $role], \"x\": [expr {$sum_x / $count}], \"y\": [expr {$sum_y / $count}]\}"
 }
 
-# ---- clock gates ------------------------------------------------------------
-# Each domain's spare flops hang on a clock gate whose enable is the
-# released reset of that domain, a live net, since the timer passes no edge
-# through a gate whose enable is held at 1.
 set scan_enable_net [[$block findBTerm $scan_enable_port] getNet]
-set gate_items {}
-foreach {domain enable} $spare_clocks {
-  lassign $enable kind owner pin
-  if {$kind eq "port"} {
-    set enable_net [[$block findBTerm $owner] getNet]
-  } else {
-    set enable_net [[[$block findInst $owner] findITerm $pin] getNet]
-  }
-  if {$enable_net eq "NULL"} {
-    gate_fault "spare clock gate of $domain: no enable net at $enable"
-    continue
-  }
-  dict set enable_nets $domain $enable_net
-  lappend gate_items "\{\"name\": \"spare_clock_gate_$domain\", \"domain\": [json_string $domain],\
-    \"enable_net\": [json_string [$enable_net getName]], \"gated_net\": \"spare_clock_$domain\"\}"
-}
-gate_close spare_facts
 
 # ---- plan -------------------------------------------------------------------
 set facts_file $build_dir/4_1_spares.facts.json
@@ -204,102 +183,52 @@ puts $channel "\{\"level\": [json_string $level], \"dbu\": $dbu, \"site_width\":
   \"regions\": [json_list $region_items], \"cells\": [json_list $island_cells],\
   \"cell_count\": $cell_count, \"radius_um\": $spare_radius, \"plan_margin_um\": $spare_plan_margin,\
   \"min_islands\": $spare_min_islands, \"share\": [json_list $spare_share],\
-  \"share_target\": $spare_share_target, \"island_rows\": $spare_island_rows,\
+  \"island_count\": [llength $island_names], \"island_rows\": $spare_island_rows,\
   \"gap_sites\": $spare_gap_sites, \"halo_sites\": $spare_halo_sites, \"edge_role\": [json_string $spare_edge_role],\
-  \"flop_domains\": \{[join [lmap {role domain} $spare_flop_domains {format {%s: %s} [json_string $role] [json_string $domain]}] {, }]\},\
-  \"scan_enable_port\": [json_string $scan_enable_port], \"clock_gates\": [json_list $gate_items]\}"
+  \"flop_domains\": \{[join [lmap {island domain} $flop_domains {format {%s: %s} [json_string $island] [json_string $domain]}] {, }]\},\
+  \"scan_enable_port\": [json_string $scan_enable_port]\}"
 close $channel
 exec $::env(PYTHON) $flow_dir/spares.py $facts_file $islands_file $build_dir/4_1_spares.plan.tcl >@ stdout
 source $build_dir/4_1_spares.plan.tcl
 set plan $spare_plan
 
-# ---- clock gates ------------------------------------------------------------
-set gated_nets {}
-foreach item [dict get $plan clock_gates] {
-  set domain [dict get $item domain]
-  set gate [odb::dbInst_create $block [$db findMaster ${spare_clock_gate}_ASAP7_75t_$spare_flavour] [dict get $item name]]
-  set gated [odb::dbNet_create $block [dict get $item gated_net]]
-  [$gate findITerm CLK] connect [[$block findBTerm $domain] getNet]
-  [$gate findITerm ENA] connect [dict get $enable_nets $domain]
-  [$gate findITerm SE] connect $scan_enable_net
-  [$gate findITerm GCLK] connect $gated
-  dict set gated_nets $domain $gated
-  dict set gate_points $domain {}
-  dict set gate_insts $domain $gate
-}
-
 # ---- islands ----------------------------------------------------------------
 # Every spare is locked where it is placed, so that later legalization of
-# clock, hold and repair buffers moves none. Gate inputs are tied through the
-# island's own tie cells and gate outputs stay open. Spare flops load a low
-# D, take the scan enable, and start with SI on their own QN until the chain
-# stage stitches them with the rest of their domain.
+# clock, hold and repair buffers moves none. Gates, ties and tie nets are
+# held against repair; spare flops stay free for the tree builder.
 set spare_count 0
 foreach island [dict get $plan islands] {
   set name [dict get $island name]
-  set ties {}
   foreach cell [dict get $island cells] {
-    set inst [odb::dbInst_create $block [$db findMaster [dict get $cell master]] [dict get $cell name]]
+    set inst [$block findInst [dict get $cell name]]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne [dict get $cell master]} {
+      gate_fault "spare [dict get $cell name] of the plan is not in the netlist as [dict get $cell master]"
+      continue
+    }
     $inst setOrient [dict get $cell orient]
     $inst setLocation [expr {round([dict get $cell x] * $dbu)}] [expr {round([dict get $cell y] * $dbu)}]
     $inst setPlacementStatus LOCKED
-    dict set cell inst $inst
     dict lappend island_insts $name $cell
     incr spare_count
+    if {[dict get $cell kind] in {gate tie}} {
+      $inst setDoNotTouch 1
+    }
     if {[dict get $cell kind] eq "tie"} {
-      set net [odb::dbNet_create $block [dict get $cell name]_net]
-      [$inst findITerm [expr {[dict get $cell type] eq "tiehi" ? "H" : "L"}]] connect $net
-      dict set ties [dict get $cell type] $net
-    }
-  }
-  foreach cell [dict get $island_insts $name] {
-    set inst [dict get $cell inst]
-    switch [dict get $cell kind] {
-      gate {
-        set tie [expr {[dict get $cell type] in $spare_high_tied ? "tiehi" : "tielo"}]
-        foreach iterm [$inst getITerms] {
-          if {[$iterm isInputSignal]} {
-            $iterm connect [dict get $ties $tie]
-          }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          [$iterm getNet] setDoNotTouch 1
         }
-        $inst setDoNotTouch 1
-      }
-      tie {
-        $inst setDoNotTouch 1
-      }
-      flop {
-        set domain [dict get $cell domain]
-        set output [odb::dbNet_create $block [dict get $cell name]_QN]
-        [$inst findITerm QN] connect $output
-        [$inst findITerm SI] connect $output
-        [$inst findITerm D] connect [dict get $ties tielo]
-        [$inst findITerm SE] connect $scan_enable_net
-        [$inst findITerm CLK] connect [dict get $gated_nets $domain]
-        dict lappend gate_points $domain [dict get $cell x] [dict get $cell y]
       }
     }
-  }
-  dict for {type net} $ties {
-    $net setDoNotTouch 1
   }
 }
-
-# Each clock gate starts at the mean of its flops; legalization places it.
-dict for {domain points} $gate_points {
-  set sum_x 0
-  set sum_y 0
-  foreach {x y} $points {
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
+foreach island $island_names {
+  foreach member [dict get $island_members $island] {
+    lassign $member cell inst
+    if {[$inst getPlacementStatus] ne "LOCKED"} {
+      gate_fault "spare [$inst getName] has no place in the plan"
+    }
   }
-  set count [expr {[llength $points] / 2}]
-  if {$count == 0} {
-    gate_fault "spare clock gate of $domain has no flops"
-    continue
-  }
-  set gate [dict get $gate_insts $domain]
-  $gate setLocation [expr {round($sum_x / $count * $dbu)}] [expr {round($sum_y / $count * $dbu)}]
-  $gate setPlacementStatus PLACED
 }
 
 # ---- checks -----------------------------------------------------------------
@@ -320,6 +249,9 @@ dict for {name cells} $island_insts {
 set share [expr {double($spare_count) / ($cell_count + $spare_count)}]
 puts [format "spares: %d islands, %d cells (%d flops), %.2f%% of %d standard cells" \
   [dict size $island_insts] $spare_count $flop_count [expr {100 * $share}] [expr {$cell_count + $spare_count}]]
+if {[dict size $island_insts] != [llength $island_names]} {
+  gate_fault "[dict size $island_insts] islands placed of the netlist's [llength $island_names]"
+}
 if {[dict size $island_insts] < $spare_min_islands} {
   gate_fault "[dict size $island_insts] islands, below $spare_min_islands"
 }

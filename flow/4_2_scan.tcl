@@ -111,18 +111,6 @@ proc orient_piece {piece entry exit} {
   return $piece
 }
 
-# A spare flop has no reset and takes its first edge a cycle after the reset
-# ends, so a chain that ended on one showed X at its scan output in that
-# cycle. Spares at the end of a piece move ahead of its last register.
-proc end_on_register {piece} {
-  set tail {}
-  while {[llength $piece] > 1 && [string match spare_* [[lindex $piece end] getName]]} {
-    set tail [linsert $tail 0 [lindex $piece end]]
-    set piece [lrange $piece 0 end-1]
-  }
-  return [concat [lrange $piece 0 end-1] $tail [lrange $piece end end]]
-}
-
 # ---- netlist edits ----------------------------------------------------------
 proc output_net {inst pin} {
   set iterm [$inst findITerm $pin]
@@ -297,7 +285,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   }
 
   set exit_point [expr {[llength $scan_blocks] ? [centre [[lindex $block_pins 0] getBBox]] : [port_point $scan_out]}]
-  set piece [end_on_register [orient_piece [lindex $pieces $chain] [port_point $scan_in] $exit_point]]
+  set piece [orient_piece [lindex $pieces $chain] [port_point $scan_in] $exit_point]
   set net [link_flops $piece $entry_net]
 
   # Each slice is entered through a lockup latch beside its scan input.
@@ -317,7 +305,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 if {$scan_extra_clock ne ""} {
   set chain $scan_chain_count
   set flops [serpentine [scan_flops_of $scan_extra_clock] $lane_width]
-  set flops [end_on_register [orient_piece $flops [port_point "scan_in\[$chain\]"] [port_point "scan_out\[$chain\]"]]]
+  set flops [orient_piece $flops [port_point "scan_in\[$chain\]"] [port_point "scan_out\[$chain\]"]]
   set net [link_flops $flops [[$block findBTerm "scan_in\[$chain\]"] getNet]]
   drive_scan_out "scan_out\[$chain\]" $net
   lappend report_lines [list $chain $scan_extra_clock [llength $flops] 0 \

@@ -22,6 +22,7 @@ PASSING = re.compile(r"^(BUF|INV|HB|CKINV)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDFH")
 LOCKUP = re.compile(r"^DLL")
+CLOCK_GATE = re.compile(r"^ICG")
 TIE = re.compile(r"^TIE")
 KIT_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 SUPPLY_PINS = {"VDD", "VSS"}
@@ -102,10 +103,9 @@ def read_islands(path, level, faults):
                             "box": [float(value) for value in island["box"]],
                             "centre": [float(value) for value in island["centre"]],
                             "tie_hi": island["tie_hi"], "tie_lo": island["tie_lo"], "cells": cells})
-        gates = [{"name": gate["name"], "domain": gate["domain"]} for gate in data["clock_gates"]]
         return {"radius": float(data["radius_um"]), "min_islands": int(data["min_islands"]),
                 "share": [float(value) for value in data["share"]], "scan_enable": data["scan_enable_port"],
-                "islands": islands, "clock_gates": gates}
+                "islands": islands}
     except (KeyError, TypeError, ValueError) as error:
         faults.add("input", f"islands file {path} cannot be parsed ({type(error).__name__} {error})")
         return None
@@ -489,19 +489,21 @@ def describe(source, last, inversions=0):
     return f"nothing on net {last}" if last is not None else "nothing, the pin is open"
 
 
-def check_flop(cell, lo_net, gates, scan_enable, design, faults):
+def check_flop(cell, lo_net, scan_enable, design, faults):
     name = cell["name"]
     net = design.pin_net.get((name, "D"))
     if lo_net is None or net != lo_net:
         faults.add("flop D", f"{name} D is on {net or 'no net'}, not on its island's tie-low net")
 
-    gate = gates.get(cell["domain"])
-    if gate is None:
-        faults.add("flop clock", f"{name} has no spare clock gate for domain {cell['domain']}")
-    else:
-        source, last, _ = design.trace_back(design.pin_net.get((name, "CLK")))
-        if source != (gate, "GCLK"):
-            faults.add("flop clock", f"{name} CLK is reached from {describe(source, last)}, not from {gate} GCLK")
+    # A spare flop is a plain leaf of its domain's tree: only clock buffers
+    # and inverters, in even numbers, between it and the clock port.
+    domain = cell["domain"]
+    source, last, inversions = design.trace_back(design.pin_net.get((name, "CLK")))
+    if source is not None and source[0] != "PIN" and CLOCK_GATE.match(design.masters.get(source[0], "")):
+        faults.add("flop clock gated", f"{name} CLK hangs behind clock gate {source[0]}")
+    elif source != ("PIN", domain) or inversions % 2:
+        faults.add("flop clock", f"{name} CLK is reached from {describe(source, last, inversions)}, "
+                   f"not from port {domain}")
 
     # Repair buffers a net with inverter pairs as well as buffers, so a scan
     # path may pass inverters in even numbers.
@@ -532,19 +534,6 @@ def check_flop(cell, lo_net, gates, scan_enable, design, faults):
                     or (MACRO.match(master) and pin.startswith("scan_in")))
                for inst, pin, master, inversions in stops):
         faults.add("flop scan output", f"{name} QN reaches no scan input, lockup or scan output")
-
-
-def check_clock_gates(spec, design, faults):
-    for gate in spec["clock_gates"]:
-        name = gate["name"]
-        if not design.masters.get(name, "").startswith("ICG"):
-            faults.add("clock gate", f"{name} is not in the DEF as a clock gate")
-            continue
-        source, last, _ = design.trace_back(design.pin_net.get((name, "ENA")))
-        if source is None:
-            faults.add("clock gate", f"{name} ENA is driven by {describe(source, last)}")
-        elif TIE.match(design.masters.get(source[0], "")):
-            faults.add("clock gate", f"{name} ENA is driven by tie cell {source[0]}")
 
 
 def check_report(spec, clocks, report, faults):
@@ -595,7 +584,7 @@ def main():
     spec = read_islands(args.islands, args.level, faults)
     if spec is None:
         spec = {"radius": RULE_RADIUS, "min_islands": RULE_ISLANDS[args.level], "share": list(RULE_SHARE),
-                "scan_enable": None, "islands": [], "clock_gates": []}
+                "scan_enable": None, "islands": []}
     else:
         check_limits(spec, args.level, faults)
     radius = args.radius if args.radius is not None else spec["radius"]
@@ -609,7 +598,6 @@ def main():
     # ---- checks
     if design is not None:
         check_placement(spec, design, faults)
-        gates = {gate["domain"]: gate["name"] for gate in spec["clock_gates"]}
         for island in spec["islands"]:
             hi_net, lo_net = check_ties(island, design, pins, faults)
             ties = {net for net in (hi_net, lo_net) if net is not None}
@@ -617,10 +605,9 @@ def main():
                 if cell["kind"] == "gate":
                     check_gate(cell, ties, design, pins, faults)
                 elif cell["kind"] == "flop":
-                    check_flop(cell, lo_net, gates, spec["scan_enable"], design, faults)
+                    check_flop(cell, lo_net, spec["scan_enable"], design, faults)
                 elif cell["kind"] != "tie":
                     faults.add("input", f"{cell['name']} has unknown kind {cell['kind']}")
-        check_clock_gates(spec, design, faults)
     check_report(spec, clocks, args.spares_report, faults)
 
     islands = spec["islands"]

@@ -34,7 +34,9 @@ BLOCK_CHAINS.pfr_top   := $(BUILD)/pfr_slice/4_2_scan.chains.rpt
 
 # Every stage of a level that holds a block times it through the block's
 # views, so each depends on them.
-FLOORPLAN_INPUTS = $(BUILD)/$(1)/1_synth.v $(BUILD)/$(1)/1_synth.sdc $(FLOW_COMMON) \
+SPARE_NET_INPUTS = $(BUILD)/$(1)/1_synth.v $(FLOW_COMMON) $(FLOW_DIR)/settings/$(1).tcl \
+                   $(FLOW_DIR)/1_2_spares.tcl $(FLOW_DIR)/netlist_spares.py $(BLOCK_VIEWS.$(1))
+FLOORPLAN_INPUTS = $(BUILD)/$(1)/1_2_spares.v $(BUILD)/$(1)/1_synth.sdc $(FLOW_COMMON) \
                    $(FLOW_DIR)/settings/$(1).tcl $(FLOW_DIR)/2_floorplan.tcl \
                    $(FLOW_DIR)/floorplan.py $(FLOW_DIR)/scan_swap.tcl $(BLOCK_VIEWS.$(1))
 PDN_INPUTS       = $(BUILD)/$(1)/2_floorplan.odb $(BUILD)/$(1)/1_synth.sdc $(FLOW_COMMON) \
@@ -144,6 +146,16 @@ check-overflow-bad:
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
+# The spare islands join the synthesized netlist before the floorplan, so
+# that the netlist which the equivalence checks compare with holds them.
+$(BUILD)/%/1_2_spares.sum: $$(call SPARE_NET_INPUTS,$$*) FORCE
+	$(call content_stamp,$(FLOW_SETTINGS))
+
+$(BUILD)/%/1_2_spares.v: $(BUILD)/%/1_2_spares.sum
+	$(call run_stage,1_2_spares)
+
+$(BUILD)/%/1_2_spares.json: $(BUILD)/%/1_2_spares.v ;
+
 $(BUILD)/%/2_floorplan.sum: $$(call FLOORPLAN_INPUTS,$$*) FORCE
 	$(call content_stamp,$(FLOW_SETTINGS))
 

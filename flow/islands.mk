@@ -32,9 +32,10 @@ check-islands: check-islands-pfr_slice check-islands-pfr_top
 # ----------------------------------------------------------------------------
 # Bad case
 # ----------------------------------------------------------------------------
-# A copy of the placed slice has one spare moved, one resized and one gate
-# output joined to a logic net, and its spares report shows one spare flop
-# unclocked. The target passes only when the check fails and names all four.
+# A copy of the placed slice has one spare moved, one resized, one gate
+# output joined to a logic net and one spare flop behind a clock gate of the
+# logic, and its spares report shows another spare flop unclocked. The target
+# passes only when the check fails and names all five.
 ISLANDS_BAD_DIR := $(BUILD)/checks/islands_bad
 ISLANDS_BAD_LOG := $(ISLANDS_BAD_DIR)/check.log
 
@@ -53,7 +54,7 @@ check-islands-bad:
 	done < $(ISLANDS_BAD_DIR)/expected.txt; \
 	grep "^island-check pfr_slice: " $(ISLANDS_BAD_LOG) || true; \
 	if [ $$status -eq 1 ] && [ $$missed -eq 0 ] && grep -q "^island-check pfr_slice: FAIL, " $(ISLANDS_BAD_LOG); \
-	then echo "check-islands-bad: PASS, all four spare faults were reported"; \
-	else echo "check-islands-bad: FAIL, $$missed of the four spare faults missed (exit $$status)"; exit 1; fi
+	then echo "check-islands-bad: PASS, all five spare faults were reported"; \
+	else echo "check-islands-bad: FAIL, $$missed of the five spare faults missed (exit $$status)"; exit 1; fi
 
 .PHONY: check-islands check-islands-pfr_slice check-islands-pfr_top check-islands-bad

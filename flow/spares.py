@@ -291,17 +291,19 @@ def main() -> None:
         planner.cover(points, band, "band")
     planner.cover(points, None, facts["edge_role"])
 
-    # Count floor
-    island_size = len(facts["cells"])
-    floor = max(facts["min_islands"], math.ceil(facts["share_target"] * facts["cell_count"] / island_size))
-    # More islands go in the band, or in the middle half of a strip's rows,
-    # away from the edge rows that hold the ports and their buffers.
+    # The netlist's count. More islands go in the band, or in the middle half
+    # of a strip's rows, away from the edge rows that hold the ports and
+    # their buffers.
+    count = facts["island_count"]
+    if len(planner.islands) > count:
+        raise SystemExit(f"spares: the distance rule needs {len(planner.islands)} islands, "
+                         f"the netlist holds {count}")
     if band:
-        planner.spread(floor, band, "band")
+        planner.spread(count, band, "band")
     else:
         die = facts["die"]
         quarter = (die[3] - die[1]) / 4
-        planner.spread(floor, [die[0], die[1] + quarter, die[2], die[3] - quarter], facts["edge_role"])
+        planner.spread(count, [die[0], die[1] + quarter, die[2], die[3] - quarter], facts["edge_role"])
 
     left = planner.uncovered(points)
     if left:
@@ -317,7 +319,7 @@ def main() -> None:
                      "kind": cell["kind"], "type": cell["type"], "x": round(cell["x"] / dbu, 3), "y": round(cell["y"] / dbu, 3),
                      "orient": cell["orient"]}
             if cell["kind"] == "flop":
-                entry["domain"] = flop_domains.get(island["role"], flop_domains["default"])
+                entry["domain"] = flop_domains[island["name"]]
             cells.append(entry)
         box = [round(value / dbu, 3) for value in island["box"]]
         islands.append({"name": island["name"], "role": island["role"], "box": box,
@@ -327,7 +329,7 @@ def main() -> None:
 
     result = {"level": facts["level"], "radius_um": facts["radius_um"], "min_islands": facts["min_islands"],
               "share": facts["share"], "scan_enable_port": facts["scan_enable_port"],
-              "islands": islands, "clock_gates": facts["clock_gates"]}
+              "islands": islands}
     with open(args.islands, "w") as handle:
         json.dump(result, handle, indent=1)
         handle.write("\n")
@@ -340,7 +342,7 @@ def main() -> None:
 
     with open(args.plan, "w") as handle:
         handle.write(f"set spare_plan {tcl(result)}\n")
-    print(f"spares: {len(islands)} islands of {island_size} cells")
+    print(f"spares: {len(islands)} islands of {len(facts['cells'])} cells placed")
 
 
 if __name__ == "__main__":

@@ -5,7 +5,7 @@ include = "signoff/pfr_slice.limits.toml"
 design  = "designs/pfr_slice.json"
 
 [files]
-synth = "build/pfr_slice/1_synth.v"
+synth = "build/pfr_slice/1_2_spares.v"
 def   = "build/pfr_slice/6_final.def"
 gds   = "build/pfr_slice/6_final.gds"
 

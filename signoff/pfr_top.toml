@@ -5,7 +5,7 @@ include = ["signoff/pfr_top.limits.toml", "signoff/pfr_top.bumps.toml"]
 design  = "designs/pfr_top.json"
 
 [files]
-synth = "build/pfr_top/1_synth.v"
+synth = "build/pfr_top/1_2_spares.v"
 def   = "build/pfr_top/6_final.def"
 gds   = "build/pfr_top/6_final.gds"
 

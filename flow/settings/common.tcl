@@ -52,12 +52,11 @@ set final_setup_guard    0
 # ---- spare cells ------------------------------------------------------------
 # Every island holds the fixed set below, the two logic kinds that the level
 # uses most beside it, two scan flops and a tie cell of each polarity. The
-# count is the larger of the level's floor and the target share, and more
-# islands are added where the distance rule needs them.
+# netlist step adds each level's count of islands; the spare stage places
+# them, and fails when the distance rule needs more.
 set spare_radius            50.0
 set spare_plan_margin       3.0
 set spare_share             {0.01 0.03}
-set spare_share_target      0.015
 set spare_island_rows       3
 set spare_gap_sites         2
 set spare_halo_sites        1
@@ -70,4 +69,3 @@ set spare_physical_patterns {TAPCELL* FILL* DECAP*}
 set spare_high_tied         {nand2}
 set spare_flop              SDFHx1
 set spare_flop_count        2
-set spare_clock_gate        ICGx1

@@ -37,9 +37,9 @@ set setup_margin         46
 set place_setup_guard    46
 
 # ---- spare cells ------------------------------------------------------------
+set spare_islands        23
 set spare_min_islands    16
 set spare_anchors        {cursor u_cursor.* packer u_packer.*}
-set spare_clocks         {clk {port rst_n}}
 set spare_flop_domains   {default clk}
 set spare_edge_role      strip
 set kept_tie_cells       {}

@@ -52,11 +52,12 @@ set route_setup_margin   40
 set route_setup_guard    15
 
 # ---- spare cells ------------------------------------------------------------
-# The released core reset reaches the slices' rst_n pins, and the register
-# bank's island holds the hclk spares.
+# Two islands more than the 1.2 distance rule needed, since the anchored
+# islands follow global placement. The register bank's island holds the
+# hclk spares.
+set spare_islands        34
 set spare_min_islands    10
 set spare_anchors        {register_bank u_regs.* rid_packer {u_rid_packer.* u_issue.*}}
-set spare_clocks         {clk {pin u_slice0 rst_n} hclk {port hresetn}}
 set spare_flop_domains   {default clk register_bank hclk}
 set spare_edge_role      margin
 set kept_tie_cells       {u_regs.u_revision.u_tie*}
