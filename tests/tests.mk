@@ -87,19 +87,29 @@ check-scan-bad:
 # ----------------------------------------------------------------------------
 # X-propagation after reset
 # ----------------------------------------------------------------------------
+# The netlist runs list the spare flops of the netlist for the bench, which
+# checks them after each reset release. The RTL has none.
+NO_SPARES := $(XPROP_TB_DIR)/no_spare_flops.sv
+
+# $(call spare_list,LEVEL,OUTPUT,NETLISTS)
+spare_list = $(PYTHON) $(XPROP_TB_DIR)/spare_list.py --top $(1) --scope $(1)_xprop_tb.dut --output $(2) $(3)
+
 check-xprop-pfr_slice check-xprop-pfr_top: check-xprop-%:
 	@mkdir -p $(CHECK_DIR)/xprop_$*
 	@$(call run_check,x-propagation,$(CHECK_DIR)/xprop_$*/sim.log,\
-	  $(call simulate,$*_xprop_tb,$(RTL.$*) $(XPROP_TB_DIR)/$*_xprop_tb.sv,$(SEQ_MODEL) $(TIE_MODEL),\
+	  $(call simulate,$*_xprop_tb,$(RTL.$*) $(NO_SPARES) $(XPROP_TB_DIR)/$*_xprop_tb.sv,$(SEQ_MODEL) $(TIE_MODEL),\
 	  +level=$*,$(CHECK_DIR)/xprop_$*/sim.log))
 
 check-xprop-netlist-pfr_slice check-xprop-netlist-pfr_top: check-xprop-netlist-%:
 	@$(call need_files,$(GATES.$*))
 	@mkdir -p $(CHECK_DIR)/xprop_netlist_$*
 	@$(call cell_aliases,$(CHECK_DIR)/xprop_netlist_$*/aliases.v,$(GATES.$*))
+	@$(call spare_list,$*,$(CHECK_DIR)/xprop_netlist_$*/spare_flops.sv,$(GATES.$*)) \
+	  > $(CHECK_DIR)/xprop_netlist_$*/spare_flops.log 2>&1 || { echo "x-propagation $*.$(CHECK_STAGE): FAIL, $$(tail -1 \
+	  $(CHECK_DIR)/xprop_netlist_$*/spare_flops.log)"; exit 1; }
 	@$(call run_check,x-propagation,$(CHECK_DIR)/xprop_netlist_$*/sim.log,\
-	  $(call simulate_gates,$*_xprop_tb,$(GATES.$*) $(XPROP_TB_DIR)/$*_xprop_tb.sv,\
-	  $(CELL_MODELS) $(CHECK_DIR)/xprop_netlist_$*/aliases.v $(MACRO_MODELS),\
+	  $(call simulate_gates,$*_xprop_tb,$(GATES.$*) $(CHECK_DIR)/xprop_netlist_$*/spare_flops.sv \
+	  $(XPROP_TB_DIR)/$*_xprop_tb.sv,$(CELL_MODELS) $(CHECK_DIR)/xprop_netlist_$*/aliases.v $(MACRO_MODELS),\
 	  +level=$*.$(CHECK_STAGE),$(CHECK_DIR)/xprop_netlist_$*/sim.log))
 
 check-xprop: check-xprop-pfr_top check-xprop-pfr_slice
@@ -116,11 +126,34 @@ check-xprop-bad:
 	@patch -s -p1 -d $(XPROP_BAD_DIR) < $(XPROP_PATCH)
 	@status=0; timeout $(CHECK_TIMEOUT) \
 	  $(call simulate,pfr_top_xprop_tb,$(addprefix $(XPROP_BAD_DIR)/,$(RTL.pfr_top)) \
-	  tests/xprop/pfr_top_xprop_tb.sv,$(SEQ_MODEL) $(TIE_MODEL),+level=pfr_top.bad,$(XPROP_BAD_DIR)/sim.log) || status=$$?; \
+	  $(NO_SPARES) tests/xprop/pfr_top_xprop_tb.sv,$(SEQ_MODEL) $(TIE_MODEL),+level=pfr_top.bad,$(XPROP_BAD_DIR)/sim.log) || status=$$?; \
 	grep -Eo "x-propagation pfr_top.bad: FAIL.*" $(XPROP_BAD_DIR)/sim.log || true; \
 	if [ $$status -ne 0 ] && grep -q "x-propagation pfr_top.bad: FAIL, control outputs unknown" $(XPROP_BAD_DIR)/sim.log; \
 	then echo "check-xprop-bad: PASS, the missing reset was detected"; \
 	else echo "check-xprop-bad: FAIL, the missing reset was not detected (exit $$status)"; exit 1; fi
+
+# A copy of the slice netlist has one spare flop's clock pin tied low, so the
+# flop holds X after reset. The target passes only when the bench names it.
+SPARES_BAD_DIR := $(CHECK_DIR)/xprop_spares_bad
+
+check-xprop-spares-bad:
+	@$(call need_files,$(NETLIST.pfr_slice))
+	@rm -rf $(SPARES_BAD_DIR)
+	@mkdir -p $(SPARES_BAD_DIR)
+	@$(PYTHON) $(XPROP_TB_DIR)/stop_spare_clock.py $(NETLIST.pfr_slice) $(SPARES_BAD_DIR)/pfr_slice.v \
+	  > $(SPARES_BAD_DIR)/flop.txt
+	@$(call cell_aliases,$(SPARES_BAD_DIR)/aliases.v,$(SPARES_BAD_DIR)/pfr_slice.v)
+	@$(call spare_list,pfr_slice,$(SPARES_BAD_DIR)/spare_flops.sv,$(SPARES_BAD_DIR)/pfr_slice.v) \
+	  > $(SPARES_BAD_DIR)/spare_flops.log
+	@flop=$$(cat $(SPARES_BAD_DIR)/flop.txt); status=0; timeout $(CHECK_TIMEOUT) \
+	  $(call simulate_gates,pfr_slice_xprop_tb,$(SPARES_BAD_DIR)/pfr_slice.v $(SPARES_BAD_DIR)/spare_flops.sv \
+	  $(XPROP_TB_DIR)/pfr_slice_xprop_tb.sv,$(CELL_MODELS) $(SPARES_BAD_DIR)/aliases.v $(MACRO_MODELS),\
+	  +level=pfr_slice.bad,$(SPARES_BAD_DIR)/sim.log) || status=$$?; \
+	grep -Eo "x-propagation pfr_slice.bad: FAIL.*" $(SPARES_BAD_DIR)/sim.log || true; \
+	if [ $$status -ne 0 ] && grep -q "x-propagation pfr_slice.bad: FAIL, .* spare flip-flops unknown" $(SPARES_BAD_DIR)/sim.log \
+	  && grep -q " $$flop QN is [xz] after the rst_n release" $(SPARES_BAD_DIR)/sim.log; \
+	then echo "check-xprop-spares-bad: PASS, the unclocked spare $$flop was detected"; \
+	else echo "check-xprop-spares-bad: FAIL, the unclocked spare $$flop was not detected (exit $$status)"; exit 1; fi
 
 # ----------------------------------------------------------------------------
 # Copy stability of the group result crossing
@@ -171,8 +204,8 @@ check-copy-bad:
 # Entry points
 # ----------------------------------------------------------------------------
 checks: check-xprop check-xprop-bad check-scan check-scan-bad check-xprop-netlist-pfr_slice \
-        check-xprop-netlist-pfr_top check-copy check-copy-bad
+        check-xprop-netlist-pfr_top check-xprop-spares-bad check-copy check-copy-bad
 
 .PHONY: checks check-scan check-scan-pfr_slice check-scan-pfr_top check-scan-bad check-xprop \
         check-xprop-pfr_slice check-xprop-pfr_top check-xprop-netlist-pfr_slice \
-        check-xprop-netlist-pfr_top check-xprop-bad check-copy check-copy-bad
+        check-xprop-netlist-pfr_top check-xprop-bad check-xprop-spares-bad check-copy check-copy-bad

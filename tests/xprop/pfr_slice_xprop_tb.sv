@@ -117,6 +117,59 @@ module pfr_slice_xprop_tb;
   end
 
   // ==========================================================================
+  // Spare flip-flops and scan outputs after each reset release
+  // ==========================================================================
+
+  xprop_spare_flops spares ();
+
+  int releases;
+  int outputs_unknown;
+  bit unknown_spares [string];
+
+  task automatic check_release(input string reset);
+    int spares_known  = 0;
+    int outputs_known = 0;
+    for (int index = 0; index < spares.COUNT; index++) begin
+      if (!$isunknown(spares.qn(index))) begin
+        spares_known++;
+        continue;
+      end
+      unknown_spares[spares.name(index)] = 1'b1;
+      $display("%0.3f ns: %s QN is %b after the %s release", $realtime, spares.name(index),
+               spares.qn(index), reset);
+    end
+    for (int b = 0; b < 8; b++) begin
+      if (!$isunknown(scan_out[b])) begin
+        outputs_known++;
+        continue;
+      end
+      outputs_unknown++;
+      $display("%0.3f ns: scan_out[%0d] is %b after the %s release", $realtime, b, scan_out[b], reset);
+    end
+    releases++;
+    $display("%0.3f ns: %0d of %0d spare flip-flops and %0d of 8 scan outputs known after the %s release",
+             $realtime, spares_known, spares.COUNT, outputs_known, reset);
+  endtask
+
+  function automatic string unknown_list();
+    string text  = "";
+    int    count = 0;
+    foreach (unknown_spares[name]) begin
+      if (count == REPORT_LIMIT)
+        return {text, ", ..."};
+      text = count == 0 ? name : {text, ", ", name};
+      count++;
+    end
+    return text;
+  endfunction
+
+  // First cycle of clk after the release
+  always @(posedge rst_n) begin
+    @(negedge clk);
+    check_release("rst_n");
+  end
+
+  // ==========================================================================
   // Selection as the top would return it
   // ==========================================================================
 
@@ -176,6 +229,7 @@ module pfr_slice_xprop_tb;
   // ==========================================================================
 
   string level;
+  string releases_text;
 
   initial begin
     if (!$value$plusargs("level=%s", level))
@@ -193,6 +247,9 @@ module pfr_slice_xprop_tb;
     unknown_cycles = 0;
     reported       = 0;
     groups         = 0;
+
+    releases        = 0;
+    outputs_unknown = 0;
 
     repeat (RESET_CYCLES)
       @(posedge clk);
@@ -215,7 +272,23 @@ module pfr_slice_xprop_tb;
              cycles_checked);
     if (groups != 1)
       $fatal(1, "x-propagation %s: FAIL, the burst ended %0d groups, expected 1", level, groups);
-    $display("x-propagation %s: PASS, control outputs known in all %0d cycles", level, cycles_checked);
+    if (releases == 0)
+      $fatal(1, "x-propagation %s: FAIL, no reset release was checked", level);
+    if (outputs_unknown > 0)
+      $fatal(1, "x-propagation %s: FAIL, %0d scan outputs unknown over %0d reset releases", level,
+             outputs_unknown, releases);
+    if (spares.LISTED && spares.COUNT == 0)
+      $fatal(1, "x-propagation %s: FAIL, the netlist has no spare flip-flops", level);
+    if (unknown_spares.num() > 0)
+      $fatal(1, "x-propagation %s: FAIL, %0d of %0d spare flip-flops unknown after reset: %s", level,
+             unknown_spares.num(), spares.COUNT, unknown_list());
+    releases_text = $sformatf("%0d reset release%s", releases, releases == 1 ? "" : "s");
+    if (spares.LISTED)
+      $display("x-propagation %s: PASS, control outputs known in all %0d cycles, scan outputs and %0d spare flip-flops known after %s",
+               level, cycles_checked, spares.COUNT, releases_text);
+    else
+      $display("x-propagation %s: PASS, control outputs known in all %0d cycles, scan outputs known after %s, spare flip-flops checked on netlists only",
+               level, cycles_checked, releases_text);
     $finish;
   end
 
