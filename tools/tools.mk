@@ -85,6 +85,81 @@ equivalence: $(EQ_DIR)/in/ref.v $(BUILD)/pfr_slice/$(EQ_STAGE).v
 .PHONY: equivalence
 
 # ----------------------------------------------------------------------------
+# Equivalence of the final netlists
+# ----------------------------------------------------------------------------
+# Each level's final netlist against its RTL, in a folder of its own. The
+# checks read what the layout flow left and rebuild none of it. The top keeps
+# the slices and the bitmap macros as boxes compared at their pins. Scan
+# outputs leave both designs and scan_en is held at 0. The spare flops then
+# drive nothing that is compared, so they need no listing.
+EQ_FINAL_DIR      ?= $(BUILD)/checks/equivalence
+EQ_FINAL_TIMEOUT  ?= 2400
+EQ_LIBS.pfr_slice  = $(SLOW_LIBS) $(MACRO_LIBS.pfr_slice)
+EQ_LIBS.pfr_top    = $(SLOW_LIBS) $(MACRO_LIBS.pfr_top)
+
+# Slice scan inputs are tied low in both designs of the top. The layout feeds
+# them from the top's chains through lockup latches where the RTL chains the
+# slices in a row, and a slice reads them only with scan_en at 1, which its
+# own check proves with scan_en held at 0.
+EQ_TIED.pfr_slice :=
+EQ_TIED.pfr_top   := pfr_slice/scan_in
+
+eq_quoted_libs = $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(EQ_LIBS.$(1)),'$(lib)')))
+
+# $(call eq_tie,FILE,BOXES), each listed pin of a box tied low in FILE
+eq_tie = $(foreach tie,$(EQ_TIED.$*), \
+	$(PYTHON) tools/eqcheck/tie_pins.py $(subst /, ,$(tie)) $(2) $(1) $(1).tied >> $(EQ_RUN)/inputs.log && \
+	mv $(1).tied $(1) &&) true
+
+# Reference, hints, netlist copy and job of one level in EQ_RUN
+define eq_final_inputs
+	@for file in $(BUILD)/$*/6_final.v $(BUILD)/$*/stages/hints.lec; do \
+	  [ -s "$$file" ] || { echo "$@: FAIL, $$file is missing"; exit 1; }; done
+	@rm -rf $(EQ_RUN)
+	@mkdir -p $(EQ_RUN)/in
+	@$(GATESYN) ref --top $* --threads 4 $(foreach lib,$(EQ_LIBS.$*),--lib $(lib)) \
+	  $(addprefix --blackbox ,$(BLACKBOXES.$*)) --remove-port scan_out \
+	  --findings $(EQ_RUN)/in/ref.found -o $(EQ_RUN)/in/ref.v $(SYNTH_RTL.$*) \
+	  > $(EQ_RUN)/ref.log 2>&1 || { tail -20 $(EQ_RUN)/ref.log; echo "$@: FAIL, no reference"; exit 1; }
+	@cp -r $(BUILD)/$*/stages $(EQ_RUN)/in/stages
+	@$(PYTHON) tools/eqcheck/strip_ports.py $* $(BUILD)/$*/6_final.v $(EQ_RUN)/in/net.v scan_out
+	@$(call eq_tie,$(EQ_RUN)/in/ref.v,$(EQ_RUN)/in/ref.v.boxes)
+	@$(call eq_tie,$(EQ_RUN)/in/net.v,$(EQ_RUN)/in/ref.v.boxes)
+	@sed "s|@LIBERTY@|$(call eq_quoted_libs,$*)|" tools/eqcheck/$*.yaml > $(EQ_RUN)/job.yaml
+endef
+
+# $(call eq_final_run,EXPECT,NOTE), the checker's run and its one-line verdict
+eq_final_run = status=0; cd "$$(realpath $(EQ_RUN))" && \
+	timeout $(EQ_FINAL_TIMEOUT) $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 || status=$$?; \
+	$(PYTHON) $(CURDIR)/tools/eqcheck/verdict.py "$@" eqcheck.json $$status $(1) $(2)
+
+EQ_FINAL_GOOD := $(addprefix equivalence-final-,$(LEVELS))
+EQ_FINAL_BAD  := $(addprefix equivalence-final-bad-,$(LEVELS))
+
+$(EQ_FINAL_GOOD): EQ_RUN = $(EQ_FINAL_DIR)/final_$*
+$(EQ_FINAL_GOOD): equivalence-final-%:
+	$(eq_final_inputs)
+	@$(call eq_final_run,equal,"6_final with scan_en held at 0")
+
+# A copy of the final netlist has one gate that reaches an output swapped for
+# its dual (AND for OR, NAND for NOR). The target passes only when the checker
+# finds the two designs differ.
+$(EQ_FINAL_BAD): EQ_RUN = $(EQ_FINAL_DIR)/bad_$*
+$(EQ_FINAL_BAD): equivalence-final-bad-%:
+	$(eq_final_inputs)
+	@$(PYTHON) tools/eqcheck/break_gate.py $(EQ_RUN)/in/net.v $(EQ_RUN)/in/broken.v > $(EQ_RUN)/break.log \
+	  || { cat $(EQ_RUN)/break.log; echo "$@: FAIL, no gate to break"; exit 1; }
+	@mv $(EQ_RUN)/in/broken.v $(EQ_RUN)/in/net.v
+	@note=$$(sed 's/^break_gate: //' $(EQ_RUN)/break.log); $(call eq_final_run,different,"$$note")
+
+# One run at a time, each on the job's four threads
+equivalence-final:
+	@for target in $(EQ_FINAL_GOOD) $(EQ_FINAL_BAD); do \
+	  $(MAKE) --no-print-directory $$target || exit 1; done
+
+.PHONY: equivalence-final $(EQ_FINAL_GOOD) $(EQ_FINAL_BAD)
+
+# ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
 # One run of the top-level bench in the four-state simulator, beside the
@@ -98,7 +173,7 @@ CELL_MODEL   := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 sim:
 	mkdir -p $(BUILD)/sim
-	status=0; $(POPPY) sim --threads $(SIM_THREADS) $(RTL.pfr_top) -v $(CELL_MODEL) tb/pfr_tb.sv --top pfr_tb \
+	status=0; $(POPPY) sim --threads $(SIM_THREADS) $(RTL.pfr_top) -v $(CELL_MODEL) -v $(TIE_MODEL) tb/pfr_tb.sv --top pfr_tb \
 	  $(SIM_PLUSARGS) +period_ns=0.909 > '$(SIM_LOG)' 2>&1 || status=$$?; \
 	  tail -3 '$(SIM_LOG)'; exit $$status
 
