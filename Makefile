@@ -67,6 +67,7 @@ include flow/flat/flat.mk
 include flow/rc/rc.mk
 include tools/sim.mk
 include tests/tests.mk
+include tests/resets.mk
 include flow/islands.mk
 
 # ----------------------------------------------------------------------------
@@ -139,6 +140,8 @@ SIGNOFF_STEPS = \
 	"$(SIGNOFF) run signoff/pfr_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
 	"$(SIGNOFF) run signoff/pfr_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
 	"$(MAKE) checks CHECK_STAGE=6_final" \
+	"$(MAKE) equivalence-final" \
+	"$(MAKE) check-resets" \
 	"$(MAKE) check-floorplan" \
 	"$(MAKE) check-islands" \
 	"$(MAKE) check-targets flat-timing" \
@@ -169,7 +172,7 @@ test-model:
 # Checks of every landing
 ci: test-model bench early equivalence check-floorplan-pfr_slice check-floorplan-bad \
     check-xprop check-xprop-bad check-scan-pfr_slice check-scan-bad check-tech-setup check-tech-setup-bad \
-    check-copy check-copy-bad check-islands-bad check-overflow-bad
+    check-copy check-copy-bad check-islands-bad check-overflow-bad check-resets
 
 # The scan checks and the island bad case read the placed slice, which CI
 # builds for them.
