@@ -111,30 +111,80 @@ estimate_parasitics -placement
 # The tree builder gives the hardened blocks' clock pins a shallow branch of
 # their own, which put the blocks' registers 46 to 52 ps before the top's mean
 # arrival in recent builds, so the column inputs lost that much of their
-# budget. Clock buffers are added in front of each block's clock pin until its
-# registers come within a buffer's delay of the top's mean. A block that comes
-# late is reported and left as it is.
+# budget. A chain of clock buffers goes in front of each block's clock pin.
+# Whole buffers of one kind moved the pin in steps of 30 ps, so each buffer
+# of the chain then takes the size and flavour that bring the pin nearest
+# its aim, one buffer at a time and the pin's own driver first. The aim lies
+# block_clock_offset from the target, for what routing does to the tree.
+# A block that comes late is reported and left as it is.
+proc block_clock_arrival {pin} {
+  estimate_parasitics -placement
+  return [get_property $pin arrival_max_rise]
+}
+
+proc fit_block_clock_chain {pin chain aim} {
+  set db [ord::get_db]
+  for {set pass 0} {$pass < [llength $chain]} {incr pass} {
+    foreach buffer $chain {
+      set best {}
+      foreach cell $::block_clock_cells {
+        $buffer swapMaster [$db findMaster $cell]
+        set error [expr {abs([block_clock_arrival $pin] - $aim)}]
+        if {$best eq {} || $error < [lindex $best 0]} {
+          set best [list $error $cell]
+        }
+      }
+      $buffer swapMaster [$db findMaster [lindex $best 1]]
+    }
+  }
+  return [block_clock_arrival $pin]
+}
+
 if {[info exists block_master]} {
+  set block_clock_cells {}
+  foreach flavour $block_clock_flavours {
+    foreach size $block_clock_sizes {
+      lappend block_clock_cells ${size}_ASAP7_75t_$flavour
+    }
+  }
   source $block_dir/$view_dir/$block_master.clock
   set target [expr {[register_clock_mean $block_clock_pin] - $block_clock_latency}]
+  set aim [expr {$target + $block_clock_offset}]
+  set chains {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $block_master} {
       continue
     }
     set name [$inst getName]
-    for {set added 0} {$added <= $block_clock_buffers} {incr added} {
-      set arrival [get_property [get_pins $name/$block_clock_pin] arrival_max_rise]
-      if {$arrival >= $target - $block_clock_step / 2 || $added == $block_clock_buffers} {
-        break
+    set pin [get_pins $name/$block_clock_pin]
+    set arrival [get_property $pin arrival_max_rise]
+    set chain {}
+    while {$arrival < $aim - $block_clock_tolerance && [llength $chain] < $block_clock_buffers} {
+      set count [expr {round(($aim - $arrival) / $block_clock_step)}]
+      set count [expr {max(1, min($count, $block_clock_buffers - [llength $chain]))}]
+      for {set added 0} {$added < $count} {incr added} {
+        set loads [expr {[llength $chain] ? [get_pins [[lindex $chain end] getName]/A] : $pin}]
+        set buffer [insert_buffer -buffer_cell $block_clock_buffer -load_pins $loads \
+          -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay]
+        lappend chain [$block findInst [get_full_name $buffer]]
       }
-      insert_buffer -buffer_cell $block_clock_buffer -load_pins [get_pins $name/$block_clock_pin] \
-        -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
-      estimate_parasitics -placement
+      set arrival [fit_block_clock_chain $pin $chain $aim]
     }
-    puts [format "block clock: %s at %.1f ps with %d buffer(s), target %.1f ps" $name $arrival $added $target]
+    dict set chains $name [lmap buffer $chain {[$buffer getMaster] getName}]
   }
   detailed_placement
   estimate_parasitics -placement
+
+  # Legalizing moves the new buffers, so the pins are judged after it.
+  dict for {name cells} $chains {
+    set arrival [get_property [get_pins $name/$block_clock_pin] arrival_max_rise]
+    set error [expr {$arrival - $aim}]
+    puts [format "block clock: %s at %.1f ps, aim %.1f ps (target %.1f ps), %+.1f ps, with %s" \
+      $name $arrival $aim $target $error [expr {[llength $cells] ? [join $cells " + "] : "no buffer"}]]
+    if {$error < -$block_clock_tolerance} {
+      gate_fault [format "%s clock pin %.1f ps before its aim" $name [expr {-$error}]]
+    }
+  }
 }
 slack_lines tree
 report_clocks 5_cts

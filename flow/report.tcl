@@ -22,10 +22,56 @@ proc slack_lines {stage} {
   return $lines
 }
 
+# ---- column paths -----------------------------------------------------------
+# At a level that holds blocks, the worst setup slack by corner of the paths
+# into the blocks' inputs and of those out of their outputs, in ps with the
+# endpoint, and where each block's clock pin stands against the arrival that
+# its view asks for. Also printed to the log as "column:" and "block clock:".
+proc worst_setup {scene args} {
+  set worst {}
+  foreach path [find_timing_paths -path_delay max -scenes $scene -group_path_count 1 \
+                  -endpoint_path_count 1 {*}$args] {
+    if {$worst eq {} || [get_property $path slack] < [get_property $worst slack]} {
+      set worst $path
+    }
+  }
+  if {$worst eq {}} {
+    return [format "%8s %-28s" - -]
+  }
+  return [format "%8.1f %-28s" [get_property $worst slack] [get_full_name [get_property $worst endpoint]]]
+}
+
+proc column_lines {stage} {
+  if {![info exists ::block_master]} {
+    return {}
+  }
+  set blocks [get_cells -filter "ref_name == $::block_master" *]
+  set inputs [get_pins -of_objects $blocks -filter "direction == input"]
+  set outputs [get_pins -of_objects $blocks -filter "direction == output"]
+  set lines {}
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    lappend lines [format "column: %-14s %-4s in %s out %s" $stage $name \
+      [worst_setup $name -to $inputs] [worst_setup $name -through $outputs]]
+  }
+
+  source $::block_dir/$::view_dir/$::block_master.clock
+  set target [expr {[register_clock_mean $::block_clock_pin] - $block_clock_latency}]
+  foreach block $blocks {
+    set arrival [get_property [get_pins [get_full_name $block]/$::block_clock_pin] arrival_max_rise]
+    lappend lines [format "block clock: %-14s %-8s at %6.1f ps, target %6.1f ps, %+5.1f ps" \
+      $stage [get_full_name $block] $arrival $target [expr {$arrival - $target}]]
+  }
+  foreach line $lines {
+    puts $line
+  }
+  return $lines
+}
+
 proc report_stage {stage} {
   set report $::build_dir/$stage.timing.rpt
   set channel [open $report w]
-  puts $channel [join [slack_lines $stage] \n]
+  puts $channel [join [concat [slack_lines $stage] [column_lines $stage]] \n]
   close $channel
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 >> $report

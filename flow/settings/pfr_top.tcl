@@ -23,6 +23,23 @@ set input_port_offset    0.1
 # ---- clock tree -------------------------------------------------------------
 set macro_clock_pins     {clk}
 
+# ---- block clock pins -------------------------------------------------------
+# Each buffer in front of a slice's clock pin is tried in these sizes and
+# flavours, and keeps the one that brings the pin nearest its aim. One buffer
+# alone adds 15 to 38 ps there, in steps of a few ps. BUFx2 and the delay
+# cells drive the pin too weakly (edges of 38 and over 70 ps).
+set block_clock_sizes     {BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f}
+set block_clock_flavours  {R L SL}
+
+# A pin left earlier than its aim by more than the tolerance (ps) stops the
+# stage. Routing speeds the registers' long branches up more than the slices'
+# short ones: from the tree stage's estimate to the routed extraction, the
+# top's mean arrival came 16 to 18 ps earlier and the slices' pins 3 to 11 ps
+# earlier in two builds, which left the pins 7 to 12 ps (9 on average) after
+# their target. The tree stage aims the pins this much (ps) off the target.
+set block_clock_tolerance 8.0
+set block_clock_offset    -9.0
+
 # ---- routing layers ---------------------------------------------------------
 set signal_layers        M2-M7
 set route_adjustments    {}
