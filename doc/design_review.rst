@@ -460,8 +460,17 @@ below in the same form.
        that the guarantee of no group from before the reset needs
        ``rst_n`` low for at least five ``clk`` cycles, and what happens
        below that.
-     - Reasoning only. The zero-delay bench resolves every synchronizer in
-       one cycle and cannot show the case.
+     - The reset-length runs (``make check-resets``, Murchison-PFR
+       Specification, section 11.6), whose synchronizer model may take a
+       change one edge late. With ``rst_n`` low for five ``clk`` cycles
+       they pass over six seeds and two worst-case seeds, 48 cases each,
+       with no group from before the reset read after it and
+       STATUS.CORE_RESET read as 1 every time. Four cycles fail on
+       worst-case seeds 1 to 3, where a group from before the reset is
+       read 11.5 ns after ``rst_n`` fell and CORE_RESET never reads 1. The
+       five cycles rest on the crossings' delay bound, as the
+       Murchison-PFR Specification, section 11.3, states. With a window of the flop's
+       aperture alone four cycles pass.
    * - 27
      - Unknown values after a short power-up reset. After a power-up reset
        of only the minimum lengths (``rst_n`` for three ``clk`` cycles,
@@ -475,7 +484,16 @@ below in the same form.
        with both clocks running, the length that the X-propagation check
        applies.
      - The X-propagation check on the RTL and on the routed netlist at
-       that length.
+       that length. The reset-length runs (``make check-resets``), in
+       which both resets of twelve ``clk`` cycles pass over six seeds and
+       a run at the worst phase. A run that fails at one cycle shorter
+       cannot be made. Eleven cycles cannot fail under the model, because
+       the only unknown value, ``copy_off`` at the first ``hclk`` edge
+       after ``hresetn``, needs CORE_RESET known by then, which takes at
+       most 3 ``clk`` periods, 2 ``hclk`` periods and 909 ps (about
+       8.6 ns), so ten cycles always suffice. The short run uses nine
+       cycles, the longest length that fails (3 of 200 seeds in a sweep,
+       15 of 250 phase pairs), and twelve leave two cycles of margin.
    * - 28
      - The ECO's claim that only the touched nets are rerouted is too
        strong. Detailed routing shifted the wires of about 60 untouched
@@ -567,7 +585,9 @@ above and listed below in the same form.
        enable is a live net, the released core reset for ``clk`` and
        ``hresetn`` for ``hclk``. The island check fails on a spare flop that
        the flow's timing leaves unclocked, and on a spare clock gate
-       enabled by a tie cell.
+       enabled by a tie cell. Finding 45 replaced the clock gates: the
+       spare flops are plain leaves of their domain's tree, which the
+       timer clocks in both modes.
      - The flow's unclocked-register report (``<stage>.spares.rpt``) at
        placement and at the final stage of both levels, which the island
        check reads.
@@ -635,13 +655,14 @@ are numbered on from those above and listed below in the same form.
        later fix builds in a spare flop keeps its power-up value through
        the reset and loads from it at the first edge after the release.
      - serious
-     - Kept as the plan sets it (Murchison-PFR architecture, section 10):
-       the enable must be a live net for the flow's timing. The
-       specification, section 13.6, states that a spare flop takes its
-       first edge one cycle after the release, so a fix that needs a reset
-       state takes its reset term from a register that the reset still
-       holds at that edge.
-     - Documented limitation; no test.
+     - First kept as the plan set it, with the limitation stated in the
+       specification. Finding 45 then removed the spare clock gates: every
+       spare flop is a plain leaf of its domain's tree with D tied low, so
+       it reads 0 from the first clock edge of a reset, and a fix that
+       keeps state in one gives it a synchronous reset term like any
+       register (Murchison-PFR Specification, section 13.5).
+     - The X-propagation check of both levels' final netlists and its bad
+       case, as for finding 45.
    * - 38
      - The slice's detailed route lost 6.6 ps from a global route that met
        its guard by 0.9 ps and ended at -0.7 ps, under the detailed-route
@@ -694,3 +715,85 @@ are numbered on from those above and listed below in the same form.
      - minor
      - The notes give the new pin rows of release 1.2.
      - Integration notes, section Ports.
+
+
+Findings after the first run of release 1.2
+===========================================
+
+After the first sign-off run of release 1.2 its plan was reviewed again,
+together with the plan of release 1.3. Findings 24 and 25 of that review
+concern release 1.2 itself. They are fixed in the Murchison-PFR
+architecture, section 10, and in the design, and are listed below as
+findings 45 and 46. The reset-length runs of the Murchison-PFR
+Specification, section 11.6, gave finding 47. The findings are listed in
+the same form as above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 45
+     - Spare flops behind a clock gate that the released reset enables stay
+       unknown through a reset (plan review, finding 24). In the first
+       layouts of release 1.2 the spare flops took no edge while a reset
+       was held and their first edge a cycle after it. A slice chain that
+       ended on a spare flop shifted an unknown value on ``scan_out[7]`` in
+       the first cycle after a core reset. A sticky flag that a release 1.3
+       fix builds in a spare flop would take its first edge with Q
+       unknown and keep that value until it is set.
+     - serious
+     - The netlist step puts every spare flop's clock pin on its domain's
+       clock port, so the spare flops are plain leaves of their domain's
+       tree with no clock gate, timed in both modes. D is tied low, so
+       every spare flop reads 0 from the first clock edge of a reset. The
+       spare clock gates are gone, and so is the chain stage's reordering
+       of spares away from a chain's end.
+     - The X-propagation check of both levels' final netlists
+       (``make check-xprop-netlist-pfr_slice``,
+       ``make check-xprop-netlist-pfr_top``), which requires every spare
+       flop's QN and every ``scan_out`` bit known at the first clock edge
+       after each ``rst_n`` and ``hresetn`` release, and its bad case
+       ``make check-xprop-spares-bad``. The island check, which fails on a
+       spare flop behind a clock gate, and its bad case with that fault.
+       Both in the release run of release 1.2.
+   * - 46
+     - Spares made in the layout keep the equivalence check of sign-off
+       open, and its pending row can hide later faults (plan review,
+       finding 25). Release 1.2's run left 34 of the slice's 46 and 19 of
+       the top's 64 spare flops undecided, since they had no counterpart
+       in the synthesized netlist. A wrong next state of a register that a
+       release 1.3 fix changes would fall in the same excused item, and
+       the project's own equivalence check read the placed slice only.
+     - serious
+     - A netlist step between synthesis and the floorplan adds the islands
+       to the synthesized netlist under the names that the layout keeps,
+       and sign-off reads that netlist, so its equivalence check pairs
+       every spare (Murchison-PFR Specification, section 13). The
+       project's own equivalence check proves the final netlists of both
+       levels against their RTL in ``make signoff``, the top with the
+       slices and memory macros as boxes, in place of the check of the
+       placed slice.
+     - The equivalence check of sign-off at both levels, which passes at
+       the slice with every spare paired (6 of 6 items). The project's
+       own equivalence check of both levels' final netlists and its bad
+       case at each level, one gate reaching an output swapped for its
+       dual. Both in the release run of release 1.2.
+   * - 47
+     - A sentence of the Murchison-PFR Specification, section 11.3, held
+       that the synchronizer stages take their reset levels before either
+       reset ends. With a late capture, the group result's acknowledge
+       synchronizer (``u_group_result.u_acknowledge_sync``) was still
+       unknown up to 13.4 ns against a release at 10.9 ns in 13 of 40
+       power-up seeds.
+     - minor
+     - None in the RTL, because ``settle`` holds off the core's next send,
+       the only use of the acknowledge, for twelve ``clk`` cycles after
+       the core reset. The sentence is corrected.
+     - The reset-length runs at power-up (``make check-resets``), which
+       fail on any unknown value at an output, in a read or in a decision
+       of the request path.

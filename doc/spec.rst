@@ -764,8 +764,9 @@ budget by 6 ps after the tree. Chain 8 holds the ``hclk`` registers. The chains 
 stitched by the flow after the first placement, in placement order. Release
 1.1 added flops to the top segment of chain 0 and to chain 8 (section 11.5).
 In release 1.2 the chain stage stitches those flops and the spare flops
-(section 13.5) with the other flops of their domain, so the spares are on
-the chains from the start.
+(section 13.5) with the other flops of their domain in placement order, so
+the spares are on the chains from the start. A spare flop reads 0 from the
+first clock edge of a reset like any register, so a chain may end on one.
 
 The chain lengths are listed below as estimates from the storage of section
 2. They are replaced by the counts of the first stitched netlist.
@@ -918,10 +919,11 @@ and ended at -0.7 ps, where an earlier build of the same flow had gained
 4.7 ps. A loss of that size would need a global-route guard of about
 12 ps, which the column inputs cannot reach, so the zero guard moved
 behind the ECO stage, which repairs on extracted wires. In the final
-builds of release 1.2 every gate passes: the slice ends global route at
-+14.4 ps, detailed route at +12.0 ps and the final stage at +12.6 ps, the
-top at +32.8, -2.2 and +13.1 ps, both with no overflow (the run record
-release-1.2-layout).
+builds of the first release 1.2 layouts, whose islands the spare stage
+added before the netlist step existed, every gate passes: the slice ends
+global route at +14.4 ps, detailed route at +12.0 ps and the final stage
+at +12.6 ps, the top at +32.8, -2.2 and +13.1 ps, both with no overflow
+(the run record release-1.2-layout).
 
 The ECO stage extracts the layout after its own route and checks the macro
 inputs again. The dictionary writer's word feeds the address and data pins
@@ -1282,20 +1284,44 @@ which ``rst_n`` low for five ``clk`` cycles ensures. The minimum of three
 reset is then copied after it, and the group from before the reset can be
 read for about four ``hclk`` cycles until the cleared value arrives. That
 copy takes the group's ``hold`` whole, since the core does not send again
-for twelve cycles after the reset. The RTL keeps the 1.0 minimum at the pins, and the
-Murchison-PFR Interface, section 8.1, gives the five cycles (the
-Murchison-PFR Design Review, finding 26).
+for twelve cycles after the reset. The RTL keeps the 1.0 minimum at the
+pins, and the Murchison-PFR Interface, section 8.1, gives the five cycles
+(the Murchison-PFR Design Review, finding 26).
+
+The five cycles rest on the delay bound of the crossings, one ``clk``
+period (section 5.2). A change can reach a synchronizer's first stage up to
+909 ps after it leaves its source, so any change that leaves within that
+time of a destination edge may be taken one edge late, and the rule allows
+for that at every synchronizer on the way. With a window of the flop's
+aperture alone (100 ps), the reset-length runs of section 11.6 pass at
+four cycles. The rule therefore holds for any layout that meets the crossing
+bounds, and a shorter one would rest on crossing delays that no constraint
+bounds.
 
 The synchronizer stages and ``reset_recent`` have no reset, and
 ``request_seen`` is cleared only through CORE_RESET. At power-up both
 resets are therefore held together for at least twelve ``clk`` cycles with
 both clocks running (the Murchison-PFR Interface, section 8). The core
 reset returns ``request`` to 0, CORE_RESET clears ``request_seen`` and sets
-``reset_recent``, and the synchronizer stages take these levels before
-either reset ends. After resets of only the minimum lengths the gate-level
-netlist can keep unknown values in the toggle, which the RTL resolves and
-silicon settles by itself (finding 27). The X-propagation check holds both
-resets for twelve cycles, on the RTL and on the routed netlist.
+``reset_recent``, and the registers that a read or a copy can reach hold
+known values when the resets end. The only unknown value that could reach
+them is ``copy_off`` at the first ``hclk`` edge after ``hresetn`` rises,
+which is known once CORE_RESET is. With every synchronizer one edge late,
+CORE_RESET is known at most 3 ``clk`` periods, 2 ``hclk`` periods and
+909 ps after the resets begin, about 8.6 ns. Ten cycles (9.1 ns) therefore
+always suffice, and the twelve of the rule leave two cycles of margin.
+After resets of only the minimum lengths the gate-level netlist can keep
+unknown values in the toggle, which the RTL resolves and silicon settles by
+itself (finding 27). The X-propagation check holds both resets for twelve
+cycles, on the RTL and on the routed netlist.
+
+The acknowledge synchronizer (``u_acknowledge_sync``) need not take its
+level before the resets end. When its stages take a change one edge late,
+it can stay unknown after the release, up to 13.4 ns against a release at
+10.9 ns in the reset-length runs. This does no harm, because ``settle``
+holds off the core's next send, the only use of the acknowledge, for twelve
+``clk`` cycles after the core reset (the Murchison-PFR Design Review,
+finding 47).
 
 ``result`` changes only at a single ``hclk`` edge, so an access in the
 first ``hclk`` cycle after either reset returns a whole value, 0 or the
@@ -1401,6 +1427,54 @@ while the synchronized reset level is still 1, and the case of section 11.3
 cannot arise. Mutants of ``reset_recent`` survive for that reason. For the
 same reason the bench cannot produce the internal reset of two cycles of
 section 11.3.
+
+The reset lengths of section 11.3 are checked instead by the reset-length
+runs (``make check-resets``), which build the top with a simulation model of
+``pfr_sync`` in place of the RTL synchronizer and the synthesized RTL
+otherwise unchanged. ``pfr_sync`` is the only synchronizer primitive, used
+by the reset, command, status and group result units. The model takes a
+change that reaches its first stage within a window before a destination
+edge one edge late, drawn for each change from the seed. Its settings are
+listed below.
+
+===============  =======  ================================================
+Setting          Default  Meaning
+===============  =======  ================================================
+Window           909 ps   the crossings' delay bound of one ``clk`` period
+Chance of late   50%      drawn on its own for each change in the window
+Worst case       off      every falling change late, every rising one on
+                          time, the only setting that shortens an internal
+                          reset pulse
+===============  =======  ================================================
+
+The runs are listed below. A core reset run must never read a group from
+before the reset after it, and must read STATUS.CORE_RESET = 1 in every
+case. A power-up run must leave no unknown value at an output, in a read
+or in a decision of the request path. Each short case must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - Run
+     - Seeds
+     - Expected
+   * - ``rst_n`` low for 5 ``clk`` cycles
+     - 1 to 6, and 1 and 2 in the worst case
+     - pass
+   * - ``rst_n`` low for 4 ``clk`` cycles
+     - 1 to 3, worst case
+     - fail
+   * - Both resets low for 12 ``clk`` cycles at power-up
+     - 1 to 6, and the worst phase with every change late
+     - pass
+   * - Both resets low for 9 ``clk`` cycles at power-up
+     - the worst phase with every change late
+     - fail on ``copy_off`` unknown
+
+Both resets of ten or eleven cycles cannot fail under the model (section
+11.3), so the short power-up case uses nine, the longest length that
+fails.
 
 The X-propagation check of the top holds both resets together for twelve
 ``clk`` cycles, on the RTL and on the routed netlist, and then requires
@@ -1564,23 +1638,53 @@ Spare cells
 A fault found after tape-out is cheapest to fix in the metal layers alone,
 where the cells, their places and the fill stay and only wires and vias
 change. Releases 1.0 and 1.1 hold no spare cells, so no fix of theirs can be
-made that way. Release 1.2 places islands of spare cells at both levels,
-after global placement and before the scan chains are stitched. Each spare
-is a real cell of the netlist that drives nothing until a fix connects it.
+made that way. Release 1.2 carries islands of spare cells at both levels.
+Each spare is a real cell of the netlist that drives nothing until a fix
+connects it.
+
+The islands are added by a netlist step between synthesis and the
+floorplan, which writes each level's synthesized netlist with its islands
+(``build/<level>/1_2_spares.v``). The layout starts from that netlist, and
+the equivalence check of sign-off compares the final netlist with it. Every
+spare is named ``spare_NN_<kind>_<index>`` after its island ``spare_NN``,
+and the island's tie cells ``spare_NN_tiehi`` and ``spare_NN_tielo`` drive
+the nets ``spare_NN_tiehi_net`` and ``spare_NN_tielo_net``. The layout keeps
+these names, and the spare stage after global placement finds the islands
+by them.
+
+The spares are added to the netlist rather than written into the RTL as a
+wrapper per island, for the reasons below.
+
+* The contents of an island follow the cell kinds that synthesis chose,
+  which exist only after synthesis.
+* The RTL, the testbench, coverage and the mutant draws stay free of
+  layout cells. RTL simulation needs no model of the scan flop cell, and
+  coverage needs no toggle exclusions for the spares' constant inputs.
+* The netlist that the equivalence check compares with holds every spare
+  under the name that the layout keeps, so the check finds a counterpart
+  for every spare of the final netlist.
+* A change of release 1.3 will leave the spares that it uses out of its
+  reference netlist by a setting of the same step, so that a used spare is
+  not paired by name with an unused one.
+
+The tie cells of the revision byte stay in the RTL wrapper
+``pfr_revision`` (section 12), because the ID value that they set is part
+of the RTL's function.
 
 Spares are counted apart from the logic, so the cell budgets of section 9
-compare with the synthesized logic as before, and the slice's starting
-utilization of 47% is measured without them. The spares of the slice exist
-in all four copies.
+compare with the synthesized logic as before, and the floorplan sizes the
+core without them. The slice's starting utilization of 47% is therefore
+measured without spares. The spares of the slice exist in all four copies.
 
 Islands
 -------
 
 Every island of a level holds the same 19 cells, listed below. Spares use
-the level's most common threshold voltage other than SLVT, which the spare
-stage finds by counting the level's cells. It is RVT at both levels. The
-spares count in the level's SLVT share like any other cell, so they can only
-lower it (the Murchison-PFR Design Review, finding 35).
+the level's most common threshold voltage other than SLVT, which the
+netlist step finds by counting the cells of the synthesized netlist. It is
+RVT at both levels. The spares count in the level's SLVT share like any
+other cell, so they can only lower it (the Murchison-PFR Design Review,
+finding 35).
 
 .. list-table::
    :header-rows: 1
@@ -1629,11 +1733,12 @@ lower it (the Murchison-PFR Design Review, finding 35).
 
 The fixed kinds give inversion, buffering and the small two-level functions
 from which most gate-level fixes are built. The two most used other kinds
-are found by query at the spare stage, over the level's cells at global
-placement apart from the fixed kinds, flops, latches, clock gates, ties,
-adders and physical cells. A fix to the level's logic is most likely to need
-a term of the shape that synthesis chose there. The two scan flops, of the
-type that the flow swaps in, let a fix add a register stage or a state bit.
+are counted by the netlist step in the synthesized netlist, over every cell
+apart from the fixed kinds, flops, latches, clock gates, hold buffers, ties,
+adders and physical cells. A fix to the level's logic is most likely to
+need a term of the shape that synthesis chose there. The two scan flops, of
+the type that the flow swaps in, let a fix add a register stage or a state
+bit.
 
 Every gate input is tied to one of the island's own tie cells, and every
 gate output is left open. A fix cuts an input from its tie net, joins a
@@ -1652,37 +1757,56 @@ Every standard cell of a level, port buffers, fill and tap cells included,
 must lie within 50 um of an island. The distance is taken from the cell's
 centre to the nearest point of the island's outline.
 
-The slice has at least 16 islands and the top at least 10. A level has more
-where a spare share of 1.5% needs them, counted against its standard cells
-at global placement without fill, tap and decap cells, and the top adds
-islands wherever the distance rule needs them. The share on the final layout
-must lie between 1% and 3%. Later stages add clock, hold and repair buffers,
-which lower it. The floor of 16 islands alone would give the slice about
-1.1%, close to the lower bound, and the 1.5% target sets its count instead.
-Islands spread by the distance rule alone would be far fewer (the
-Murchison-PFR Design Review, finding 34).
+The netlist step adds the islands before any placement, so their number is
+a setting of each level. The settings are listed below with the floor that
+the island check applies.
 
-The islands of the final layouts are listed below, from the layouts
-recorded in release-1.2-layout.
+=====  =====  =======  ==================================================
+Level  Floor  Islands  Basis of the count
+=====  =====  =======  ==================================================
+slice  16     23       spare share of 1.5% at global placement
+top    10     34       distance rule, with two islands beyond its need
+=====  =====  =======  ==================================================
 
-=====  =====  =======  ======  =====  ================
-Level  Floor  Islands  Spares  Share  Largest distance
-=====  =====  =======  ======  =====  ================
-slice  16     23       437     1.23%  31.9 um
-top    10     32       608     1.78%  47.4 um
-=====  =====  =======  ======  =====  ================
+The slice's 23 islands give a spare share of about 1.5% of its standard
+cells at global placement, counted without fill, tap and decap cells. The
+floor of 16 islands alone would give about 1.1%, close to the lower bound,
+and islands spread by the distance rule alone would be far fewer (the
+Murchison-PFR Design Review, finding 34). The top's count is set by the
+distance rule, which needed 32 islands in the first layout of release 1.2.
+The top holds two more, because the anchored islands follow the global
+placement of their units, and another placement can need more islands to
+cover the rest. The spare stage fails when the distance rule needs more
+islands than the netlist holds. The share on the final layout must lie
+between 1% and 3%. Later stages add clock, hold and repair buffers, which
+lower it.
+
+The islands of the first layouts of release 1.2 are listed below from the
+run record release-1.2-layout. Those layouts added the islands at the
+spare stage, before the netlist step existed, and the top had 32. The
+figures of the release run are given in its own run record.
+
+=====  =======  ======  =====  ================
+Level  Islands  Spares  Share  Largest distance
+=====  =======  ======  =====  ================
+slice  23       437     1.23%  31.9 um
+top    32       608     1.78%  47.4 um
+=====  =======  ======  =====  ================
 
 Placement
 ---------
 
-The spare stage places the islands in three steps, as listed below.
+The spare stage finds the netlist's islands by name after global
+placement, places them in three steps as listed below, and locks them. The
+first islands of the netlist are the anchored ones, in the order of step 1,
+so ``spare_00`` of the top is the register bank's island.
 
 1. Anchored islands. The slice places one island beside the cursor and
    one beside the packer. The top places one beside the register bank,
    which holds the ``hclk`` spare flops, and one beside the row-ID packer
    and the issue control. Each goes to the free place nearest the mean
    position of its unit's cells.
-2. Cover of the distance rule. Islands are added one at a time, each where
+2. Cover of the distance rule. Islands are placed one at a time, each where
    it brings the most of the level within reach. At the top they are
    placed in the band first, and then in the edge margins and the channels
    only where the rule still needs them, since the port buffers of the
@@ -1715,43 +1839,26 @@ nor size them.
 Clocks and scan
 ---------------
 
-The spare flops of each clock domain are clocked behind one clock gate
-(``ICGx1``), whose enable is a live net, as listed below. The timer
-propagates no clock through a gate whose enable is a constant, so a gate
-enabled by a tie would leave the spare flops untimed, and a fix that used
-one would be neither timed nor repaired by the flow (the Murchison-PFR
-Design Review, finding 32). The clock tree then reaches each gate like any
-other, and the gate is placed at the mean position of its flops.
+Every spare flop has its clock pin on its domain's clock port net in the
+netlist. That is ``clk`` in every island except the top's register bank
+island (``spare_00``), whose flops take ``hclk``. The tree builder therefore
+makes the spare flops ordinary leaves of their domain's tree, with no clock
+gate. They are timed in both modes like any other register, so a fix that
+uses one is timed and repaired by the flow (the Murchison-PFR Design
+Review, finding 32).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 18 18 64
+Every spare flop has its D tied low through its island's tie cell and its
+scan enable on ``scan_en``. The netlist step closes its scan input on its
+own QN, and the chain stage stitches it with the other flops of its domain
+in placement order, the ``hclk`` ones on chain 8. The block stays full
+scan, and a fix that uses a spare flop changes no clock net and no chain
+(the Murchison-PFR Design Review, finding 33).
 
-   * - Level
-     - Domain
-     - Enable of the clock gate
-   * - slice
-     - ``clk``
-     - The slice's ``rst_n`` port
-   * - top
-     - ``clk``
-     - The released core reset (``core_rst_n``) at the slices' ``rst_n``
-       pins
-   * - top
-     - ``hclk``
-     - ``hresetn``
-
-The test enable of each gate is ``scan_en``. Every spare flop has its D tied
-low through its island's tie cell and its scan enable on ``scan_en``. The
-chain stage stitches the spare flops with the other flops of their domain in
-placement order, the ``hclk`` ones on chain 8. The block stays full scan,
-and a fix that uses a spare flop changes no clock net and no chain (the
-Murchison-PFR Design Review, finding 33).
-
-A spare flop has no clock while its domain's reset is held, and takes its
-first edge one cycle after the release. A fix that keeps state in one takes
-its reset term from a register that the reset still holds at that edge
-(the Murchison-PFR Design Review, finding 37).
+A spare flop is clocked while its domain's reset is held, so it loads its
+low D and reads 0 (QN = 1) from the first clock edge of a reset. A chain can
+therefore end on a spare flop. A fix that keeps state in a spare flop gives
+it a synchronous reset term like any register (the Murchison-PFR Design
+Review, findings 37 and 45).
 
 Later changes
 -------------
@@ -1785,30 +1892,58 @@ outputs open, and flops that are clocked, timed and on the chains.
 Checks
 ------
 
-The spare stage writes each level's islands, with every cell's master, place
-and role, and checks the count and the share as it places them. The flow
-writes a report of the spare flops at placement and at the final stage
-(``<stage>.spares.rpt``), with the clocks that its timing finds at each
-spare flop's clock pin, or none.
+The netlist step writes each level's islands with every cell's master and
+role, and the spare stage adds every cell's place and checks the count and
+the share as it places them. The flow writes a report of the spare flops at
+placement and at the final stage (``<stage>.spares.rpt``), with the clocks
+that its timing finds at each spare flop's clock pin, or none.
 
 The island check (``make check-islands``, ``flow/check_islands.py``) reads
 the final DEF of each level with that level's islands and the final spare
 flop report. It lists every island with its place, role and contents, and
 the largest distance from a standard cell to its nearest island. It fails in
-each case listed below. Its bad case (``make check-islands-bad``) must fail.
+each case listed below.
 
 * A spare is missing, moved, resized, not locked or SLVT.
 * A gate output is connected, or a gate input is on any net other than its
   island's ties.
 * A tie net reaches a cell other than its island's spares.
 * A spare flop's D is not on its island's tie-low net, its clock does not
-  come from its domain's spare clock gate, its scan enable does not come
-  from ``scan_en``, or its scan input or output is not on a chain.
-* A spare clock gate's enable is driven by a tie cell.
+  trace to its domain's clock port through buffers and an even number of
+  inverters, its scan enable does not come from ``scan_en``, or its scan
+  input or output is not on a chain.
+* A spare flop is behind a clock gate.
 * A spare flop has no clock in the spare flop report.
 * The level has fewer islands than its floor, or a spare share outside
   1% to 3%.
 * A standard cell lies more than 50 um from every island.
+
+The bad case of the island check (``make check-islands-bad``) is a copy of
+the placed slice with five faults: one spare moved, one resized, one gate
+output joined to a logic net, one spare flop behind a clock gate of the
+logic, and one spare flop shown unclocked in the spare flop report. The
+check must fail and name all five.
+
+The X-propagation check of each level's final netlist
+(``make check-xprop-netlist-pfr_slice``, ``make check-xprop-netlist-pfr_top``)
+requires every spare flop's QN and every ``scan_out`` bit to be known at the
+first clock edge after each release of ``rst_n`` and of ``hresetn``. The top
+lists its own spare flops and those of the four slices. Its bad case
+(``make check-xprop-spares-bad``) ties one spare flop's clock low in a copy
+of the slice's final netlist, and the check must fail and name that flop.
+
+The equivalence check of sign-off pairs every spare of the final netlist
+with the same spare of the netlist step's output. The project's own
+equivalence check (``make equivalence-final``) proves each level's final
+netlist against its RTL with ``scan_en`` held at 0 and the scan outputs
+removed, where the spare flops reach nothing that is compared. At the top
+the slices and the memory macros are boxes compared at their pins, and the
+slices' ``scan_in`` pins are tied low in both designs. The layout feeds
+them from the top's chains through lockup latches while the RTL chains the
+slices directly, and a slice reads ``scan_in`` only with ``scan_en`` at 1.
+Each level has a bad case, a copy of its final netlist with one gate that
+reaches an output swapped for its dual, which the check must report as
+different. Both checks run in ``make signoff``.
 
 The scan shift check covers the spare flops on every chain, and the SLVT
 share check (``make check-targets``) counts the spares with the rest of each
