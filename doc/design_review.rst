@@ -290,12 +290,20 @@ below, with the state of the design for each.
        top's, so the column inputs or outputs lost that much and missed
        after the tree.
      - serious
-     - The slice's hand-off views record its mean register latency. After
-       the top's tree is built, clock buffers are added in front of each
-       slice's clock pin until its registers come within 15 ps of the top's
-       mean. A slice that comes late is reported.
-     - The top's clock tree stage log (``block clock`` lines) and its setup
-       guard, and the sign-off run of the top.
+     - The slice's hand-off views record its mean register latency, and
+       each slice's clock pin is set against a target of the top's mean
+       arrival less that latency. After the top's tree is built, each
+       buffer in front of the pin is tried in ten sizes from BUFx3 to
+       BUFx16f in the R, L and SL flavours, and keeps the cell that brings
+       the pin nearest its target; aims of 9 and 5 ps before the target
+       cost the column inputs their global-route margin. Buffers are added
+       only while the pin is more than 8 ps before its aim. A pin left earlier than that stops the stage,
+       and a late one is reported.
+     - The ``block clock:`` lines, with each slice pin's arrival, target
+       and error, and the ``column:`` lines, with the worst setup slack into
+       and out of the slices by corner, in the log and timing report of the
+       top's clock tree, global route, detailed route and final stages. The
+       tree stage's gate and setup guard, and the sign-off run of the top.
    * - 18
      - Scan outputs cross the die. The chains ran through slices 0 to 3 and
        left from slice 3, at the north edge, to the scan ports on the south

@@ -130,8 +130,9 @@ A new block is brought up in the order below.
    block that it holds (``BLOCK_VIEWS``, ``BLOCK_CHAINS``, ``BLOCK_GDS``),
    which are empty for a block that holds none.
 3. Write ``flow/settings/NAME.tcl`` by stage, as the two existing levels do
-   (floorplan, clock tree, routing layers, scan, placement and gates). A
-   block that holds another names it in ``block_master``.
+   (floorplan, clock tree, routing layers, scan, placement, gates and spare
+   cells). A block that holds another names it in ``block_master`` and sets
+   the balancing of its clock pin (``block_clock_*``).
 4. Add a planner for the block to ``floorplan.py`` if neither existing one
    fits, and write ``flow/grid_NAME.tcl``.
 5. Run ``make build/NAME/1_synth.v`` and then the stages one at a time by
@@ -155,24 +156,29 @@ Stage             Script                       Saves                            
 ================  ===========================  ======================================  ============================================
 Synthesis         synthesis script in          ``1_synth.v``, ``1_synth.sdc``          none
                   ``tools/``
+Spare netlist     ``1_2_spares.tcl``,          ``1_2_spares.v``, ``1_2_spares.json``   spare netlist
+                  ``netlist_spares.py``
 Floorplan         ``2_floorplan.tcl``          ``2_floorplan.odb``,                    constraint matching, macros, supplies,
                                                ``2_floorplan.plan.json``               unconstrained endpoints, SLVT share
 Power grid        ``3_pdn.tcl``                ``3_pdn.odb``                           constraint matching, macros, supplies
                                                                                        with the floorplan grid check
 Global placement  ``4_1_global.tcl``           ``4_1_global.odb``                      constraint matching, macros
+Spare islands     ``4_1_spares.tcl``,          ``4_1_spares.odb``,                     spare islands, supplies
+                  ``spares.py``                ``4_1_spares.islands.json``
 Scan stitching    ``4_2_scan.tcl``             ``4_2_scan.odb``,                       scan chains, supplies
                                                ``4_2_scan.chains.rpt``
-Placement         ``4_place.tcl``              ``4_place.odb``, ``4_place.def``        constraint matching, macros, supplies,
-                                                                                       unconstrained endpoints, SLVT share,
+Placement         ``4_place.tcl``              ``4_place.odb``, ``4_place.def``,       constraint matching, macros, supplies,
+                                               ``4_place.spares.rpt``                  unconstrained endpoints, SLVT share,
                                                                                        setup guard
-Clock tree        ``5_cts.tcl``                ``5_cts.odb``                           as placement
+Clock tree        ``5_cts.tcl``                ``5_cts.odb``                           as placement, and slice clock pins at
+                                                                                       the top
 Global route      ``6_1_global_route.tcl``     ``6_1_global_route.odb``                as placement
 Detailed route    ``6_2_detail_route.tcl``     ``6_2_detail_route.odb``,               constraint matching, router violations,
                                                ``6_2_detail_route.spef``               setup guard
 ECO               ``6_3_eco.tcl``              ``6_3_eco.odb``                         constraint matching, port buffers,
                                                                                        router violations
 Final             ``6_final.tcl``              ``6_final.odb``, ``.def``, ``.v``,      constraint matching, router violations,
-                                               ``.sdc``, ``.spef``                     macros, supplies
+                                               ``.sdc``, ``.spef``, ``.spares.rpt``    macros, supplies
 GDS               ``stream.py``                ``6_final.gds``                         none
 Hand-off views    ``handoff.tcl``,             ``handoff/LEVEL.lef``, ``.lib`` per     none
                   ``handoff_sdc.tcl``          corner, ``.v``, ``.spef``, ``.gds``,
@@ -214,7 +220,17 @@ Setup guard              ``gate_setup``               the worst setup slack over
                                                       under the stage's guard
 Router violations        stage script                 the router's report of the stage, or the final
                                                       design rule check, lists a violation
+Spare netlist            ``1_2_spares.tcl``           the netlist with the islands, read back, holds no
+                                                      spare cell
+Spare islands            ``4_1_spares.tcl``           an island holds other cells than the first, a
+                                                      spare is missing from the plan or not placed and
+                                                      locked as planned, fewer islands are placed than
+                                                      the netlist holds or than ``spare_min_islands``,
+                                                      the spare share lies outside ``spare_share``, or
+                                                      a pattern of ``kept_tie_cells`` matches nothing
 Scan chains              ``4_2_scan.tcl``             a scan flop still feeds its own scan input
+Slice clock pins         ``5_cts.tcl``                a slice's clock pin is earlier than its aim by more
+                                                      than ``block_clock_tolerance``
 Port buffers             ``6_3_eco.tcl``              a port meets logic with no buffer after repair
 =======================  ===========================  =====================================================
 
@@ -233,6 +249,43 @@ The guards are derived in the Murchison-PFR Specification, section Stage
 margins, from the changes of worst slack between stages that the layout run
 records show. A stage prints its guard, its worst slack and the verdict as a
 ``setup guard:`` line of its log.
+
+
+Spare cells
+===========
+
+The spare islands of both levels, their contents, count, places and checks
+are given in the Murchison-PFR Specification, section Spare cells. The flow
+adds them to the netlist in one stage and places them in another.
+
+The netlist step runs between synthesis and the floorplan. It counts the
+cell kinds of the synthesized netlist, adds the level's ``spare_islands``
+islands to it and writes ``build/LEVEL/1_2_spares.v``, with the islands and
+their cells listed in ``1_2_spares.json``. Every spare takes the name that
+the layout keeps (``spare_NN_<kind>_<index>``). The floorplan reads this
+netlist and sizes the core without the spares, and the equivalence check of
+sign-off compares the final netlist with it and finds a counterpart for
+every spare there.
+
+The spare stage runs after global placement. It finds the islands by name,
+checks that each holds the cells of the first, and passes the facts of the
+placed design to ``flow/spares.py``, which plans the islands' places. The
+stage then places every spare as planned and locks it. The spare gates, the
+tie cells and the tie nets are also held against repair, as are the tie
+cells of the revision byte (``kept_tie_cells``). The planner stops the
+stage when the distance rule needs more islands than the netlist holds, and
+the count in the level's settings must then be raised.
+
+The netlist step puts each spare flop's clock pin on its domain's clock
+port, its D on the island's tie-low net, its scan enable on ``scan_en`` and
+its scan input on its own QN. The tree builder makes the spare flops plain
+leaves of their domain's tree, with no clock gate, and they are held once
+the tree is built. Their clock runs while their domain's reset is held, and
+they load their low D and read 0 from the first clock edge of a reset. The
+chain stage stitches them with the other flops of their domain, and a chain
+can end on one. The placement and final stages write ``STAGE.spares.rpt``
+with the clocks that timing finds at each spare flop's clock pin, which the
+island check reads.
 
 
 Restarting a stage
@@ -294,10 +347,10 @@ Two levels
 The top reads the slice only through its hand-off views. The settings of
 the top name the slice in ``block_master``, and ``setup.tcl`` then reads
 the abstract LEF ``build/pfr_slice/handoff/pfr_slice.lef`` and one Liberty
-view of the slice per corner. The floorplan stage of the top depends on
-those views, and a change of them reruns the top from its floorplan. The
-chain report of the top adds the lengths of the slice chains, and the GDS
-of the top is merged with that of the slice.
+view of the slice per corner. Every stage of the top from its netlist step
+on depends on those views, and a change of them reruns the top from that
+step. The chain report of the top adds the lengths of the slice chains, and
+the GDS of the top is merged with that of the slice.
 
 The views of the slice are written from its final stage, one corner per
 session (SS, TT and FF), because a session with several corners loaded
@@ -307,22 +360,89 @@ cell of the SDC, which would otherwise be counted into each arc of the
 model. The SDC of each mode is written resolved on the routed tree at SS.
 
 The SS session also writes ``pfr_slice.clock``, the slice's mean register
-clock latency. After the top's tree is built, clock buffers are added in
-front of each slice's clock pin until the slice's registers come within
-half a buffer's delay of the top's own mean arrival, because every port
-budget of either level counts from its own mean. At the top the input port
-buffers are moved to their ports and held there before repair
-(``anchor_port_buffers``), so that their nets stay short. Design repair
-splits the top's wires at 50 um (``max_wire_length``), and global routing
-takes half of the M2 to M4 tracks in the channels beside the slices as
-used (``channel_adjustments``), because detailed routing found fewer there
-than global routing assumed and lost up to 49 ps on one column input.
+clock latency, from which the top balances the slices' clock pins as
+described below. At the top the input port buffers are moved to their ports
+and held there before repair (``anchor_port_buffers``), so that their nets
+stay short. Design repair splits the top's wires at 50 um
+(``max_wire_length``), and global routing takes half of the M2 to M4 tracks
+in the channels beside the slices as used (``channel_adjustments``),
+because detailed routing found fewer there than global routing assumed and
+lost up to 49 ps on one column input.
 
 ``make top`` makes the views of the slice first, in a separate make, and
 the stages of the top after them. The entry points that reach the top (``make
 floorplan`` to ``make pictures``) do the same. ``SLICE_VIEWS=placed`` gives
 the top views of the placed slice at SS and FF instead, to work on the top
 before the slice is routed. Their clock latency is not final.
+
+Slice clock pins
+----------------
+
+Every port budget of either level counts from the level's own mean register
+clock arrival, so the slices' registers must be clocked at the top's mean.
+The tree builder gives each slice's clock pin a shallow branch of its own,
+which left the slices' registers 46 to 52 ps before the top's mean in
+earlier builds. After the tree is built, the tree stage of the top
+therefore puts a short chain of clock buffers in front of each slice's
+clock pin.
+
+The target of a pin is the mean clock arrival at the top's own registers
+less the slice's mean register latency from ``pfr_slice.clock``, and its
+aim lies ``block_clock_offset`` from the target. While a pin is earlier
+than its aim by more than ``block_clock_tolerance``, buffers are added in
+front of it, one for each ``block_clock_step`` of the shortfall and at most
+``block_clock_buffers`` in all. Each buffer of the chain then tries every
+size of ``block_clock_sizes`` in every flavour of ``block_clock_flavours``
+and keeps the cell that brings the pin nearest its aim, the pin's own
+driver first, in as many passes as the chain has buffers. One buffer there
+adds 15 to 38 ps, in steps of a few ps. Buffers of a single cell moved a
+pin in steps of about 30 ps, and a pin left anywhere within half such a
+step of its target let the column input paths move by tens of ps between
+builds.
+
+The pins are judged once the new buffers are legalized. A pin earlier than
+its aim by more than the tolerance stops the stage, and a late one is
+reported and left as it is. The settings of the top are listed below.
+
+=========================  ======================================  ===================================
+Setting                    Value                                   Use
+=========================  ======================================  ===================================
+``block_clock_buffer``     ``BUFx4_ASAP7_75t_R``                   cell of a buffer as it is added
+``block_clock_step``       30 ps                                   shortfall counted per added buffer
+``block_clock_buffers``    3                                       most buffers in front of one pin
+``block_clock_sizes``      BUFx3, BUFx4, BUFx4f, BUFx5, BUFx6f,    sizes tried for each buffer
+                           BUFx8, BUFx10, BUFx12, BUFx12f,
+                           BUFx16f
+``block_clock_flavours``   R, L, SL                                flavours tried for each buffer
+``block_clock_tolerance``  8 ps                                    largest shortfall left at the aim
+``block_clock_offset``     0 ps                                    aim against the target
+=========================  ======================================  ===================================
+
+The offset would allow for the pins' drift after the tree, but the drift
+has no settled sign. From the tree stage to global route the pins moved by
+-10 to +3 ps against the top's mean arrival in two builds, and to the
+routed extraction they came 7 to 12 ps after their target in two others.
+Aims of 9 and 5 ps before the target left the column inputs 13.0 and
+2.3 ps of setup slack at global route, under the 15 ps guard of that
+stage, so the tree stage aims at the target itself.
+
+The clock tree, global route, detailed route and final stages of the top
+record the column paths and the slice pins in their logs and at the head of
+their timing reports (``build/pfr_top/STAGE.timing.rpt``). The lines are
+listed below, with all times in ps.
+
+==================  ==========  ==============================================================
+Line                Count       Content
+==================  ==========  ==============================================================
+``column:``         per corner  stage, corner, and the worst setup slack with its endpoint of
+                                the paths into the slices' inputs (``in``) and of those
+                                through their outputs (``out``)
+``block clock:``    per slice   stage, slice, the pin's arrival, its target and the error
+==================  ==========  ==============================================================
+
+The tree stage also logs a ``block clock:`` line for each slice once its
+buffers are legalized, with the pin's arrival, aim, target, error against
+the aim and the cells of its chain.
 
 
 Functional ECO
@@ -364,9 +484,11 @@ Results
 =======
 
 The stages print their slack by corner as ``slack:`` lines and write
-timing, clock and area reports beside their databases. The figures of the
-decisive runs and their causes and fixes are recorded in the layout run
-records in ``runs/``, which are listed in Layout runs, section Run table.
+timing, clock and area reports beside their databases. From the clock tree
+on, the top's stages also print the ``column:`` and ``block clock:`` lines
+described under Slice clock pins. The figures of the decisive runs and
+their causes and fixes are recorded in the layout run records in
+``runs/``, which are listed in Layout runs, section Run table.
 ``make signoff SIGNOFF_FLAGS=--record`` renews the sign-off table, and
 ``make worst-paths`` lists the worst 20 setup and hold endpoints of each
 level and mode by class in ``build/LEVEL/worst_paths_MODE.rpt``. The

@@ -257,7 +257,10 @@ Static IR drop         1.81% on VSS             1.83%
 Scan chains 0 and 8    4,715 and 654 flops      4,665 and 656 flops, spares included
 =====================  =======================  ========================================
 
-The spare flops have no reset and are clocked only while the resets are
-released, so they take their first edge a cycle after a reset ends; no
-chain ends on one. Their places are in the islands that the spare stage
-writes (``build/LEVEL/4_1_spares.islands.json``).
+The spare flops have no reset. Each is a plain leaf of its domain's clock
+tree, with no clock gate, and its D is tied low, so it reads 0 from the
+first clock edge of a reset while the reset is held. The spare flops sit
+on the scan chains of their domain like any other flop, and a chain can
+end on one, whose scan output is then known from that first edge. Their
+places are in the islands that the spare stage writes
+(``build/LEVEL/4_1_spares.islands.json``).

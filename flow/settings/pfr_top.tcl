@@ -32,13 +32,13 @@ set block_clock_sizes     {BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 B
 set block_clock_flavours  {R L SL}
 
 # A pin left earlier than its aim by more than the tolerance (ps) stops the
-# stage. Routing speeds the registers' long branches up more than the slices'
-# short ones: from the tree stage's estimate to the routed extraction, the
-# top's mean arrival came 16 to 18 ps earlier and the slices' pins 3 to 11 ps
-# earlier in two builds, which left the pins 7 to 12 ps (9 on average) after
-# their target. The tree stage aims the pins this much (ps) off the target.
+# stage. After the tree the pins drift against the top's registers: from the
+# tree stage to global route by -10 to +3 ps in two builds, and to the routed
+# extraction 7 to 12 ps late in two others. Aims of 9 and 5 ps before the
+# target left the column inputs 13.0 and 2.3 ps at global route, under its
+# 15 ps guard, so the tree stage aims at the target itself (offset in ps).
 set block_clock_tolerance 8.0
-set block_clock_offset    -9.0
+set block_clock_offset    0.0
 
 # ---- routing layers ---------------------------------------------------------
 set signal_layers        M2-M7
