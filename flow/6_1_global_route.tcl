@@ -95,6 +95,22 @@ global_route -start_incremental
 detailed_placement
 file delete -force $build_dir/6_1_global_route.congestion.rpt
 global_route -end_incremental
+
+# Incremental routing reroutes only the nets around the new hold cells, and
+# it left one track of overflow on one gcell edge in a channel of the top,
+# where a complete route had left none. Every net is then routed again. The
+# router writes its report from the block's global-route markers, which a
+# new route leaves in place when it stores none, so they are removed first.
+if {[file exists $build_dir/6_1_global_route.congestion.rpt]} {
+  puts "overflow after incremental routing: every net is routed again"
+  file delete -force $build_dir/6_1_global_route.congestion.rpt
+  set markers [$block findMarkerCategory "Global route"]
+  if {$markers ne "NULL"} {
+    odb::dbMarkerCategory_destroy $markers
+  }
+  global_route -congestion_iterations 100 -verbose \
+    -congestion_report_file $build_dir/6_1_global_route.congestion.rpt
+}
 check_placement -verbose
 
 # ---- reports ----------------------------------------------------------------
