@@ -26,8 +26,9 @@ SYNTHESIZE = \
 	$(GATESYN) tools/synth.tcl > $(BUILD)/$*/synth.log 2>&1 \
 	|| { tail -20 $(BUILD)/$*/synth.log; exit 1; }
 
-# The same run for a top, a folder and a file list of one's own (the ECO's)
-# $(call synthesize_into,TOP,OUT,FILES,SDC,BLACKBOXES,RESETS,MACRO_LIBS)
+# The same run for a top, a folder and a file list of one's own (a patched
+# release's)
+# $(call synthesize_into,TOP,OUT,FILES,SDC,BLACKBOXES,RESETS,MACRO_LIBS,KEEP_CELLS)
 synthesize_into = \
 	SYNTH_TOP=$(1) \
 	SYNTH_OUT=$(2) \
@@ -38,6 +39,7 @@ synthesize_into = \
 	SYNTH_LIBS='$(SLOW_LIBS)' \
 	SYNTH_MACRO_LIBS='$(strip $(7))' \
 	SYNTH_DONT_USE='$(DONT_USE)' \
+	SYNTH_KEEP_CELLS='$(strip $(8))' \
 	$(GATESYN) tools/synth.tcl > $(2)/synth.log 2>&1 \
 	|| { tail -20 $(2)/synth.log; exit 1; }
 
