@@ -1,0 +1,73 @@
+# ----------------------------------------------------------------------------
+# eco.mk : release 1.3, patched sources of both levels
+# ----------------------------------------------------------------------------
+# Release 1.2's sources stay as they are, since its layouts are rebuilt bit
+# for bit. The patches in eco/ go onto a copy under the build folder.
+
+ECO_SRC     := $(BUILD)/eco/src
+ECO_LEVELS  := $(addsuffix _1_3,$(LEVELS))
+ECO_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch
+ECO_COPIED  := $(wildcard rtl/*.sv rtl/macros/*.sv tb/*.sv model/*.py model/*.ini constraints/*.sdc \
+                 designs/*.json tests/xprop/*.sv tests/xprop/*.py) tests/cases/vectors.hex
+
+# ----------------------------------------------------------------------------
+# Patched copy
+# ----------------------------------------------------------------------------
+$(BUILD)/eco/src.sum: $(ECO_COPIED) $(ECO_PATCHES) eco/relocate.py FORCE
+	$(call content_stamp,$(ECO_SRC))
+
+$(ECO_SRC)/designs/pfr_top.json: $(BUILD)/eco/src.sum
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp --parents $(ECO_COPIED) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	$(foreach level,$(LEVELS),$(PYTHON) eco/relocate.py $(ECO_SRC)/designs/$(level).json $(ECO_SRC) &&) true
+
+$(ECO_SRC)/designs/pfr_slice.json: $(ECO_SRC)/designs/pfr_top.json ;
+
+eco-src: $(ECO_SRC)/designs/pfr_top.json
+
+# Sources of one patched level for synthesis, macro models left out
+eco_rtl = $$($(PYTHON) -c 'import json, sys; print(*[f for f in json.load(open(sys.argv[1]))["files"] \
+	if "/macros/" not in f])' $(ECO_SRC)/designs/$(1).json)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# Each level of release 1.3 with the settings of its 1.2 synthesis
+define eco_synth_rules
+$(BUILD)/$(1)_1_3/1_synth.sum: $(BUILD)/eco/src.sum $(ECO_SRC)/designs/pfr_top.json tools/synth.tcl FORCE
+	$$(call content_stamp,$$(call SYNTH_SETTINGS,$(1)))
+
+$(BUILD)/$(1)_1_3/1_synth.sdc: $(BUILD)/$(1)_1_3/1_synth.sum
+	rm -rf $$(@D)/stages
+	$$(call synthesize_into,$(1),$$(@D),$$(call eco_rtl,$(1)),$(ECO_SRC)/constraints/$(1).func.sdc,\
+	  $$(BLACKBOXES.$(1)),$$(RESETS.$(1)),$$(MACRO_LIBS.$(1)),$$(KEEP_CELLS.$(1)))
+	{ echo 'set ::pfr_mode func'; echo 'set ::pfr_scan_free 1'; cat $(ECO_SRC)/constraints/$(1).sdc; } > $$@
+	@grep -h "^cells\|^worst slack" $$(@D)/synth_results.txt | sed 's/^/$(1) 1.3: /'
+
+$(BUILD)/$(1)_1_3/1_synth.v: $(BUILD)/$(1)_1_3/1_synth.sdc ;
+
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call eco_synth_rules,$(level))))
+
+synth-1.3: $(foreach level,$(ECO_LEVELS),$(BUILD)/$(level)/1_synth.v)
+
+# ----------------------------------------------------------------------------
+# Model
+# ----------------------------------------------------------------------------
+test-model-1.3: eco-src
+	cd $(ECO_SRC) && $(MODEL_PYTHON) -m pytest -q model
+
+# ----------------------------------------------------------------------------
+# Sign-off of the function
+# ----------------------------------------------------------------------------
+# The bench, its coverage and mutants on the patched copy, one folder a level
+bench-1.3: eco-src
+	@failed=0; for level in $(ECO_LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only $(BENCH_CHECKS) -j $(SIGNOFF_JOBS) \
+	    --out $(BUILD)/signoff/$$level.bench || failed=1; \
+	done; exit $$failed
+
+.PHONY: eco-src synth-1.3 test-model-1.3 bench-1.3
