@@ -273,11 +273,19 @@ group.
    range_ok = !RANGE_EN | (LO <= x && x <= HI)
    eq_ok    = !(EQ0_EN | EQ1_EN) | (EQ0_EN & x == EQ0) | (EQ1_EN & x == EQ1)
    dict_ok  = !DICT_EN | (x < 2048 && pass[x])
-   pred     = (range_ok & eq_ok & dict_ok) ^ INVERT
+   tested   = RANGE_EN | EQ0_EN | EQ1_EN | DICT_EN
+   pred     = (range_ok & eq_ok & dict_ok) ^ INVERT             release 1.2
+   pred     = (range_ok & eq_ok & dict_ok) ^ (INVERT & tested)  release 1.3
 
 ``pass[x]`` is the group's dictionary of that column. A code of 2,048 or more
 fails the dictionary test. The selection of a row then combines the four
 predicates according to ``GROUP_COMBINE``.
+
+In release 1.2 a column with no test enabled passes every row, or fails
+every row when INVERT = 1. Release 1.3 ignores INVERT on such a column, so
+it passes every row whatever INVERT says. Software that sets INVERT on an
+unfiltered column then no longer drops the whole group when the column takes
+part in an AND. COLc_CTRL still reads back INVERT as written.
 
 .. code-block:: text
 
@@ -304,7 +312,9 @@ Only word transfers are accepted. A NONSEQ or SEQ transfer with ``ahb_hsize``
 other than 3'b010 or with ``ahb_haddr[1:0]`` other than 0 gets the two-cycle
 ERROR response and has no effect. IDLE and BUSY transfers get OKAY with no
 effect. A word address that is not in the map reads 0 and ignores writes,
-with OKAY. Writes to read-only registers are ignored with OKAY.
+with OKAY. Writes to read-only registers are ignored with OKAY. In release
+1.2 they set no flag. In release 1.3 they set ERROR.RO_WRITE (section 6.3),
+so that software can find a write that went to the wrong register.
 
 Register map
 ------------
@@ -314,14 +324,14 @@ The registers are listed below. Offsets are byte addresses on
 stride of 0x20. Unused bits of RW registers read 0 and ignore writes.
 Release 1.1 added GROUP_RESULT and raised ID from 0x5046_5201 to
 0x5046_5202. Release 1.2 raises ID to 0x5046_5203 and takes its revision
-byte from tie cells of the layout (section 6.5). The other registers are
-those of release 1.1.
+byte from tie cells of the layout (section 6.5). Release 1.3 raises ID to
+0x5046_5204 and adds RO_WRITE to ERROR. The other registers are those of
+release 1.1.
 
 ==============  ==================  ======  ============  ======================
 Offset          Name                Access  Reset         Content
 ==============  ==================  ======  ============  ======================
-0x000           ID                  RO      0x5046_5203   Block and revision
-                                                          (release 1.2)
+0x000           ID                  RO      see 6.5       Block and revision
 0x004           CMD                 WO      (reads 0)     Commands
 0x008           STATUS              RO      see 6.3       Command and bank state
 0x00C           ERROR               RO      0x0000_0000   Sticky error flags
@@ -358,16 +368,26 @@ STATUS     4     CORE_RESET          The core reset is asserted
 ERROR      0     WRITE_WHILE_BUSY    A staging or CMD write came while BUSY = 1
 ERROR      1     COMMIT_REFUSED      A commit found its bank loaded
 ERROR      2     COMMIT_ABORTED      A commit was cut off by a reset
+ERROR      3     RO_WRITE            A write came to ID, STATUS, ERROR or
+                                     GROUP_RESULT (release 1.3, reads 0 in
+                                     release 1.2)
 ERROR      7:4   LAST_MISMATCH[3:0]  ``in{c}_last`` disagreed with the row count
                                      on column c
 =========  ====  ==================  ===========================================
 
-STATUS bits 1 to 4 and ERROR bits 1 to 7 are kept in the ``clk`` domain and
-are read through two-flop synchronizers, each bit an independent level. They
-reach the register port two to three ``hclk`` cycles after they change, and
-two bits that change in the same ``clk`` cycle can appear one read apart.
-STATUS reads 0x0000_0000 after both resets with the core out of reset.
-BUSY and WRITE_WHILE_BUSY are ``hclk`` registers.
+STATUS bits 1 to 4 and ERROR bits 1, 2 and 4 to 7 are kept in the ``clk``
+domain and are read through two-flop synchronizers, each bit an independent
+level. They reach the register port two to three ``hclk`` cycles after they
+change, and two bits that change in the same ``clk`` cycle can appear one
+read apart. STATUS reads 0x0000_0000 after both resets with the core out of
+reset. BUSY, WRITE_WHILE_BUSY and RO_WRITE are ``hclk`` registers and are
+read directly, with no synchronizer delay.
+
+RO_WRITE is set at the end of the data phase of a word write to ID, STATUS,
+ERROR or GROUP_RESULT, whether BUSY is 0 or 1. The write has no other effect
+and completes with OKAY. A write to an unmapped address, a transfer that
+gets the ERROR response and a read set no flag. RO_WRITE stays set until
+CLEAR_ERRORS or ``hresetn``, and ``rst_n`` does not affect it.
 
 The fields of the group and column registers are listed below.
 
@@ -383,7 +403,8 @@ COLc_CTRL       8      RANGE_EN    Enable the range test
 COLc_CTRL       9      EQ0_EN      Enable the test against EQ0
 COLc_CTRL       10     EQ1_EN      Enable the test against EQ1
 COLc_CTRL       11     DICT_EN     Enable the dictionary test
-COLc_CTRL       12     INVERT      Invert the column's predicate
+COLc_CTRL       12     INVERT      Invert the column's predicate (in
+                                   release 1.3 only with a test enabled)
 COLc_LO         31:0   LO          Lower bound, inclusive
 COLc_HI         31:0   HI          Upper bound, inclusive
 COLc_EQ0        31:0   EQ0         Equality value 0
@@ -441,14 +462,17 @@ below.
 ==============  =====  ==========  ============================================
 Register        Bits   Field       Meaning
 ==============  =====  ==========  ============================================
-ID              7:0    REVISION    Layout revision, 0x03 in release 1.2
+ID              7:0    REVISION    Layout revision, 0x03 in release 1.2,
+                                   0x04 in release 1.3
 ID              31:8   BLOCK       0x504652 in every release
 ==============  =====  ==========  ============================================
 
-Each bit of REVISION is driven by a tie cell of the layout, one cell per
-bit, rather than by logic. A later change made in the metal layers alone
-can therefore set another revision, and software should read REVISION to
-tell such layouts apart. BLOCK does not change.
+ID therefore reads 0x5046_5203 in release 1.2 and 0x5046_5204 in
+release 1.3. Each bit of REVISION is driven by a tie cell of the layout,
+one cell per bit, rather than by logic. A later change made in the metal
+layers alone can therefore set another revision, as release 1.3 does, and
+software should read REVISION to tell such layouts apart. BLOCK does not
+change.
 
 
 Configuration and commands
@@ -486,11 +510,11 @@ BUSY falls when the acknowledge has returned and been withdrawn, a few
 the effect of the command. A CMD write with both bits 0 has no effect and
 does not raise BUSY.
 
-CLEAR_ERRORS clears WRITE_WHILE_BUSY at the end of the CMD write's data
-phase, and the ``clk`` flags when the command reaches the core. When COMMIT
-and CLEAR_ERRORS are written together, the flags are cleared first, so a
-refusal of that commit is still flagged. A flag event in the same ``clk``
-cycle as the clear leaves the flag set.
+CLEAR_ERRORS clears WRITE_WHILE_BUSY and RO_WRITE at the end of the CMD
+write's data phase, and the ``clk`` flags when the command reaches the
+core. When COMMIT and CLEAR_ERRORS are written together, the flags are
+cleared first, so a refusal of that commit is still flagged. A flag event
+in the same ``clk`` cycle as the clear leaves the flag set.
 
 The core carries out a command only while both the core reset and its copy
 of ``hresetn`` are released. The cases where a command meets a reset are
@@ -559,7 +583,7 @@ ports work normally. While it is asserted:
   returns to 0 and the next group is group 0 (bank 0).
 * The dictionary beat counts restart at 0. The dictionary contents are kept.
 * The bitmap export is emptied.
-* ERROR bits 1 to 7 are cleared.
+* ERROR bits 1, 2 and 4 to 7 are cleared. RO_WRITE keeps its value.
 * STATUS.CORE_RESET reads 1.
 * GROUP_RESULT reads 0 in every read that can return CORE_RESET = 1, and
   the group numbers restart at 0.
@@ -585,16 +609,16 @@ Register port reset
 
 ``hresetn`` is used synchronously by every ``hclk`` register. While it is
 low, every ``hclk`` register returns to its reset value (the staging
-registers to 0, BUSY and WRITE_WHILE_BUSY to 0, GROUP_RESULT to 0),
-``ahb_hreadyout`` is 1 and ``ahb_hresp`` is OKAY, and transfers are
+registers to 0, BUSY, WRITE_WHILE_BUSY and RO_WRITE to 0, GROUP_RESULT to
+0), ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is OKAY, and transfers are
 ignored. A transfer in the first ``hclk`` cycle after ``hresetn`` rises is
 taken normally.
 
 The core finishes the groups it holds. The configuration banks, the LOADED
-bits, NEXT_BANK, ERROR bits 1 to 7 and the streams are not affected. The
-core keeps its count, and GROUP_RESULT reads the last completed group again
-within 8 ``hclk`` cycles after ``hresetn`` rises, or within 12 ``hclk``
-cycles of that group's last row-ID beat if that is later.
+bits, NEXT_BANK, ERROR bits 1, 2 and 4 to 7 and the streams are not
+affected. The core keeps its count, and GROUP_RESULT reads the last
+completed group again within 8 ``hclk`` cycles after ``hresetn`` rises, or
+within 12 ``hclk`` cycles of that group's last row-ID beat if that is later.
 
 Scan controls
 -------------
@@ -626,8 +650,12 @@ resource or reset is given below.
      - Ignored. WRITE_WHILE_BUSY is set.
    * - Read of any register while BUSY = 1
      - Normal read, no flag.
-   * - Write to ID, STATUS, ERROR, GROUP_RESULT or an unmapped address
+   * - Write to an unmapped address
      - Ignored with OKAY and no flag, also while BUSY = 1.
+   * - Write to ID, STATUS, ERROR or GROUP_RESULT
+     - Ignored with OKAY, also while BUSY = 1. Release 1.2 sets no flag. Release 1.3 sets RO_WRITE and never WRITE_WHILE_BUSY.
+   * - Set and clear of RO_WRITE in the same ``hclk`` cycle (release 1.3)
+     - RO_WRITE is cleared. The bus cannot bring both in one cycle, because each comes from the data phase of a write to its own address.
    * - Write followed at once by a read of the same register
      - The read returns the new value.
    * - Register write in the ``hclk`` cycle in which ``rst_n`` asserts

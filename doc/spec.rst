@@ -99,6 +99,14 @@ of release 1.0 by the unit ``pfr_group_result`` with its read at 0x01C,
 whose function is that of release 1.1, and by the revision wrapper
 ``pfr_revision``.
 
+Release 1.3 changes the function in three places and is made in the metal
+layers alone on the layouts of release 1.2, with the spare cells of section
+13 (section 14). It is not a new base. The layouts of release 1.2 must still
+be rebuilt bit for bit, so the RTL of release 1.2 stays as it is and the
+RTL of release 1.3 is kept beside it as patches, as that of release 1.1
+was. The ports, the interface timing, the budgets and the targets do not
+change.
+
 Units
 =====
 
@@ -451,7 +459,7 @@ bound is one ``clk`` period unless the table gives another.
        after three more cycles with the request and ``hreset_core_n`` high,
        because ``hresetn`` clears the staging registers before either falls
        in ``clk``.
-   * - LOADED0, LOADED1, NEXT_BANK, CORE_RESET, ERROR bits 1 to 7
+   * - LOADED0, LOADED1, NEXT_BANK, CORE_RESET, ERROR bits 1, 2 and 4 to 7
      - ``clk`` to ``hclk``
      - One ``pfr_sync`` each, independent levels
    * - ``rst_n``
@@ -1595,12 +1603,13 @@ timing, against 54.9 ps in release 1.0.
 Revision byte
 =============
 
-The ID register reads 0x5046_5203 from release 1.2 (Murchison-PFR Interface,
-section 6.5). Its upper 24 bits, 0x504652, are a constant of the register
-bank's read multiplexer. The revision byte ID[7:0] comes from the wrapper
-``pfr_revision`` (``u_regs.u_revision``), which sits beside the read
-multiplexer and holds one tie cell of the kit per bit and nothing else. The
-cells are listed below.
+The ID register reads 0x5046_5203 in release 1.2 and 0x5046_5204 in release
+1.3 (Murchison-PFR Interface, section 6.5). Its upper 24 bits, 0x504652,
+are a constant of the register bank's read multiplexer. The revision byte
+ID[7:0] comes from the wrapper ``pfr_revision`` (``u_regs.u_revision``),
+which sits beside the read multiplexer and holds one tie cell of the kit
+per bit and nothing else. The cells of release 1.2 are listed below, and
+those of release 1.3 in section 14.4.
 
 ==========================  =========================  ======  =====
 Instance                    Cell                       Bits    Value
@@ -1948,3 +1957,165 @@ different. Both checks run in ``make signoff``.
 The scan shift check covers the spare flops on every chain, and the SLVT
 share check (``make check-targets``) counts the spares with the rest of each
 level.
+
+
+Release 1.3
+===========
+
+Release 1.3 makes the three changes of function listed below. Each is small
+enough to be built from the spare cells of section 13 in the metal layers
+alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Change
+     - Level
+     - Reason
+   * - Invert without a test
+     - ``pfr_slice``
+     - A column with INVERT set and no test enabled failed every row, so
+       software that set INVERT on an unfiltered column dropped the whole
+       group under AND.
+   * - RO_WRITE, ERROR bit 3
+     - ``pfr_top``
+     - A write to a read-only register was ignored without a trace, so
+       software had no way to see a write that went to the wrong address.
+   * - Revision 0x04
+     - ``pfr_top``
+     - Software tells the layouts of release 1.3 from those of release 1.2
+       by the revision byte.
+
+Sources
+-------
+
+The patches of release 1.3 are kept in ``eco/``: ``rtl.patch`` for the RTL,
+``model.patch`` for the reference model and its tests and ``bench.patch``
+for the testbench. ``make eco-src`` copies the RTL, the testbench, the
+model, the constraints, the design files, the X-propagation benches and the
+vector file to ``build/eco/src``, applies the patches there and points the
+copied design files at the copy. The copy is remade when a source, a patch
+or the relocation script changes in content.
+
+``make synth-1.3`` synthesizes both patched levels with the settings of
+their release 1.2 synthesis into ``build/pfr_slice_1_3`` and
+``build/pfr_top_1_3``, the revision byte's tie cells kept as in section 12.
+These netlists are the function that the metal change must reach. Their
+figures against release 1.2 are listed below.
+
+=========  ======================  ======================  ===============
+Level      Cells 1.2 / 1.3         Area 1.2 / 1.3 (um2)    Registers
+=========  ======================  ======================  ===============
+Slice      24,948 / 25,455         6,280.5 / 6,269.3       8,217 / 8,217
+Top        14,846 / 14,904         8,080.8 / 8,081.9       4,925 / 4,926
+=========  ======================  ======================  ===============
+
+The slice's change is one four-input term ahead of the bank registers, and
+it adds no register. Its cell count still rises by 507, because synthesis
+maps the rest of the slice afresh and, for example, builds 1,024 gates that
+were ``OA22x2`` as ``OAI22x1`` with inverters, while the area falls by
+11 um\ :sup:`2`. The top adds the RO_WRITE flop and its decode.
+
+Invert without a test
+---------------------
+
+The predicate of release 1.3 applies INVERT only to a column with at least
+one test enabled (Murchison-PFR Interface, section 5).
+
+.. code-block:: text
+
+   pred = (range_ok & eq_ok & dict_ok) ^ (INVERT & (RANGE_EN | EQ0_EN | EQ1_EN | DICT_EN))
+
+The term is made where ``cfg_data`` enters the two configuration banks in
+``pfr_slice_config``, and not at the predicate. The INVERT bit of either bank
+loads INVERT AND (RANGE_EN OR EQ0_EN OR EQ1_EN OR DICT_EN) of the same
+configuration word, and every other bit loads as before. The metal change
+cuts the INVERT bit of ``cfg_data`` at the banks' load and inserts the term
+there, so the RTL, its synthesized netlist and the changed layout hold the
+same bank register contents, and the equivalence check pairs them register
+by register. The staging register COLc_CTRL and the top's configuration
+path do not change, so COLc_CTRL reads back INVERT as written.
+
+Read-only write flag
+--------------------
+
+RO_WRITE is one ``hclk`` register in ``pfr_ahb_regs``, read at ERROR bit 3
+through the register bank's read multiplexer with no synchronizer, like
+WRITE_WHILE_BUSY at bit 0. Its events are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Event
+     - RO_WRITE
+   * - Data phase of a word write to ID, STATUS, ERROR or GROUP_RESULT
+     - Set, whether BUSY is 0 or 1
+   * - CMD write with CLEAR_ERRORS that starts a command (BUSY = 0)
+     - Cleared at the end of the write's data phase, with WRITE_WHILE_BUSY
+   * - ``hresetn`` low at an ``hclk`` edge
+     - Cleared
+   * - ``rst_n``
+     - Kept
+   * - A set and a clear in the same ``hclk`` cycle
+     - Cleared
+
+The ERROR bits in the ``clk`` domain are therefore bits 1, 2 and 4 to 7.
+A set and a clear cannot meet on the bus, because each is decoded from the
+data phase of a write to its own address. The clear is still given
+priority, because the clear and ``hresetn`` then both force the flag low and
+share one gate of the metal change. The next state is (set OR RO_WRITE) AND
+NOT (clear OR reset).
+
+Revision
+--------
+
+The revision byte of release 1.3 is 0x04, so ID reads 0x5046_5204. The RTL
+swaps the kind of three tie cells of ``pfr_revision`` and keeps their
+instance names, which gives the cells below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 18 12
+
+   * - Instance
+     - Cell
+     - Bits
+     - Value
+   * - ``u_tie2``
+     - ``TIEHIx1_ASAP7_75t_R``
+     - 2
+     - 1
+   * - ``u_tie0``, ``u_tie1``, ``u_tie3`` to ``u_tie7``
+     - ``TIELOx1_ASAP7_75t_R``
+     - 0, 1, 3 to 7
+     - 0
+
+In the layout, the nets of bits 0 to 2 are joined to tie cells of the other
+polarity as section 12 describes.
+
+Verification
+------------
+
+The reference model of release 1.3 applies INVERT only with a test enabled,
+reads ID = 0x5046_5204 and gives RO_WRITE after a sequence of register
+writes. Its tests add a case for each change: an untested inverted column
+alone and under OR, each test alone with INVERT, the configuration word
+with INVERT on an untested column, RO_WRITE from each read-only register,
+no RO_WRITE from any other address, and RO_WRITE cleared by CLEAR_ERRORS
+only. ``make test-model-1.3`` runs them on the patched copy, and
+``make test-model`` still runs the model of release 1.2.
+
+The vector file of ``+test=vectors`` is the same in both releases. Each
+column that sets INVERT in it also enables a test, and it writes no
+read-only register, so the model of release 1.3 computes the same file,
+which its vector test confirms on the copy.
+
+The sign-off configurations of the release 1.3 function (``pfr_slice_1_3``,
+``pfr_top_1_3``) include each level's release 1.2 limits and read the
+patched design files, constraints and macro models. They name no layout
+files, so they serve the bench, coverage and mutant checks. ``make
+bench-1.3`` runs those checks for both levels, each into its own folder.
+``make ci`` runs ``test-model-1.3`` and ``bench-1.3`` with the checks of
+release 1.2.
