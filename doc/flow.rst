@@ -172,11 +172,11 @@ Placement         ``4_place.tcl``              ``4_place.odb``, ``4_place.def``,
                                                                                        setup guard
 Clock tree        ``5_cts.tcl``                ``5_cts.odb``                           as placement, and slice clock pins at
                                                                                        the top
-Global route      ``6_1_global_route.tcl``     ``6_1_global_route.odb``                as placement
+Global route      ``6_1_global_route.tcl``     ``6_1_global_route.odb``                as placement, and global-route overflow
 Detailed route    ``6_2_detail_route.tcl``     ``6_2_detail_route.odb``,               constraint matching, router violations,
                                                ``6_2_detail_route.spef``               setup guard
 ECO               ``6_3_eco.tcl``              ``6_3_eco.odb``                         constraint matching, port buffers,
-                                                                                       router violations
+                                                                                       router violations, global-route overflow
 Final             ``6_final.tcl``              ``6_final.odb``, ``.def``, ``.v``,      constraint matching, router violations,
                                                ``.sdc``, ``.spef``, ``.spares.rpt``    macros, supplies
 GDS               ``stream.py``                ``6_final.gds``                         none
@@ -194,6 +194,10 @@ Detailed routing judges the router's violations before extraction, because
 extraction refuses a layout with shorts, and its setup guard after it. The
 final stage writes its database, DEF, netlist and SDC before extraction,
 which drops the router's patches, and its parasitics last.
+Global routing routes only the nets around the cells that repair adds.
+Where such an incremental route leaves overflow, the stage routes every net
+again before its gates, because a complete route of the top had left none
+where the incremental one left a track short in a channel.
 
 Gates
 -----
@@ -229,6 +233,8 @@ Spare islands            ``4_1_spares.tcl``           an island holds other cell
                                                       the spare share lies outside ``spare_share``, or
                                                       a pattern of ``kept_tie_cells`` matches nothing
 Scan chains              ``4_2_scan.tcl``             a scan flop still feeds its own scan input
+Global-route overflow    ``gate_overflow``            the congestion report of the stage's last global
+                                                      route lists a gcell edge over its capacity
 Slice clock pins         ``5_cts.tcl``                a slice's clock pin is earlier than its aim by more
                                                       than ``block_clock_tolerance``
 Port buffers             ``6_3_eco.tcl``              a port meets logic with no buffer after repair
