@@ -6,7 +6,7 @@
 
 ECO_SRC     := $(BUILD)/eco/src
 ECO_LEVELS  := $(addsuffix _1_3,$(LEVELS))
-ECO_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch
+ECO_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch eco/xprop.patch
 ECO_COPIED  := $(wildcard rtl/*.sv rtl/macros/*.sv tb/*.sv model/*.py model/*.ini constraints/*.sdc \
                  designs/*.json tests/xprop/*.sv tests/xprop/*.py) tests/cases/vectors.hex
 
@@ -30,6 +30,10 @@ eco-src: $(ECO_SRC)/designs/pfr_top.json
 # Sources of one patched level for synthesis, macro models left out
 eco_rtl = $$($(PYTHON) -c 'import json, sys; print(*[f for f in json.load(open(sys.argv[1]))["files"] \
 	if "/macros/" not in f])' $(ECO_SRC)/designs/$(1).json)
+
+# Every source of one patched level, macro models included
+eco_files = $$($(PYTHON) -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' \
+	$(ECO_SRC)/designs/$(1).json)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -70,4 +74,46 @@ bench-1.3: eco-src
 	    --out $(BUILD)/signoff/$$level.bench || failed=1; \
 	done; exit $$failed
 
-.PHONY: eco-src synth-1.3 test-model-1.3 bench-1.3
+# ----------------------------------------------------------------------------
+# Project checks
+# ----------------------------------------------------------------------------
+# The project's RTL X-propagation and copy-stability checks, run on the
+# patched copy with its benches and with result folders of their own
+$(addprefix check-xprop-,$(ECO_LEVELS)): check-xprop-%: eco-src
+	@mkdir -p $(CHECK_DIR)/xprop_$*
+	@$(call run_check,x-propagation,$(CHECK_DIR)/xprop_$*/sim.log,\
+	  $(call simulate,$(*:_1_3=)_xprop_tb,$(call eco_files,$(*:_1_3=)) $(ECO_SRC)/$(NO_SPARES) \
+	  $(ECO_SRC)/tests/xprop/$(*:_1_3=)_xprop_tb.sv,$(SEQ_MODEL) $(TIE_MODEL),+level=$*,$(CHECK_DIR)/xprop_$*/sim.log))
+
+check-xprop-1.3: check-xprop-pfr_top_1_3 check-xprop-pfr_slice_1_3
+
+check-copy-1.3: eco-src
+	@mkdir -p $(CHECK_DIR)/copy_1_3
+	@failed=0; $(foreach run,$(COPY_RUNS),$(call copy_check,$(run),$(ECO_SRC),$(CHECK_DIR)/copy_1_3,pfr_top_1_3)) \
+	  exit $$failed
+
+# Bad cases on copies of the patched RTL. RO_WRITE without its hresetn reset
+# must show as unknown in ERROR, and the hold register fault of the 1.2 case
+# must still be caught.
+XPROP_BAD_1_3_DIR := $(CHECK_DIR)/xprop_bad_1_3
+XPROP_PATCH_1_3   := tests/cases/xprop_bad/ro_write_no_reset.patch
+
+check-xprop-1.3-bad: eco-src
+	@rm -rf $(XPROP_BAD_1_3_DIR)
+	@mkdir -p $(XPROP_BAD_1_3_DIR)
+	@cp -r $(ECO_SRC)/rtl $(XPROP_BAD_1_3_DIR)/rtl
+	@patch -s -p1 -d $(XPROP_BAD_1_3_DIR) < $(XPROP_PATCH_1_3)
+	@status=0; timeout $(CHECK_TIMEOUT) \
+	  $(call simulate,pfr_top_xprop_tb,$(addprefix $(XPROP_BAD_1_3_DIR)/,$(RTL.pfr_top)) $(ECO_SRC)/$(NO_SPARES) \
+	  $(ECO_SRC)/tests/xprop/pfr_top_xprop_tb.sv,$(SEQ_MODEL) $(TIE_MODEL),+level=pfr_top_1_3.bad,\
+	  $(XPROP_BAD_1_3_DIR)/sim.log) || status=$$?; \
+	grep -Eo "x-propagation pfr_top_1_3.bad: FAIL.*" $(XPROP_BAD_1_3_DIR)/sim.log || true; \
+	if [ $$status -ne 0 ] && grep -q "x-propagation pfr_top_1_3.bad: FAIL, ERROR has unknown bits" $(XPROP_BAD_1_3_DIR)/sim.log; \
+	then echo "check-xprop-1.3-bad: PASS, the missing RO_WRITE reset was detected"; \
+	else echo "check-xprop-1.3-bad: FAIL, the missing RO_WRITE reset was not detected (exit $$status)"; exit 1; fi
+
+check-copy-1.3-bad: eco-src
+	$(call copy_bad_case,$(ECO_SRC),$(CHECK_DIR)/copy_bad_1_3)
+
+.PHONY: eco-src synth-1.3 test-model-1.3 bench-1.3 check-xprop-1.3 check-copy-1.3 check-xprop-1.3-bad \
+        check-copy-1.3-bad $(addprefix check-xprop-,$(ECO_LEVELS))

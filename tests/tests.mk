@@ -167,19 +167,22 @@ COPY_BAD_DIR := $(CHECK_DIR)/copy_bad
 COPY_PATCH   := tests/cases/copy_bad/hold_on_done.patch
 COPY_MODELS  := $(SEQ_MODEL) $(TIE_MODEL)
 
-# $(call copy_run,RTL_FOLDER,RUN,LOG), RUN as TEST,THEN,SEED
-copy_run = $(call simulate,pfr_tb,$(patsubst rtl/%,$(1)/%,$(RTL.pfr_top)) tb/pfr_tb.sv tb/pfr_copy_monitor.sv,\
+# $(call copy_run,RTL_FOLDER,RUN,LOG[,BENCH_FOLDER]), RUN as TEST,THEN,SEED
+copy_run = $(call simulate,pfr_tb,$(patsubst rtl/%,$(1)/%,$(RTL.pfr_top)) \
+	$(or $(4),tb)/pfr_tb.sv $(or $(4),tb)/pfr_copy_monitor.sv,\
 	$(COPY_MODELS),+test=$(word 1,$(subst $(comma), ,$(2))) +then=$(word 2,$(subst $(comma), ,$(2))) \
 	+seed=$(word 3,$(subst $(comma), ,$(2))) +period_ns=0.909,$(3))
 
-# $(call copy_check,RUN), one run's result line; sets failed on a miss
+# One run's result line, which sets failed on a miss. SOURCES holds rtl/ and
+# tb/, the project's own when left empty, and LEVEL names the result.
+# $(call copy_check,RUN[,SOURCES,LOG_FOLDER,LEVEL])
 define copy_check
-	log=$(CHECK_DIR)/copy/$(1).log; status=0; \
-	timeout $(CHECK_TIMEOUT)0 $(call copy_run,rtl,$(1),$$log) || status=$$?; \
+	log=$(or $(3),$(CHECK_DIR)/copy)/$(1).log; status=0; \
+	timeout $(CHECK_TIMEOUT)0 $(call copy_run,$(if $(2),$(2)/)rtl,$(1),$$log,$(if $(2),$(2)/)tb) || status=$$?; \
 	line=$$(grep -Eo "copy-stability pfr_top: (PASS|FAIL).*" $$log | tail -1 || true); \
 	grep -q "^BENCH PASS" $$log || line="copy-stability pfr_top: FAIL, bench run $(1) did not pass (exit $$status)"; \
 	[ -n "$$line" ] || line="copy-stability pfr_top: FAIL, no result (exit $$status), see $$log"; \
-	echo "$(1): $$line"; case "$$line" in *": PASS"*) ;; *) failed=1 ;; esac;
+	echo "$(1): $${line/pfr_top:/$(or $(4),pfr_top):}"; case "$$line" in *": PASS"*) ;; *) failed=1 ;; esac;
 endef
 
 check-copy:
@@ -188,17 +191,22 @@ check-copy:
 
 # A copy of the RTL has the hold register load at every completion. The
 # target passes only when the check reports copies too soon.
+# $(call copy_bad_case,SOURCES,FOLDER), SOURCES as for copy_check
+define copy_bad_case
+	@rm -rf $(2)
+	@mkdir -p $(2)
+	@cp -r $(if $(1),$(1)/)rtl $(2)/rtl
+	@patch -s -p1 -d $(2) < $(COPY_PATCH)
+	@status=0; timeout $(CHECK_TIMEOUT)0 $(call copy_run,$(2)/rtl,dict$(comma)group_result$(comma)8,\
+	  $(2)/sim.log,$(if $(1),$(1)/)tb) || status=$$?; \
+	grep -Eo "copy-stability pfr_top: (PASS|FAIL).*" $(2)/sim.log || true; \
+	if grep -q "copy-stability pfr_top: FAIL, [1-9]" $(2)/sim.log; \
+	then echo "$@: PASS, the early copies were caught"; \
+	else echo "$@: FAIL, the early copies were not caught (exit $$status)"; exit 1; fi
+endef
+
 check-copy-bad:
-	@rm -rf $(COPY_BAD_DIR)
-	@mkdir -p $(COPY_BAD_DIR)
-	@cp -r rtl $(COPY_BAD_DIR)/rtl
-	@patch -s -p1 -d $(COPY_BAD_DIR) < $(COPY_PATCH)
-	@status=0; timeout $(CHECK_TIMEOUT)0 $(call copy_run,$(COPY_BAD_DIR)/rtl,dict$(comma)group_result$(comma)8,\
-	  $(COPY_BAD_DIR)/sim.log) || status=$$?; \
-	grep -Eo "copy-stability pfr_top: (PASS|FAIL).*" $(COPY_BAD_DIR)/sim.log || true; \
-	if grep -q "copy-stability pfr_top: FAIL, [1-9]" $(COPY_BAD_DIR)/sim.log; \
-	then echo "check-copy-bad: PASS, the early copies were caught"; \
-	else echo "check-copy-bad: FAIL, the early copies were not caught (exit $$status)"; exit 1; fi
+	$(call copy_bad_case,,$(COPY_BAD_DIR))
 
 # ----------------------------------------------------------------------------
 # Entry points
