@@ -2095,6 +2095,94 @@ instance names, which gives the cells below.
 In the layout, the nets of bits 0 to 2 are joined to tie cells of the other
 polarity as section 12 describes.
 
+Gates of the metal change
+-------------------------
+
+Each change is built in the routed layouts of release 1.2 from spare cells
+of section 13 and nets that release 1.2 already holds. No cell is added,
+removed, resized or moved. A spare's inputs leave its island's tie nets
+only where the gate needs a signal, and every new net is named
+``metal13_*``. The change scripts (``flow/metal/LEVEL.change.tcl``) find the
+cells and nets by name and stop when one is missing.
+
+The slice's term uses island ``spare_12``, about 9 um from the bank
+registers. Its gates are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - Spare
+     - Function
+     - Inputs
+   * - ``spare_12_oa332_0``
+     - RANGE_EN | EQ0_EN | EQ1_EN, its B and C inputs tied high
+     - ``cfg_data[149]`` to ``[151]``, each one buffer behind its port
+   * - ``spare_12_ao32_0``
+     - INVERT & (that OR | DICT_EN)
+     - the OR above, and ``cfg_data[153]`` and ``[152]`` at the banks' D
+       pins
+
+The D pins of both banks' INVERT registers (``u_config.g_bank[*].word[153]``)
+leave the ``cfg_data[153]`` net for the output of ``spare_12_ao32_0``. The
+port nets keep their single loads, so the slice's pin loads do not change.
+
+``RO_WRITE`` needs nine gates, more than one island holds of the right kinds,
+so it uses island ``spare_00`` beside the register bank, whose flops are on
+``hclk``, and one NAND2 of island ``spare_33`` beside the driver of
+``ahb_hrdata[3]``. Synthesis left no net that decodes a read-only word or
+the clear, so both are built from the address decodes that the read
+multiplexer uses. The gates are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - Spare
+     - Function
+     - Release 1.2 nets used
+   * - ``spare_00_flop_0``
+     - the flag, D from the next state below, scan input and enable as
+       before
+     - ``hclk`` leaf, scan chain 8
+   * - ``spare_00_inv_0``
+     - flag = NOT QN
+     - none
+   * - ``spare_00_nand2_0``
+     - not word 1
+     - address bits 0 and 1
+   * - ``spare_00_ao32_0``
+     - read-only hit (words 0, 2, 3 and 7)
+     - the read multiplexer's decodes of ``data_addr[9:2]``, address bits
+       0 and 1
+   * - ``spare_00_aoi22_0``
+     - keep = NOT (clear OR NOT ``hresetn``)
+     - ``start_cmd``, ``ahb_hwdata[1]``, the inverted ``hresetn``
+   * - ``spare_00_oa222_0``
+     - next = (write OR flag) AND (hit OR flag) AND keep
+     - ``data_valid & data_write``
+   * - ``spare_00_nor2_0``
+     - ERROR read
+     - the read data phase, the decode of word 3
+   * - ``spare_00_nand2_1``
+     - NOT (ERROR read AND flag)
+     - none
+   * - ``spare_33_nand2_0``
+     - read bit 3 = old bit 3 OR (ERROR read AND flag)
+     - the inverted bit 3 of the 1.2 multiplexer; its output takes over the
+       load of the old bit 3
+
+The revision byte changes by moving loads alone. The loads of bits 0 and 1
+move to the nets of the revision's TIELO cells ``u_tie2`` and ``u_tie4``,
+and the loads of bit 2 to the net of the TIEHI cell ``u_tie0``, each less
+than 3.2 um away. ``u_tie1`` is then left without a load.
+
+Under the placement estimate at the flow's corners, the new endpoints meet
+setup at SS and hold at FF with these cells alone: the slice's INVERT
+registers +31.2 ps and +45.7 ps, the flag's D +599.8 ps and +51.8 ps, and
+``ahb_hrdata[3]`` +305.4 ps and +191.9 ps. The figures after routing are
+those of the metal-only stage.
+
 Verification
 ------------
 
