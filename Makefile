@@ -69,6 +69,7 @@ include tools/sim.mk
 include tests/tests.mk
 include tests/resets.mk
 include flow/islands.mk
+include flow/metal/metal.mk
 include eco/eco.mk
 
 # ----------------------------------------------------------------------------

@@ -1999,8 +1999,8 @@ copied design files at the copy. The copy is remade when a source, a patch
 or the relocation script changes in content.
 
 ``make synth-1.3`` synthesizes both patched levels with the settings of
-their release 1.2 synthesis into ``build/pfr_slice_1_3`` and
-``build/pfr_top_1_3``, the revision byte's tie cells kept as in section 12.
+their release 1.2 synthesis into ``build/pfr_slice_1_3/synth`` and
+``build/pfr_top_1_3/synth``, the revision byte's tie cells kept as in section 12.
 These netlists are the function that the metal change must reach. Their
 figures against release 1.2 are listed below.
 

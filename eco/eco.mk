@@ -38,25 +38,26 @@ eco_files = $$($(PYTHON) -c 'import json, sys; print(*json.load(open(sys.argv[1]
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-# Each level of release 1.3 with the settings of its 1.2 synthesis
+# Each level of release 1.3 with the settings of its 1.2 synthesis, in a
+# folder of its own beside the level's metal-only layout
 define eco_synth_rules
-$(BUILD)/$(1)_1_3/1_synth.sum: $(BUILD)/eco/src.sum $(ECO_SRC)/designs/pfr_top.json tools/synth.tcl FORCE
+$(BUILD)/$(1)_1_3/synth/1_synth.sum: $(BUILD)/eco/src.sum $(ECO_SRC)/designs/pfr_top.json tools/synth.tcl FORCE
 	$$(call content_stamp,$$(call SYNTH_SETTINGS,$(1)))
 
-$(BUILD)/$(1)_1_3/1_synth.sdc: $(BUILD)/$(1)_1_3/1_synth.sum
+$(BUILD)/$(1)_1_3/synth/1_synth.sdc: $(BUILD)/$(1)_1_3/synth/1_synth.sum
 	rm -rf $$(@D)/stages
 	$$(call synthesize_into,$(1),$$(@D),$$(call eco_rtl,$(1)),$(ECO_SRC)/constraints/$(1).func.sdc,\
 	  $$(BLACKBOXES.$(1)),$$(RESETS.$(1)),$$(MACRO_LIBS.$(1)),$$(KEEP_CELLS.$(1)))
 	{ echo 'set ::pfr_mode func'; echo 'set ::pfr_scan_free 1'; cat $(ECO_SRC)/constraints/$(1).sdc; } > $$@
 	@grep -h "^cells\|^worst slack" $$(@D)/synth_results.txt | sed 's/^/$(1) 1.3: /'
 
-$(BUILD)/$(1)_1_3/1_synth.v: $(BUILD)/$(1)_1_3/1_synth.sdc ;
+$(BUILD)/$(1)_1_3/synth/1_synth.v: $(BUILD)/$(1)_1_3/synth/1_synth.sdc ;
 
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call eco_synth_rules,$(level))))
 
-synth-1.3: $(foreach level,$(ECO_LEVELS),$(BUILD)/$(level)/1_synth.v)
+synth-1.3: $(foreach level,$(ECO_LEVELS),$(BUILD)/$(level)/synth/1_synth.v)
 
 # ----------------------------------------------------------------------------
 # Model
