@@ -805,3 +805,182 @@ the same form as above.
      - The reset-length runs at power-up (``make check-resets``), which
        fail on any unknown value at an output, in a read or in a decision
        of the request path.
+
+
+Findings of the release 1.3 review
+==================================
+
+Release 1.3 makes three changes in metal alone on the layouts of release
+1.2 (Murchison-PFR Specification, section 14). Its plan was reviewed
+together with the first run of release 1.2, and findings 26 to 31 of that
+review concern release 1.3. They are listed below as findings 48 to 53.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 48
+     - The INVERT change sits at different register boundaries in RTL and
+       metal. With INVERT = 1, no test enabled and a commit, a metal fix
+       where ``cfg_data`` enters the banks loads 0 into the bank's INVERT
+       bit, while an RTL edit at the predicate loads 1, so the equivalence
+       and RTL checks of the 1.3 slice fail.
+     - serious
+     - The 1.3 RTL masks INVERT where ``cfg_data`` enters the banks, with
+       the enables of the same configuration word, as the metal change
+       does.
+     - The bench's INVERT cases in ``+test=select`` and the registers'
+       readback. The equivalence and RTL checks of sign-off on the changed
+       slice, which need the metal-only stage and have not run.
+   * - 49
+     - An incremental route on a routed database also moves neighbouring
+       wires and clock trunks, so a slice fix routed on M2 and M3 changes
+       M4 and M5 wires that the configuration lists as unchanged.
+     - minor
+     - The touched nets are routed in a session from the DEF in which every
+       other net is held as special wiring, and their wires are joined
+       back. The goal ``nets_rerouted`` is the change's own net count.
+     - The frozen check and goals of sign-off at both changed levels, which
+       need the metal-only stage and have not run.
+   * - 50
+     - The layer RC correlation narrowed to the touched nets replaces the
+       worst 1,000 endpoints of the requirement with a few dozen nets.
+     - minor
+     - The standing measure on each level's final 1.3 netlist, with the
+       touched nets listed beside it.
+     - ``make rc-correlation`` on both changed levels, not yet run.
+   * - 51
+     - RO_WRITE contradicted the ERROR text. The interface held ERROR bits
+       1 to 7 in ``clk``, cleared by ``rst_n`` and read two to three
+       ``hclk`` cycles late, and said that a write to a read-only register
+       sets no flag, so a bench written from it expects the wrong outcome
+       of each.
+     - minor
+     - RO_WRITE is an ``hclk`` flag read directly and kept through
+       ``rst_n``. The Murchison-PFR Interface names ERROR bits 1, 2 and 4
+       to 7 as the ``clk`` bits and states that release 1.3 sets RO_WRITE
+       on such a write.
+     - The bench's RO_WRITE cases in ``+test=registers``,
+       ``+test=core_reset`` and ``+test=fabric_reset``, and the
+       X-propagation check of the 1.3 RTL across ``rst_n`` and ``hresetn``
+       alone (``make check-xprop-1.3``).
+   * - 52
+     - RO_WRITE needs more gates than one island holds: a read select for
+       ERROR, a decode of four addresses and the clear and reset terms
+       take about 13 to 20 gates against 15 in one island.
+     - minor
+     - The gates of each change and the 1.2 nets that they use are listed
+       in the Murchison-PFR Specification, section 14, before the stage.
+       RO_WRITE uses eight spares of the register bank's island and one
+       NAND2 of the island beside the driver of ``ahb_hrdata[3]``.
+     - The change scripts in ``flow/metal/``. The island check with the
+       list of used spares, which needs the metal-only stage and has not
+       run.
+   * - 53
+     - A used spare is paired by name with an unused one. If the
+       resynthesized 1.3 netlist still holds every spare as unused, the
+       equivalence check pairs the RO_WRITE flop of the layout with the
+       reference's tied-low spare of the same name, and their next states
+       differ.
+     - serious
+     - The 1.3 reference holds only the spares that the change leaves
+       unused, so the used flop is paired with ``ro_write`` by its
+       function.
+     - The equivalence check of sign-off at both changed levels, not yet
+       run.
+
+The change was then reviewed independently once more, by one reviewer who
+had no part in it, against the interface, the patches, the change scripts
+and their gate lists. The review worked the interface's outcomes through
+the RTL and the gates, proved the slice's term over all 32 input
+combinations and the flag's next state over its 18 cone inputs against the
+RTL, and compared every bit of ``ahb_hrdata`` with release 1.2 over 131,072
+random patterns. It found no error of function. Its findings are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 54
+     - The sign-off configurations of the 1.3 function name no layout and
+       no frozen start, so a change that moved, resized or added a cell
+       would pass every check that they run.
+     - serious
+     - Each configuration names its changed layout and a frozen start at
+       the level's routed 1.2 layout, with ``cells_added``,
+       ``cells_removed``, ``cells_resized`` and ``cells_moved`` at 0.
+     - The whole sign-off run of both changed levels, which needs the
+       metal-only stage and has not run.
+   * - 55
+     - The equivalence reference of the changed levels is missing:
+       ``make synth-1.3`` writes no spare islands, and the islands added
+       as in release 1.2 would hold a tied-low ``spare_00_flop_0`` beside
+       ``ro_write``.
+     - serious
+     - As finding 53: the reference holds the spare islands without the
+       spares that the change uses.
+     - The equivalence and RTL checks of sign-off on both changed levels,
+       not yet run.
+   * - 56
+     - No metal-only stage, no routed timing and no 1.3 slice views exist.
+       Under the placement estimate, the OR of the slice's term loads the
+       hold buffers of ``cfg_data[149]`` and ``[151]``, which takes those
+       bank bits from about 140 ps of setup to 37 to 46 ps.
+     - serious
+     - The metal-only stage of each level, the slice's new timing views
+       and the top judged on them.
+     - The slack and electrical checks of sign-off on both changed levels,
+       not yet run.
+   * - 57
+     - The change scripts find the 1.2 nets by their synthesized names and
+       only check that they exist, so a rebuild that kept a name on
+       another function would be joined unseen.
+     - serious
+     - The scripts are committed with the stage, and the equivalence check
+       of each changed level against the 1.3 RTL follows every change.
+     - The equivalence check of sign-off on both changed levels, not yet
+       run.
+   * - 58
+     - A CLEAR_ERRORS written while BUSY = 1 is refused and must not clear
+       RO_WRITE, but an RTL that cleared on any CMD write passed all
+       twelve bench runs.
+     - minor
+     - A bench case sets RO_WRITE, starts a command and writes
+       CLEAR_ERRORS again while BUSY = 1.
+     - ``+test=registers`` on the 1.3 RTL.
+   * - 59
+     - INVERT with EQ1_EN alone or DICT_EN alone was covered only by random
+       configurations. An RTL that left EQ1_EN out of the term failed one
+       run of twelve.
+     - minor
+     - Fixed columns with INVERT and EQ1_EN alone and with INVERT and
+       DICT_EN alone, in both banks.
+     - ``+test=select`` on the 1.3 RTL.
+   * - 60
+     - The used spare flop becomes a register of the function, but scan and
+       X-propagation still treat it as a spare, and the new inverter on its
+       QN loads the chain 8 shift path.
+     - minor
+     - Scan shift through every chain and X-propagation with ERROR at its
+       reset value on both changed netlists, with the used spares listed.
+     - The scan shift and X-propagation checks of the changed netlists,
+       not yet run.
+   * - 61
+     - ``metal13_ro_read_n`` runs about 77 um from a NAND2x1 to the island
+       beside ``ahb_hrdata[3]``.
+     - minor
+     - The routed figures decide. A spare buffer of an island on the way
+       splits the wire if its slew or delay misses.
+     - The electrical and slack checks of sign-off on the changed top, not
+       yet run.

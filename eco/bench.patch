@@ -1,5 +1,5 @@
 diff --git a/tb/pfr_tb.sv b/tb/pfr_tb.sv
-index d940b39..88e680c 100644
+index d940b39..5e3ec98 100644
 --- a/tb/pfr_tb.sv
 +++ b/tb/pfr_tb.sv
 @@ -46,7 +46,7 @@ module pfr_tb;
@@ -58,21 +58,25 @@ index d940b39..88e680c 100644
    endtask
  
    // ==========================================================================
-@@ -2062,6 +2068,48 @@ module pfr_tb;
+@@ -2062,6 +2068,65 @@ module pfr_tb;
    // Selectivity
    // ==========================================================================
  
-+  // INVERT set on every column of four groups, on both banks in turn. A
-+  // column with no test passes every row, and one test enabled (column 0 in
-+  // the second group, column 2 in the third) is still inverted. Each bank
-+  // also sees a column go from a test to none and back.
++  // INVERT set on every column of six groups, on both banks in turn. A
++  // column with no test passes every row, and a column with one test enabled
++  // is still inverted: the range on column 0 in the second group, EQ0 on
++  // column 2 in the third, and EQ1 and the dictionary on columns 1 and 2 in
++  // the last two, swapped between them. Each bank also sees a column go
++  // between a test and none.
 +  task automatic invert_cases();
 +    int widths [COLUMNS];
 +    int rows;
 +    int g;
++    int eq1_column;
++    int dict_column;
 +
 +    widths = '{32, 5, 17, 1};
-+    for (int i = 0; i < 4; i++) begin
++    for (int i = 0; i < 6; i++) begin
 +      rows = 301 + 34 * i;
 +      g = new_group(rows);
 +      random_group(g, widths, 1'b0);
@@ -91,15 +95,28 @@ index d940b39..88e680c 100644
 +      end
 +      if (i == 2)
 +        group_cfg[g].column[2].eq0_en = 1'b1;
++      eq1_column  = (i == 4) ? 1 : 2;
++      dict_column = (i == 4) ? 2 : 1;
++      if (i >= 4) begin
++        group_cfg[g].column[eq1_column].eq1_en   = 1'b1;
++        group_cfg[g].column[dict_column].dict_en = 1'b1;
++      end
 +      random_codes(g);
 +      if (i == 1)
 +        fill_codes(g, 0, CODES_UNIFORM);
 +      if (i == 2)
 +        fill_codes(g, 2, CODES_EQUAL);
++
++      // the dictionary beats go to the bank of this group, ahead of its codes
++      if (i >= 4) begin
++        fill_codes(g, eq1_column, CODES_EQUAL);
++        fill_codes(g, dict_column, CODES_DICT);
++        preload_all(8, 50);
++      end
 +      plan(g);
 +
 +      // the plan itself must show both outcomes
-+      if ((i == 1 || i == 2) ? (plan_selected[g] == 0 || plan_selected[g] == rows) : (plan_selected[g] != rows))
++      if ((i == 0 || i == 3) ? (plan_selected[g] != rows) : (plan_selected[g] == 0 || plan_selected[g] == rows))
 +        fail($sformatf("bench plan selects %0d of %0d rows in inverted group %0d", plan_selected[g], rows, i));
 +    end
 +  endtask
@@ -107,7 +124,7 @@ index d940b39..88e680c 100644
    task automatic test_select();
      int widths [COLUMNS];
      int lengths [8];
-@@ -2128,6 +2176,8 @@ module pfr_tb;
+@@ -2128,6 +2193,8 @@ module pfr_tb;
      random_codes(g);
      plan(g);
  
@@ -116,7 +133,7 @@ index d940b39..88e680c 100644
      // equality tests decide most rows, once in each bank
      widths = '{32, 6, 13, 24};
      for (int i = 0; i < 2; i++) begin
-@@ -2538,6 +2588,10 @@ module pfr_tb;
+@@ -2538,6 +2605,10 @@ module pfr_tb;
      settle();
      reg_check(ADDR_ERROR, ERROR_REFUSED, "ERROR after a commit to a loaded bank");
  
@@ -127,7 +144,7 @@ index d940b39..88e680c 100644
      // a register write in the cycle that rst_n asserts still lands
      ahb_acquire();
      op_write(ADDR_RID_BASE, 32'hC0DE_0001);
-@@ -2562,7 +2616,7 @@ module pfr_tb;
+@@ -2562,7 +2633,7 @@ module pfr_tb;
      settle();
      reg_check(ADDR_RID_BASE, 32'hC0DE_0001, "write as rst_n asserts");
      reg_check(ADDR_STATUS, STATUS_CORE, "STATUS in core reset");
@@ -136,7 +153,7 @@ index d940b39..88e680c 100644
  
      // a commit held across the reset is aborted
      stage_group(epoch_first);
-@@ -2573,7 +2627,7 @@ module pfr_tb;
+@@ -2573,7 +2644,7 @@ module pfr_tb;
      release_core_reset();
      wait_not_busy();
      settle();
@@ -145,7 +162,7 @@ index d940b39..88e680c 100644
      reg_check(ADDR_STATUS, '0, "STATUS after core reset");
      check_staged(epoch_first, "staging registers across core reset");
      command(CMD_CLEAR);
-@@ -2672,7 +2726,7 @@ module pfr_tb;
+@@ -2672,7 +2743,7 @@ module pfr_tb;
      wait_committed(1);
      stop_agent();
  
@@ -154,7 +171,7 @@ index d940b39..88e680c 100644
      ahb_acquire();
      op_write(ADDR_CMD, CMD_CLEAR);
      op_write(ADDR_ROWS, 32'h0000_0123);
-@@ -2680,13 +2734,14 @@ module pfr_tb;
+@@ -2680,13 +2751,14 @@ module pfr_tb;
      expect_okay("write while busy");
      ahb_release();
      wait_not_busy();
@@ -171,7 +188,7 @@ index d940b39..88e680c 100644
      stage_group(2);
      ahb_acquire();
      op_write(ADDR_CMD, CMD_COMMIT);
-@@ -2701,10 +2756,13 @@ module pfr_tb;
+@@ -2701,10 +2773,13 @@ module pfr_tb;
      // write and read in the first hclk cycle after hresetn rises
      op_write(ADDR_RID_BASE, 32'h5EED_0002);
      op_read(ADDR_RID_BASE);
@@ -185,7 +202,7 @@ index d940b39..88e680c 100644
      ahb_release();
  
      // the core either carried out the commit or dropped it with a flag, never both
-@@ -2810,6 +2868,38 @@ module pfr_tb;
+@@ -2810,6 +2885,38 @@ module pfr_tb;
      endcase
    endfunction
  
@@ -224,7 +241,7 @@ index d940b39..88e680c 100644
    task automatic test_registers();
      logic [11:0] rw [23];
      logic [11:0] unmapped [12];
-@@ -2820,6 +2910,10 @@ module pfr_tb;
+@@ -2820,6 +2927,10 @@ module pfr_tb;
  
      check_reset_values("reset value");
  
@@ -235,7 +252,7 @@ index d940b39..88e680c 100644
      n = 0;
      rw[n++] = ADDR_ROWS;
      rw[n++] = ADDR_RID_BASE;
-@@ -2848,10 +2942,10 @@ module pfr_tb;
+@@ -2848,10 +2959,10 @@ module pfr_tb;
      // read-only, write-only and unmapped addresses
      unmapped = '{12'h024, 12'h020, 12'h0FC, 12'h114, 12'h118, 12'h11C, 12'h134, 12'h17C, 12'h180,
                   12'h200, 12'h800, 12'hFFC};
@@ -250,7 +267,7 @@ index d940b39..88e680c 100644
      for (int i = 0; i < 12; i++) begin
        reg_write(unmapped[i], 32'hFFFF_FFFF);
        reg_check(unmapped[i], '0, "unmapped address");
-@@ -2874,13 +2968,18 @@ module pfr_tb;
+@@ -2874,13 +2985,18 @@ module pfr_tb;
      op_raw(1'b1, HTRANS_NONSEQ, 1'b1, 3'd3, ADDR_ROWS, 32'h0000_6666);
      op_raw(1'b1, HTRANS_NONSEQ, 1'b0, 3'd0, ADDR_ID, 32'h0);
      op_raw(1'b1, HTRANS_SEQ,    1'b1, 3'd1, ADDR_CMD, CMD_COMMIT);
@@ -272,7 +289,7 @@ index d940b39..88e680c 100644
      ahb_release();
  
      // IDLE, BUSY and unselected transfers change nothing
-@@ -2889,11 +2988,17 @@ module pfr_tb;
+@@ -2889,11 +3005,17 @@ module pfr_tb;
      op_raw(1'b1, HTRANS_BUSY, 1'b1, 3'd2, ADDR_ROWS, 32'h0000_8888);
      op_raw(1'b0, HTRANS_NONSEQ, 1'b1, 3'd2, ADDR_ROWS, 32'h0000_9999);
      op_raw(1'b0, HTRANS_NONSEQ, 1'b1, 3'd2, ADDR_CMD, CMD_COMMIT);
@@ -292,7 +309,7 @@ index d940b39..88e680c 100644
      ahb_release();
  
      // back to back: a read sees the write just before it
-@@ -2943,7 +3048,8 @@ module pfr_tb;
+@@ -2943,7 +3065,8 @@ module pfr_tb;
      ahb_release();
      wait_not_busy();
  
@@ -302,7 +319,7 @@ index d940b39..88e680c 100644
      ahb_acquire();
      op_write(ADDR_CMD, 32'hFFFF_FFFC);
      op_read(ADDR_STATUS);
-@@ -2960,10 +3066,51 @@ module pfr_tb;
+@@ -2960,11 +3083,71 @@ module pfr_tb;
        fail("CMD without COMMIT or CLEAR_ERRORS raised BUSY");
      if (ahb_rdata[7][0] !== 1'b1)
        fail("STATUS.BUSY low two cycles after a CMD write");
@@ -340,6 +357,25 @@ index d940b39..88e680c 100644
 +      fail($sformatf("ERROR reads %h right after a staging write while busy", ahb_rdata[4]));
      ahb_release();
      wait_not_busy();
+ 
++    // CLEAR_ERRORS while BUSY = 1 is refused like any CMD write, so it sets
++    // WRITE_WHILE_BUSY and leaves RO_WRITE set by the read-only write ahead
++    ahb_acquire();
++    op_write(ADDR_CMD, CMD_CLEAR);
++    op_write(ADDR_RESULT, 32'h0);
++    op_write(ADDR_CMD, CMD_CLEAR);
++    op_read(ADDR_STATUS);
++    op_read(ADDR_ERROR);
++    ahb_execute(1'b0);
++    expect_okay("CLEAR_ERRORS while busy");
++    if (ahb_rdata.size() > 4 && ahb_rdata[3][0] !== 1'b1)
++      fail("STATUS.BUSY low after CLEAR_ERRORS behind a running CLEAR_ERRORS");
++    if (ahb_rdata.size() > 4 && ahb_rdata[4] !== (ERROR_BUSY | ERROR_RO_WRITE))
++      fail($sformatf("ERROR reads %h right after CLEAR_ERRORS while busy", ahb_rdata[4]));
++    ahb_release();
++    wait_not_busy();
++    settle();
++    reg_check(ADDR_ERROR, ERROR_BUSY | ERROR_RO_WRITE, "ERROR after CLEAR_ERRORS while busy");
 +    ahb_acquire();
 +    op_write(ADDR_CMD, CMD_CLEAR);
 +    op_write(ADDR_STATUS, 32'h0);
@@ -353,10 +389,11 @@ index d940b39..88e680c 100644
 +    settle();
 +    reg_check(ADDR_ERROR, ERROR_RO_WRITE, "ERROR after a read-only write behind CLEAR_ERRORS");
 +    reg_check(ADDR_ROWS, 32'h0000_0042, "GROUP_ROWS after writes while busy");
- 
++
      // two banks loaded, a third commit is refused and changes nothing
      widths = '{32, 6, 19, 2};
-@@ -2982,7 +3129,7 @@ module pfr_tb;
+     preload_all(8, 50);
+@@ -2982,7 +3165,7 @@ module pfr_tb;
      command(CMD_COMMIT);
      settle();
      reg_check(ADDR_STATUS, 32'h06, "STATUS after a refused commit");
@@ -365,7 +402,7 @@ index d940b39..88e680c 100644
      command(CMD_CLEAR | CMD_COMMIT);
      settle();
      reg_check(ADDR_ERROR, ERROR_REFUSED, "ERROR after CLEAR_ERRORS with a refused commit");
-@@ -3003,7 +3150,8 @@ module pfr_tb;
+@@ -3003,7 +3186,8 @@ module pfr_tb;
      commit_next = 2;
      inputs_enabled = 1'b1;
      finish_traffic(32'h50);
