@@ -2200,10 +2200,39 @@ column that sets INVERT in it also enables a test, and it writes no
 read-only register, so the model of release 1.3 computes the same file,
 which its vector test confirms on the copy.
 
-The sign-off configurations of the release 1.3 function (``pfr_slice_1_3``,
+The sign-off configurations of release 1.3 (``pfr_slice_1_3``,
 ``pfr_top_1_3``) include each level's release 1.2 limits and read the
-patched design files, constraints and macro models. They name no layout
-files, so they serve the bench, coverage and mutant checks. ``make
-bench-1.3`` runs those checks for both levels, each into its own folder.
+patched design files, constraints and macro models. The top reads the views
+of the 1.3 slice. ``make bench-1.3`` runs the bench, coverage and mutant
+checks for both levels, each into its own folder.
+
+The layout of each configuration is the level's metal-only build
+(``build/LEVEL_1_3/6_final.def`` and its GDS). The netlist that the
+equivalence check compares it with is the 1.3 synthesized netlist with the
+spare islands of release 1.2 added under the same names, less the spares
+that the change used. The metal stage lists those in
+``build/LEVEL_1_3/7_metal.spares.txt``. A used spare carries new logic in
+the layout, such as the RO_WRITE flop in ``spare_00_flop_0``, so it must be
+paired with its RTL register by function and not with an unused spare of
+the same name. ``make reference-1.3`` writes
+``build/LEVEL_1_3/synth/1_2_spares.v`` and stops when the islands differ
+from those of release 1.2. The islands are taken from release 1.2 and not
+from the new netlist, because synthesis of the 1.3 top ranks ``OA332x1``
+ahead of ``OA222x2`` among the extra kinds. The netlist step of release
+1.2 passes neither option and writes the same files as before.
+
+The frozen check starts from each level's routed 1.2 DEF. It keeps the
+cells and their places with the fill (base layers), the ports, their pins
+and order, the outline and the clock tree, and the wires of the layers
+above those that the change routes, as listed below. Its goals allow no
+cell to be added, removed, resized or moved, and exactly the change's own
+nets to be rerouted.
+
+=========  ==========================  ====================  ==============
+Level      Layers routed again         Layers kept           Nets rerouted
+=========  ==========================  ====================  ==============
+Slice      M1 to M4, V1 to V3          V4, M5                9
+Top        M1 to M6, V1 to V5          V6 to M9              29
+=========  ==========================  ====================  ==============
 ``make ci`` runs ``test-model-1.3`` and ``bench-1.3`` with the checks of
 release 1.2.

@@ -60,6 +60,37 @@ $(foreach level,$(LEVELS),$(eval $(call eco_synth_rules,$(level))))
 synth-1.3: $(foreach level,$(ECO_LEVELS),$(BUILD)/$(level)/synth/1_synth.v)
 
 # ----------------------------------------------------------------------------
+# Equivalence reference
+# ----------------------------------------------------------------------------
+# The 1.3 netlist with release 1.2's spare islands under the same names. The
+# spares that the metal change used are left out, since in the layout they
+# carry the new logic and must be paired with it by function, not by name.
+# The islands are checked against release 1.2's list.
+ECO_SPARES_INPUTS = $(BUILD)/$(1)_1_3/synth/1_synth.v $(BUILD)/$(1)_1_3/7_metal.spares.txt \
+                    $(METAL_RELEASE)/$(1)/1_2_spares.json $(METAL_RELEASE)/$(1)/1_2_spares.facts.json \
+                    $(FLOW_DIR)/netlist_spares.py
+
+$(BUILD)/%/1_2_spares.facts.json: $(BUILD)/%/1_2_spares.v ;
+
+define eco_reference_rules
+$(BUILD)/$(1)_1_3/synth/1_2_spares.sum: $(call ECO_SPARES_INPUTS,$(1)) FORCE
+	$$(call content_stamp,$(METAL_RELEASE))
+
+$(BUILD)/$(1)_1_3/synth/1_2_spares.v: $(BUILD)/$(1)_1_3/synth/1_2_spares.sum
+	$(PYTHON) $(FLOW_DIR)/netlist_spares.py --release $(METAL_RELEASE)/$(1)/1_2_spares.json \
+	  --leave-out $(BUILD)/$(1)_1_3/7_metal.spares.txt $(METAL_RELEASE)/$(1)/1_2_spares.facts.json \
+	  $(BUILD)/$(1)_1_3/synth/1_synth.v $$@.new $(BUILD)/$(1)_1_3/synth/1_2_spares.json
+	mv $$@.new $$@
+
+$(BUILD)/$(1)_1_3/synth/1_2_spares.json: $(BUILD)/$(1)_1_3/synth/1_2_spares.v ;
+
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call eco_reference_rules,$(level))))
+
+reference-1.3: $(foreach level,$(ECO_LEVELS),$(BUILD)/$(level)/synth/1_2_spares.v)
+
+# ----------------------------------------------------------------------------
 # Model
 # ----------------------------------------------------------------------------
 test-model-1.3: eco-src
@@ -116,5 +147,5 @@ check-xprop-1.3-bad: eco-src
 check-copy-1.3-bad: eco-src
 	$(call copy_bad_case,$(ECO_SRC),$(CHECK_DIR)/copy_bad_1_3)
 
-.PHONY: eco-src synth-1.3 test-model-1.3 bench-1.3 check-xprop-1.3 check-copy-1.3 check-xprop-1.3-bad \
+.PHONY: eco-src synth-1.3 reference-1.3 test-model-1.3 bench-1.3 check-xprop-1.3 check-copy-1.3 check-xprop-1.3-bad \
         check-copy-1.3-bad $(addprefix check-xprop-,$(ECO_LEVELS))

@@ -9,6 +9,9 @@ gate inputs on the island's own tie nets and the gate outputs open. Spare
 flops load a low D, take the scan enable, start with SI on their own QN and
 hang directly on their domain's clock port. The output is the netlist that
 the layout and the equivalence checks read.
+
+A metal-only release takes the islands of the release it changes, so that
+every spare keeps its name, and leaves out the spares that its change used.
 """
 
 import argparse
@@ -35,12 +38,13 @@ def count_kinds(text, physical):
     return bases, flavours
 
 
-def island_contents(facts, bases):
-    common = facts["common_patterns"]
-    others = sorted(((count, base) for base, count in bases.items()
-                     if not any(fnmatch.fnmatchcase(base, pattern) for pattern in common)),
-                    key=lambda item: (-item[0], item[1]))
-    extra = [base for _, base in others[:facts["extra_kinds"]]]
+def island_contents(facts, bases, extra=None):
+    if extra is None:
+        common = facts["common_patterns"]
+        others = sorted(((count, base) for base, count in bases.items()
+                         if not any(fnmatch.fnmatchcase(base, pattern) for pattern in common)),
+                        key=lambda item: (-item[0], item[1]))
+        extra = [base for _, base in others[:facts["extra_kinds"]]]
     if len(extra) < facts["extra_kinds"]:
         sys.exit(f"spares: the netlist uses only {len(extra)} kinds beside the fixed set")
 
@@ -73,6 +77,8 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("islands")
+    parser.add_argument("--release", help="islands of an earlier release, whose flavour and kinds are kept")
+    parser.add_argument("--leave-out", help="file of spare names, one a line, that a metal change has used")
     args = parser.parse_args()
 
     with open(args.facts) as handle:
@@ -81,11 +87,24 @@ def main():
         text = handle.read()
 
     bases, flavours = count_kinds(text, facts["physical_patterns"])
-    ranked = sorted(flavours.items(), key=lambda item: (-item[1], item[0]))
-    flavour = next((name for name, _ in ranked if name != "SL"), None)
-    if flavour is None:
-        sys.exit("spares: no flavour other than SLVT in the netlist")
-    cells, extra = island_contents(facts, bases)
+    release = None
+    if args.release:
+        with open(args.release) as handle:
+            release = json.load(handle)
+        flavour = release["flavour"]
+    else:
+        ranked = sorted(flavours.items(), key=lambda item: (-item[1], item[0]))
+        flavour = next((name for name, _ in ranked if name != "SL"), None)
+        if flavour is None:
+            sys.exit("spares: no flavour other than SLVT in the netlist")
+    cells, extra = island_contents(facts, bases, release["extra_kinds"] if release else None)
+
+    # A used spare stands in the layout under its own name but serves the
+    # new function, so it must not meet an unused namesake in the netlist.
+    leave_out = set()
+    if args.leave_out:
+        with open(args.leave_out) as handle:
+            leave_out = {line.strip() for line in handle if line.strip()}
     logic = sum(bases.values())
 
     pins = facts["pins"]
@@ -103,6 +122,7 @@ def main():
     wires = []
     body = []
     islands = []
+    left_out = []
     for index in range(count):
         island = f"spare_{index:02d}"
         role = roles[index] if index < len(roles) else None
@@ -111,6 +131,11 @@ def main():
         listed = []
         for cell in cells:
             name = f"{island}_{cell['name']}"
+            if name in leave_out:
+                if cell["kind"] == "tie":
+                    sys.exit(f"spares: tie cell {name} cannot be left out")
+                left_out.append(name)
+                continue
             inputs = pins[cell["master"]]["inputs"]
             outputs = pins[cell["master"]]["outputs"]
             if cell["kind"] == "tie":
@@ -131,6 +156,15 @@ def main():
             listed.append(entry)
         islands.append({"name": island, "role": role, "domain": domain, "cells": listed})
 
+    unknown = sorted(leave_out - set(left_out))
+    if unknown:
+        sys.exit(f"spares: {', '.join(unknown)} not among the spares")
+    if release:
+        kept = [{**island, "cells": [cell for cell in island["cells"] if cell["name"] not in leave_out]}
+                for island in release["islands"]]
+        if kept != islands:
+            sys.exit(f"spares: the islands differ from those of {args.release}")
+
     end = text.rstrip().rfind("endmodule")
     if end < 0 or text.count("\nmodule ") + text.startswith("module ") != 1:
         sys.exit(f"spares: {args.netlist} does not hold exactly one module")
@@ -140,16 +174,24 @@ def main():
                      f"by flow/netlist_spares.py\n")
         handle.write(text[:end] + "  // ---- spare islands\n" + added + text[end:])
 
-    spares = count * len(cells)
+    spares = count * len(cells) - len(left_out)
     share = spares / (logic + spares)
     result = {"level": facts["level"], "flavour": flavour, "extra_kinds": extra, "logic_cells": logic,
               "spare_cells": spares, "share": round(share, 5), "islands": islands}
+    if left_out:
+        result["left_out"] = left_out
     with open(args.islands, "w") as handle:
         json.dump(result, handle, indent=1)
         handle.write("\n")
-    print(f"spares: flavour {flavour}, most used other kinds {' '.join(extra)}, {logic} synthesized cells")
+    if release:
+        print(f"spares: flavour {flavour} and other kinds {' '.join(extra)} of {args.release}, "
+              f"{logic} synthesized cells")
+    else:
+        print(f"spares: flavour {flavour}, most used other kinds {' '.join(extra)}, {logic} synthesized cells")
     print(f"spares: {count} islands of {len(cells)} cells, {spares} spares, {100 * share:.2f}% of "
           f"{logic + spares} synthesized cells")
+    if left_out:
+        print(f"spares: left out as used {' '.join(left_out)}")
 
 
 if __name__ == "__main__":

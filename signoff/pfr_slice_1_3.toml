@@ -7,6 +7,48 @@
 include = "signoff/pfr_slice.limits.toml"
 design  = "build/eco/src/designs/pfr_slice.json"
 
+# Equivalence is proved against the 1.3 RTL, synthesized again, with the 1.2
+# spare islands less the spares that the change used.
+[files]
+synth = "build/pfr_slice_1_3/synth/1_2_spares.v"
+def   = "build/pfr_slice_1_3/6_final.def"
+gds   = "build/pfr_slice_1_3/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Metal change
+# ----------------------------------------------------------------------------
+# The change routes M1 to M4 and V1 to V3 again, so only V4 and M5 keep
+# their wires. Left out of the keeps: netlist and logic, since two spare
+# gates join the bank registers' inputs, and placement, which base_layers
+# holds more strictly.
+[frozen]
+start  = "build/pfr_slice/6_final.def"
+keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["V4", "M5"]
+reason = "release 1.3 sets the INVERT mask at the banks with two spare gates of island spare_12, on the routed 1.2 slice, without adding, moving or resizing a cell"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# The change's own nets, as the metal stage lists them
+[[goal]]
+figure = "nets_rerouted"
+min = 9
+max = 9
+
 
 # ----------------------------------------------------------------------------
 # Power

@@ -7,8 +7,51 @@
 include = ["signoff/pfr_top.limits.toml", "signoff/pfr_top.bumps.toml"]
 design  = "build/eco/src/designs/pfr_top.json"
 
+# Equivalence is proved against the 1.3 RTL, synthesized again, with the 1.2
+# spare islands less the spares that the change used.
+[files]
+synth = "build/pfr_top_1_3/synth/1_2_spares.v"
+def   = "build/pfr_top_1_3/6_final.def"
+gds   = "build/pfr_top_1_3/6_final.gds"
+
 [vars]
 slice_dir = "build/pfr_slice_1_3/handoff"
+
+# ----------------------------------------------------------------------------
+# Metal change
+# ----------------------------------------------------------------------------
+# The change routes M1 to M6 and V1 to V5 again, so V6 and the layers above
+# keep their wires. Left out of the keeps: netlist and logic, since the
+# RO_WRITE flop and its gates come from spares and a read buffer and the
+# revision loads move, and placement, which base_layers holds more strictly.
+# The slice's own change is judged at its level.
+[frozen]
+start  = "build/pfr_top/6_final.def"
+keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "release 1.3 adds RO_WRITE and revision 0x04 with spares of islands spare_00 and spare_33, on the routed 1.2 top, without adding, moving or resizing a cell"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# The change's own nets, as the metal stage lists them
+[[goal]]
+figure = "nets_rerouted"
+min = 29
+max = 29
 
 # ----------------------------------------------------------------------------
 # Power

@@ -122,6 +122,9 @@ write_def $::env(METAL_DEF)
 set channel [open $::env(METAL_TOUCHED) w]
 puts $channel [join $touched \n]
 close $channel
+set channel [open $build_dir/7_metal.spares.txt w]
+puts $channel [join $metal_used_spares \n]
+close $channel
 file delete -force $::env(METAL_WIRES)
 
 set route_start [clock milliseconds]

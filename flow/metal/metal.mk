@@ -66,7 +66,8 @@ $(BUILD)/$(1)_1_3/6_final.spef: $(BUILD)/$(1)_1_3/7_metal.sum
 	$$(call run_metal,$(1),$(METAL_CHANGE.$(1)),$(BUILD)/$(1)_1_3)
 
 $(BUILD)/$(1)_1_3/6_final.odb $(BUILD)/$(1)_1_3/6_final.def $(BUILD)/$(1)_1_3/6_final.v \
-  $(BUILD)/$(1)_1_3/6_final.sdc $(BUILD)/$(1)_1_3/1_synth.sdc: $(BUILD)/$(1)_1_3/6_final.spef ;
+  $(BUILD)/$(1)_1_3/6_final.sdc $(BUILD)/$(1)_1_3/1_synth.sdc \
+  $(BUILD)/$(1)_1_3/7_metal.spares.txt: $(BUILD)/$(1)_1_3/6_final.spef ;
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call metal_rules,$(level))))
