@@ -4,9 +4,12 @@ release-1.2-layout
 Release 1.2's layouts of both levels, with the spare islands, the revision
 ties, the overflow gate and the column inputs of slices 0 and 3 inside
 their channels, from the first build of the slice to the build at commit
-``ad0f61d`` that met every stage gate at both levels. The layouts were made
-in the working tree's build folders; the release run from an empty clone
-is recorded in signoff-05-release-1.2.
+``ad0f61d`` that met every stage gate at both levels, and then (sections 6
+and 7) to the finished layouts of commit ``6a2a3d4``, with the spares in
+the synthesized netlist and the slices' clock pins set in finer steps.
+The layouts were made in the working tree's build folders; the runs from
+an empty clone are recorded in signoff-05-release-1.2 and
+signoff-06-release-1.2.
 
 1 Spare islands
 ---------------
@@ -158,3 +161,79 @@ core reset, because the slice's chain 7 ended on a spare flop, which has
 no reset and takes its first edge a cycle after the reset ends. The chain
 stage now ends every chain on a register (``ad0f61d``), and the whole
 set of checks runs again in the release run.
+
+6 Spares in the netlist, on the plain clock tree
+------------------------------------------------
+
+The first layouts above made the islands in the layout and hung their
+flops on a spare clock gate enabled by the released reset. From commit
+``e40a2ce`` a netlist step between synthesis and the floorplan writes each
+level's synthesized netlist with its islands (``build/LEVEL/1_2_spares.v``),
+each spare flop clocked directly from its domain's clock port with D tied
+low, and the spare stage finds the islands by name, places and locks them.
+Sign-off reads that netlist, so its equivalence check pairs every spare:
+6 of 6 items passed at both levels on the layouts of the working tree,
+against 34 and 19 spare flops left undecided before. The spare clock gate
+and the chain stage's reordering of spares away from a chain's end are
+gone. The islands of the release run's layouts are listed below.
+
+=========  =======  ==============  ============================
+Level      Islands  Spares          Share at the spare stage
+=========  =======  ==============  ============================
+slice      23       437 (46 flops)  1.52% of 28,718 cells
+top        34       646 (68 flops)  2.16% of 29,940 cells
+=========  =======  ==============  ============================
+
+The top gained two islands over the first layouts, because the netlist
+step fixes the island count before placement, from the level's settings,
+where the layout had found it from the distance rule.
+
+7 Slice clock pins and the column paths
+---------------------------------------
+
+The slices' clock pins followed the top's mean register arrival in steps
+of one buffer, about 30 ps, so the column paths moved by tens of ps between
+builds. The tree stage now tries each buffer in front of a pin in ten
+sizes and three flavours and keeps the cell that brings the pin nearest
+its target, in steps of a few ps (``a4859ca``). Aims of 9 and 5 ps before
+the target, meant to allow for the later drift, left the column inputs
+13.0 and 2.3 ps of setup at global route, under the stage's 15 ps guard,
+so the pins are aimed at the target itself (``35cb5ec``).
+
+In the release run, the incremental global route after hold repair left
+one track of overflow on one gcell edge in the channel between slices 0
+and 1, where the complete route before it had left none. The stage now
+routes every net again in that case (``6a2a3d4``). The router had also
+written the incremental route's stale marker into the new route's
+congestion report, which the stage prevents by removing the old markers
+first.
+
+The slice pins' error against their target and the column paths' worst
+setup slack at SS are listed below for each stage of the release run's
+top, in ps.
+
+================  ==========================  ===========  ============
+Stage             Pin error, slices 0 to 3    Column in    Column out
+================  ==========================  ===========  ============
+Clock tree        -2.2, -5.0, -7.1, +0.4      +6.1         +28.9
+Global route      -3.1, -7.5, -9.9, -1.6      +15.2        +15.3
+Detailed route    +7.8, +4.5, +1.4, +9.5      +21.0        +2.1
+Final             +7.8, +4.5, +1.4, +9.5      +21.0        +8.2
+================  ==========================  ===========  ============
+
+From global route to the routed extraction the target, the top's mean
+arrival less the slice's latency, fell by 28.5 ps and the pins by 16.5 to
+17.6 ps, so every pin came late by 1.4 to 9.5 ps. A late pin launches the
+slice's outputs late and captures its inputs late, so the column outputs
+lost 13.2 ps and the inputs gained 5.8 ps, and the column outputs set the
+top's detailed route at +2.1 ps, 12.1 ps above its guard. The ECO stage's
+repair brought them to +8.2 ps.
+
+The top's detailed route of the first 1.2 layouts lost 35 ps from its
+global route on another path, the row-ID output bus (``rid_data[138]``
+from ``u_rid_fifo.read_select[1]``). Its extracted capacitance came 27 to
+66% above the global-route estimate, 40 to 56% of it coupling to the
+neighbouring bits of the bus, which added 42.7 ps to the data path, while
+its clock arrival moved by -1.3 ps. The slice pins were not the cause. In
+the release run the five worst setup paths at detailed route are column
+outputs, from +2.1 to +3.1 ps.
