@@ -119,6 +119,27 @@ $(addprefix check-xprop-,$(ECO_LEVELS)): check-xprop-%: eco-src
 
 check-xprop-1.3: check-xprop-pfr_top_1_3 check-xprop-pfr_slice_1_3
 
+# The metal-only netlists with the patched bench. The spare flops that the
+# change used carry new logic and are left out of the bench's list, which
+# holds every other spare flop of the level and of the slices below it.
+XPROP_USED.pfr_slice_1_3 = pfr_slice=$(BUILD)/pfr_slice_1_3/7_metal.spares.txt
+XPROP_USED.pfr_top_1_3   = $(XPROP_USED.pfr_slice_1_3) pfr_top=$(BUILD)/pfr_top_1_3/7_metal.spares.txt
+
+$(addprefix check-xprop-netlist-,$(ECO_LEVELS)): check-xprop-netlist-%: eco-src
+	@$(call need_files,$(GATES.$*) $(patsubst %=,,$(subst =,= ,$(XPROP_USED.$*))))
+	@mkdir -p $(CHECK_DIR)/xprop_netlist_$*
+	@$(call cell_aliases,$(CHECK_DIR)/xprop_netlist_$*/aliases.v,$(GATES.$*))
+	@$(PYTHON) $(XPROP_TB_DIR)/spare_list.py --top $(*:_1_3=) --scope $(*:_1_3=)_xprop_tb.dut \
+	  $(addprefix --used ,$(XPROP_USED.$*)) --output $(CHECK_DIR)/xprop_netlist_$*/spare_flops.sv $(GATES.$*) \
+	  > $(CHECK_DIR)/xprop_netlist_$*/spare_flops.log 2>&1 || { echo "x-propagation $*.6_final: FAIL, $$(tail -1 \
+	  $(CHECK_DIR)/xprop_netlist_$*/spare_flops.log)"; exit 1; }
+	@$(call run_check,x-propagation,$(CHECK_DIR)/xprop_netlist_$*/sim.log,\
+	  $(call simulate_gates,$(*:_1_3=)_xprop_tb,$(GATES.$*) $(CHECK_DIR)/xprop_netlist_$*/spare_flops.sv \
+	  $(ECO_SRC)/tests/xprop/$(*:_1_3=)_xprop_tb.sv,$(CELL_MODELS) $(CHECK_DIR)/xprop_netlist_$*/aliases.v $(MACRO_MODELS),\
+	  +level=$*.6_final,$(CHECK_DIR)/xprop_netlist_$*/sim.log))
+
+check-xprop-netlist-1.3: check-xprop-netlist-pfr_slice_1_3 check-xprop-netlist-pfr_top_1_3
+
 check-copy-1.3: eco-src
 	@mkdir -p $(CHECK_DIR)/copy_1_3
 	@failed=0; $(foreach run,$(COPY_RUNS),$(call copy_check,$(run),$(ECO_SRC),$(CHECK_DIR)/copy_1_3,pfr_top_1_3)) \
@@ -148,4 +169,5 @@ check-copy-1.3-bad: eco-src
 	$(call copy_bad_case,$(ECO_SRC),$(CHECK_DIR)/copy_bad_1_3)
 
 .PHONY: eco-src synth-1.3 reference-1.3 test-model-1.3 bench-1.3 check-xprop-1.3 check-copy-1.3 check-xprop-1.3-bad \
-        check-copy-1.3-bad $(addprefix check-xprop-,$(ECO_LEVELS))
+        check-copy-1.3-bad $(addprefix check-xprop-,$(ECO_LEVELS)) check-xprop-netlist-1.3 \
+        $(addprefix check-xprop-netlist-,$(ECO_LEVELS))

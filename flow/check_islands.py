@@ -483,16 +483,50 @@ def check_gate(cell, ties, design, pins, faults):
             faults.add("tie wiring", f"{name} {pin} is on net {net}, not on its island's ties")
 
 
+# Used gate inputs on nets, an output driving
+def check_used_gate(cell, design, pins, faults):
+    name = cell["name"]
+    driving = False
+    for pin in cell_pins(cell, design, pins):
+        net = design.pin_net.get((name, pin))
+        if pin in OUTPUT_PINS:
+            driving = driving or net is not None
+        elif net is None:
+            faults.add("used spare input open", f"{name} {pin} is open")
+    if not driving:
+        faults.add("used spare idle", f"{name} drives no net")
+
+
+def read_used(path, spare_names, faults):
+    try:
+        names = path.read_text().split()
+    except OSError as error:
+        faults.add("input", f"used spare list {path} cannot be read ({error.strerror})")
+        return set()
+    for name in names:
+        if name not in spare_names:
+            faults.add("input", f"used spare {name} is in no island")
+    return set(names)
+
+
+def connections(cell, design, pins):
+    name = cell["name"]
+    return ", ".join(f"{pin} {design.pin_net.get((name, pin)) or '-'}" for pin in cell_pins(cell, design, pins))
+
+
 def describe(source, last, inversions=0):
     if source is not None:
         return f"{source[0]} {source[1]}" + (" through an odd number of inverters" if inversions % 2 else "")
     return f"nothing on net {last}" if last is not None else "nothing, the pin is open"
 
 
-def check_flop(cell, lo_net, scan_enable, design, faults):
+def check_flop(cell, lo_net, scan_enable, design, faults, used=False):
     name = cell["name"]
     net = design.pin_net.get((name, "D"))
-    if lo_net is None or net != lo_net:
+    if used:
+        if net is None or net == lo_net:
+            faults.add("used spare idle", f"{name} D is on {net or 'no net'}, not on new logic")
+    elif lo_net is None or net != lo_net:
         faults.add("flop D", f"{name} D is on {net or 'no net'}, not on its island's tie-low net")
 
     # A spare flop is a plain leaf of its domain's tree: only clock buffers
@@ -576,6 +610,7 @@ def main():
     parser.add_argument("--lef", action="append", type=pathlib.Path)
     parser.add_argument("--radius", type=float)
     parser.add_argument("--min-islands", type=int)
+    parser.add_argument("--used", type=pathlib.Path, help="spares taken by a metal change, one a line")
     args = parser.parse_args()
 
     faults = Faults()
@@ -592,6 +627,7 @@ def main():
     clocks = read_spares_report(args.spares_report, faults)
 
     spare_names = {cell["name"] for island in spec["islands"] for cell in island["cells"]}
+    used = read_used(args.used, spare_names, faults) if args.used else set()
     distance = Distance(spec["islands"], radius)
     design = read_def(args.def_file, spare_names, sizes, distance, faults)
 
@@ -602,10 +638,14 @@ def main():
             hi_net, lo_net = check_ties(island, design, pins, faults)
             ties = {net for net in (hi_net, lo_net) if net is not None}
             for cell in island["cells"]:
-                if cell["kind"] == "gate":
+                if cell["kind"] == "gate" and cell["name"] in used:
+                    check_used_gate(cell, design, pins, faults)
+                elif cell["kind"] == "gate":
                     check_gate(cell, ties, design, pins, faults)
                 elif cell["kind"] == "flop":
-                    check_flop(cell, lo_net, spec["scan_enable"], design, faults)
+                    check_flop(cell, lo_net, spec["scan_enable"], design, faults, cell["name"] in used)
+                elif cell["name"] in used:
+                    faults.add("used spare idle", f"{cell['name']} is a tie cell")
                 elif cell["kind"] != "tie":
                     faults.add("input", f"{cell['name']} has unknown kind {cell['kind']}")
     check_report(spec, clocks, args.spares_report, faults)
@@ -645,14 +685,22 @@ def main():
           f"({low:.0%} to {high:.0%})")
     if design is not None:
         print(f"standard cells     {design.standard} with fill, tap and decap")
+    if args.used:
+        print(f"used spares        {len(used)}, with their nets")
+        used_cells = [(island["name"], cell) for island in islands for cell in island["cells"]
+                      if cell["name"] in used]
+        width = max([len(cell["name"]) for _, cell in used_cells] + [4])
+        for island_name, cell in used_cells:
+            pin_nets = connections(cell, design, pins) if design is not None else "-"
+            print(f"    {cell['name']:<{width}}  {island_name:<{name_width}}  {pin_nets}")
 
     for kind, text in faults.items:
         print(f"  {kind}: {text}")
     if faults.items:
         print(f"island-check {args.level}: FAIL, {faults.summary()}")
         sys.exit(1)
-    print(f"island-check {args.level}: PASS, {len(islands)} islands, {spares} spares ({share:.2%}), "
-          f"largest distance {distance.worst:.1f} um")
+    print(f"island-check {args.level}: PASS, {len(islands)} islands, {spares} spares ({share:.2%})"
+          + (f", {len(used)} used" if args.used else "") + f", largest distance {distance.worst:.1f} um")
 
 
 if __name__ == "__main__":

@@ -30,11 +30,13 @@ def path_name(name):
 
 
 # Instance path of every spare flop below a module
-def spare_flops(modules, module, prefix):
+def spare_flops(modules, module, prefix, used):
     found = []
     for cell, name, pins in INSTANCE.findall(modules[module]):
         if cell in modules:
-            found += spare_flops(modules, cell, prefix + [name])
+            found += spare_flops(modules, cell, prefix + [name], used)
+        elif name in used.get(module, ()):
+            continue
         elif SPARE_FLOP.match(name):
             if "QN" not in dict(PIN.findall(pins)):
                 sys.exit(f"spare flop {'.'.join(prefix + [name])} ({cell}) has no QN pin")
@@ -47,13 +49,29 @@ def main():
     parser.add_argument("--top", required=True, help="module of the level")
     parser.add_argument("--scope", required=True, help="hierarchical path of its instance in the bench")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--used", action="append", default=[], metavar="MODULE=FILE",
+                        help="spares of MODULE that a metal change took, one a line, left out")
     parser.add_argument("netlists", nargs="+")
     args = parser.parse_args()
 
     modules = read_modules(args.netlists)
     if args.top not in modules:
         sys.exit(f"no module {args.top} in {' '.join(args.netlists)}")
-    flops = sorted(spare_flops(modules, args.top, []))
+
+    # A used spare missing from its module means the list and netlist differ
+    used = {}
+    for item in args.used:
+        module, _, path = item.partition("=")
+        if module not in modules:
+            sys.exit(f"used spares of {module}: no such module in {' '.join(args.netlists)}")
+        with open(path) as listing:
+            names = set(listing.read().split())
+        missing = names - {name for _, name, _ in INSTANCE.findall(modules[module])}
+        if missing:
+            sys.exit(f"used spare {min(missing)} of {path} is not an instance of {module}")
+        used.setdefault(module, set()).update(names)
+
+    flops = sorted(spare_flops(modules, args.top, [], used))
     if not flops:
         sys.exit(f"no spare flip-flops in {args.top}")
 
