@@ -787,7 +787,7 @@ the same form as above.
        slices and memory macros as boxes, in place of the check of the
        placed slice.
      - The equivalence check of sign-off at both levels, which passes at
-       the slice with every spare paired (6 of 6 items). The project's
+       both with every spare paired (6 of 6 items each). The project's
        own equivalence check of both levels' final netlists and its bad
        case at each level, one gate reaching an output swapped for its
        dual. Both in the release run of release 1.2.
@@ -879,8 +879,8 @@ review concern release 1.3. They are listed below as findings 48 to 53.
        RO_WRITE uses eight spares of the register bank's island and one
        NAND2 of the island beside the driver of ``ahb_hrdata[3]``.
      - The change scripts in ``flow/metal/``. The island check with the
-       list of used spares, which needs the metal-only stage and has not
-       run.
+       list of used spares on both changed layouts
+       (``make check-islands-1.3``) and its bad case.
    * - 53
      - A used spare is paired by name with an unused one. If the
        resynthesized 1.3 netlist still holds every spare as unused, the
@@ -974,8 +974,10 @@ below.
      - minor
      - Scan shift through every chain and X-propagation with ERROR at its
        reset value on both changed netlists, with the used spares listed.
-     - The scan shift and X-propagation checks of the changed netlists,
-       not yet run.
+     - Scan shift through every chain of both changed netlists
+       (``make check-scan-1.3``) and their X-propagation with the used
+       spares left out of the spare list (``make check-xprop-netlist-1.3``).
+       New scan patterns for the changed capture are not made.
    * - 61
      - ``metal13_ro_read_n`` runs about 77 um from a NAND2x1 to the island
        beside ``ahb_hrdata[3]``.

@@ -81,6 +81,9 @@ hclk      south                 289 ps at the mean of its registers
 The slices' own trees add 354 ps at SS, and their clock pins are driven so
 that their registers come within 15 ps of the mean arrival of the top's
 registers, so the port budgets below hold for every port of the block.
+From release 1.2 each pin is set to that target in steps of a few ps, and
+the slices' mean arrival lies 12 ps after the top's at SS in release 1.2's
+layout.
 
 ``rst_n`` may be asserted and released at any time, and must stay low for
 at least three ``clk`` cycles. It enters a two-stage synchronizer that
@@ -234,12 +237,10 @@ stand on M4 and M6 tracks inside their channels, as listed under Ports,
 because a column of one pin per M4 track was taller than the channel and
 its wires overflowed the margin beside the next slice.
 
-Release 1.2 is not signed off: both levels end their sign-off runs open on
-one item, the equivalence check's spare flops (the run record
-signoff-05-release-1.2), and no run with the release bars has been made.
-``make handoff`` builds the 1.2 views under ``build/LEVEL/handoff/`` with
-the names and uses listed above; they are not handed off yet. The changes
-that the chip would see are listed below, each against release 1.1.
+Release 1.2 is signed off and released at both levels (the run record
+signoff-06-release-1.2). ``make handoff`` builds the 1.2 views under
+``build/LEVEL/handoff/`` with the names and uses listed above. The changes
+that the chip can see are listed below, each against release 1.1.
 
 =====================  =======================  ========================================
 Item                   Release 1.1              Release 1.2
@@ -248,13 +249,13 @@ Pins                   as listed above          ``in0_*`` and ``in3_*`` on M4 an
                                                 inside their channels
 Register map           ID 0x5046_5202           ID 0x5046_5203, revision byte by tie
                                                 cells
-Spare cells            none                     437 in each slice, 608 at the top, RVT
-Setup and hold, func   +0.0 ps SS, +10.8 ps FF  +0.0 ps SS, +11.6 ps FF
-Setup, shift at SS     +4,401 ps                +4,310 ps
-clk insertion at SS    580 ps                   567 ps (mean of the top's registers)
-Power on the workload  77.0 mW                  80.2 mW
-Static IR drop         1.81% on VSS             1.83%
-Scan chains 0 and 8    4,715 and 654 flops      4,665 and 656 flops, spares included
+Spare cells            none                     437 in each slice, 646 at the top, RVT
+Setup and hold, func   +0.0 ps SS, +10.8 ps FF  +0.0 ps SS, +11.2 ps FF
+Setup, shift at SS     +4,401 ps                +4,177 ps
+clk insertion at SS    580 ps                   575 ps (mean of the top's registers)
+Power on the workload  77.0 mW                  78.8 mW
+Static IR drop         1.81% on VSS             1.84%
+Scan chains 0 and 8    4,715 and 654 flops      4,666 and 656 flops, spares included
 =====================  =======================  ========================================
 
 The spare flops have no reset. Each is a plain leaf of its domain's clock

@@ -97,10 +97,16 @@ standard cells, spares included, as sign-off measured it.
 * ``signoff-05-release-1.2.rst``: release 1.2 built from an empty clone and
   judged at both levels, open on the spare flops' equivalence, with a
   before and after table.
+* ``signoff-06-release-1.2.rst``: release 1.2 finished, built from an empty
+  clone at one commit, signed off at both levels and judged with the
+  release bars, with a before and after table.
+* ``metal-01-release-1.3.rst``: the first builds of release 1.3's
+  metal-only stage on the routed 1.2 layouts, with the changed masks and
+  the frozen and equivalence checks.
 
 The pictures ``slice-03-route.png``, ``slice-05-route.png`` and
 ``slice-07-route.png`` show the slices of those runs as the router left them,
 and ``slice-route.png``, ``slice-place.png``, ``top-route.png`` and
 ``top-place.png`` the layouts of slice-10 and top-08. ``slice-1.2-islands.png``
 and ``top-1.2-islands.png`` frame the spare islands of the placed levels of
-release 1.2.
+release 1.2's run, and ``top-1.2-route.png`` shows its routed top.

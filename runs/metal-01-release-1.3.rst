@@ -77,10 +77,12 @@ that ``--only`` left out (die area, throughput, lanes and latency).
 * No whole sign-off run of either 1.3 level, no release bars and no 1.3
   hand-off views beyond the slice's LEF, Liberty and clock views that the
   top's stage reads.
-* The island check with the used spares, scan shift through the chain
-  with the flag flop, X-propagation of the changed netlists, flat timing
-  with the new slice, the layer RC correlation with the touched nets, and
-  a picture of each changed region were not made.
+* Flat timing with the new slice, the layer RC correlation with the
+  touched nets, and a picture of each changed region were not made. The
+  island check with the used spares (slice 2 used, top 9), scan shift
+  through every chain (the top's chain 8 with the flag flop) and
+  X-propagation of both changed netlists (46 and 251 unused spare flops,
+  ERROR as reset) passed on the stage's layouts at commit ``6be42fc``.
 * The clock nets' double-spacing rule is not applied to the new wires in
   the isolated session, where clock wires are held as plain special wiring,
   and the design rule check does not judge that rule.

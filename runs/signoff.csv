@@ -2,35 +2,35 @@ name,figure,value
 pfr_slice,bench_lanes,8
 pfr_slice,bench_latency_cycles,12
 pfr_slice,bench_rows_per_kcycle,7989
-pfr_slice,cell_area_um2,5939.18
+pfr_slice,cell_area_um2,5894.74
 pfr_slice,core_area_um2,13451.6
 pfr_slice,die_area_um2,13555.9
 pfr_slice,excepted_endpoints,0
 pfr_slice,exceptions,1
-pfr_slice,hold_slack_ns,0.008117
+pfr_slice,hold_slack_ns,0.007979
 pfr_slice,period_ns,0.909
-pfr_slice,power_mw,17.5558
-pfr_slice,setup_slack_ns,0.012957
-pfr_slice,synth_cells,24940
-pfr_slice,timed_endpoints,34908
-pfr_slice,wire_length_um,296468
+pfr_slice,power_mw,17.1466
+pfr_slice,setup_slack_ns,0.008643
+pfr_slice,synth_cells,25377
+pfr_slice,timed_endpoints,34906
+pfr_slice,wire_length_um,293465
 pfr_top,bench_lanes,8
 pfr_top,bench_latency_cycles,12
 pfr_top,bench_rows_per_kcycle,7989
-pfr_top,cell_area_um2,4593.15
+pfr_top,cell_area_um2,4606.81
 pfr_top,core_area_um2,103724
 pfr_top,die_area_um2,103937
-pfr_top,excepted_endpoints,4646
+pfr_top,excepted_endpoints,4644
 pfr_top,exceptions,25
-pfr_top,hold_slack_ns,0.011585
+pfr_top,hold_slack_ns,0.011176
 pfr_top,max_delays_ns,18.8635
 pfr_top,period_ns,0.909
-pfr_top,power_mw,80.231
+pfr_top,power_mw,78.8158
 pfr_top,setup_slack_ns,0
-pfr_top,synth_cells,14840
+pfr_top,synth_cells,15486
 pfr_top,throughput_pct,99.8375
-pfr_top,timed_endpoints,28099
-pfr_top,wire_length_um,469138
+pfr_top,timed_endpoints,28103
+pfr_top,wire_length_um,468092
 pfr_top_eco,bench_lanes,8
 pfr_top_eco,bench_latency_cycles,12
 pfr_top_eco,bench_rows_per_kcycle,7989

@@ -13,26 +13,42 @@ read-only register `GROUP_RESULT`, the selected-row count of each completed
 group, as a functional ECO on the routed top of release 1.0. Release 1.2 is
 the next base layout: the function of release 1.1 in the RTL itself, islands
 of spare cells at both levels for later fixes in metal alone, and an ID
-revision byte driven by tie cells (ID 0x5046_5203).
+revision byte driven by tie cells (ID 0x5046_5203). Release 1.3 changes
+the function in three places in metal alone on release 1.2's layouts: a
+column with no test enabled ignores INVERT, a write to a read-only register
+sets the new flag ERROR.RO_WRITE, and ID reads 0x5046_5204.
 
-![Routed top level](runs/top-route.png)
+![Routed top level of release 1.2](runs/top-1.2-route.png)
 
 The picture shows the routed top: four slice strips, the band between slices
 1 and 2 with the monitor keep-out west of the two standing bitmap macros, and
 the partition channels.
 
-**Release 1.2 is not signed off.** Built from an empty clone at commit
-`afd8c21` with one `make signoff`, both levels meet every stage gate of the
-flow with no global-route overflow, and their spare islands pass the
-island check. The slice ends in SIGNOFF OPEN (27 passed) and the top, judged
-again at commit `8c29dfe` after its configuration regained the group result
-crossings, in SIGNOFF OPEN (27 passed): the sign-off command's equivalence
-check leaves the spare flops undecided, since they have no counterpart in
-the synthesized netlist, an item of the tool's in `signoff/pending`, and
-the top's levels check follows the slice's open verdict. Every other check
-passes, and so does every own check. No run with the release bars has been
-made. The run is recorded in `runs/signoff-05-release-1.2.rst` and the
-layouts that led to it in `runs/release-1.2-layout.rst`.
+**Release 1.2 (commit `6a2a3d4`) is signed off and released.** Built from an empty
+clone at that commit with one `make signoff`, which ran every step with no
+step done by hand, both levels end their whole sign-off runs in SIGNOFF
+PASS (slice 27 checks, top 28), with the equivalence check pairing every
+spare, and every one of the project's own checks passes, the equivalence
+of both final netlists with their RTL and the reset-length runs included.
+With the release bars (`signoff run --release`, each level into a folder
+of its own) both levels pass again, the slice with 28 checks and the top
+with 30, so release 1.2 is released, and `make handoff` builds its views.
+No `tool:` item is open, so no own check stands in for a sign-off check;
+the project's equivalence check of both final netlists runs beside the
+sign-off one. It is rebuilt from commit `6a2a3d4` with `make signoff`.
+The run is recorded in `runs/signoff-06-release-1.2.rst` and the layouts
+that led to it in `runs/release-1.2-layout.rst`; the first, open run of
+release 1.2 stays in `runs/signoff-05-release-1.2.rst`.
+
+**Release 1.3 is not signed off.** Its RTL, model and bench stand in
+`eco/` as patches on a copy of release 1.2's sources, and their bench,
+coverage and mutant checks, X-propagation and copy-stability checks pass
+in CI. The metal-only stage (`make metal`) builds both changed levels
+from the routed 1.2 layouts with spare cells alone: no cell added, removed,
+resized or moved, 9 and 29 nets rerouted, and the sign-off command's
+frozen, equivalence and RTL checks pass at both levels in runs of those
+checks alone (`runs/metal-01-release-1.3.rst`). No whole sign-off run of
+release 1.3 has been made, and it has no hand-off views or release record.
 
 **Release 1.1 (commit `89c3796`) is signed off.** Built from an empty
 clone, the slice, the 1.0 top and the 1.1 top end their whole sign-off
@@ -120,30 +136,31 @@ commits.
 ## Release 1.2 measured results
 
 Every figure below comes from release 1.2's run, recorded in
-`runs/signoff-05-release-1.2.rst`: both levels built from an empty clone at
-commit `afd8c21` with `make signoff` and `SIGNOFF_FLAGS=--record`, the top
-judged again at `8c29dfe`. The limits are release 1.0's. Figures that
-include a macro are estimates, as above.
+`runs/signoff-06-release-1.2.rst`: both levels built from an empty clone at
+commit `6a2a3d4` with one `make signoff` and `SIGNOFF_FLAGS=--record`. The
+limits are release 1.0's. Figures that include a macro are estimates, as
+above.
 
 | Target | Specification | Release 1.1 | Release 1.2 | Source |
 |---|---|---|---|---|
-| Setup at SS with 5% OCV | met | slice +13.5 ps; top +0.0 ps (lockup latch) | slice +13.0 ps; top +0.0 ps (the same lockup latches' borrowing) | sign-off `slack` |
-| Hold at FF | met | slice +8.8 ps; top +10.8 ps | slice +8.1 ps; top +11.6 ps | sign-off `slack` |
-| Setup in shift mode at SS | met | top +4,401 ps | slice +2,743 ps; top +4,310 ps | sign-off `slack` |
-| Stage gates | met at every stage | met | met at both levels, each by more than 2 ps; closest: the top's detailed route, -2.2 ps against -10 ps | stage logs, `runs/release-1.2-layout.rst` |
+| Setup at SS with 5% OCV | met | slice +13.5 ps; top +0.0 ps (lockup latch) | slice +8.6 ps; top +0.0 ps (the same lockup latches' borrowing) | sign-off `slack` |
+| Hold at FF | met | slice +8.8 ps; top +10.8 ps | slice +8.0 ps; top +11.2 ps | sign-off `slack` |
+| Setup in shift mode at SS | met | top +4,401 ps | slice +2,737 ps; top +4,177 ps | sign-off `slack` |
+| Stage gates | met at every stage | met | met at both levels; closest: the top's global route, +15.2 ps against +15 ps | stage logs, `runs/release-1.2-layout.rst` |
 | Global-route overflow | 0 | slice 0; top 33 tracks on 11 edges | 0 at both levels | the flow's overflow gate |
-| Spare islands | at least 16 and 10, within 50 um | none | slice 23 islands, 437 cells (1.23%), 31.9 um; top 32 islands, 608 cells (1.78%), 47.4 um | `make check-islands` |
-| Cells | estimate | slice 24,940; top 14,756 after synthesis | slice 24,940; top 14,840 after synthesis; 35,605 and 34,158 placed | sign-off `size`, `placement` |
-| Power on the workload | estimate | slice 16.86 mW; top 77.0 mW | slice 17.56 mW; top 80.2 mW | sign-off `power` |
-| Static IR drop | 1% slice plus 2% top | 0.21%; 1.81% | 0.15%; 1.83% | sign-off `ir` |
-| SLVT share | at most 32% | 11.8%; 9.1% | 11.7%; 7.0% | `make check-targets` |
-| Clock slew at TT | at most 60 ps | 39.5 ps (top) | slice 36.3 ps; top 38.1 ps | sign-off `clocks` |
-| Layer RC correlation | 36.4 ps at 95% | 22.7 ps; 11.0 ps | 14.2 ps; 15.2 ps | `make rc-correlation` |
+| Spare islands | at least 16 and 10, within 50 um | none | slice 23 islands, 437 cells (1.23%), 31.9 um; top 34 islands, 646 cells (1.88%), 47.1 um | `make check-islands` |
+| Cells | estimate | slice 24,940; top 14,756 after synthesis | slice 25,377; top 15,486 after synthesis with spares; 35,432 and 34,334 placed | sign-off `size`, `placement` |
+| Power on the workload | estimate | slice 16.86 mW; top 77.0 mW | slice 17.15 mW; top 78.8 mW | sign-off `power` |
+| Static IR drop | 1% slice plus 2% top | 0.21%; 1.81% | 0.15%; 1.84% | sign-off `ir` |
+| SLVT share | at most 32% | 11.8%; 9.1% | 10.6%; 9.4% | `make check-targets` |
+| Clock slew | at most 60 ps | 39.5 ps (top) | slice 39.7 ps; top 29.0 ps | sign-off `clocks` |
+| Layer RC correlation | 36.4 ps at 95% | 22.7 ps; 11.0 ps | 22.8 ps; 18.1 ps | `make rc-correlation` |
 | Outline | at most 105,000 um2 | 103,937 um2 | 103,937 um2 (unchanged) | sign-off `goals` |
 | Throughput, latency | 99%, 16 cycles | 99.84%, 12 cycles | 99.84%, 12 cycles | sign-off `goals` |
 | Coverage | 90% of lines and branches | top 99.4%, 98.6% | slice 100%, 100%; top 100%, 99.7% | sign-off `coverage` |
 | Mutants | 85% of 30, 70% of 20 | 90%, 90% | slice 93%, 85%; top 90%, 90% | sign-off `mutants` |
-| Equivalence | proved | proved | open at both levels: the spare flops undecided (tool); the own check proves the placed slice | sign-off `equiv`, `make equivalence` |
+| Equivalence | proved | proved | proved at both levels, every spare paired; own check of both final netlists equivalent | sign-off `equiv`, `make equivalence-final` |
+| Reset lengths | `rst_n` 5 cycles, both resets 12 at power-up | reasoning only | met in 8 and 7 runs with random synchronizer delays; four cycles, and nine at power-up, fail | `make check-resets` |
 | DRC and LVS | as a stock block | pass | pass at both levels | sign-off `drc`, `lvs` |
 
 ## Status
@@ -181,41 +198,66 @@ configuration with the frozen 1.0 database, its hand-off views and its own
 checks under make; the run records `runs/eco-01-group-result.rst` and
 `runs/signoff-04-release-1.1.rst`.
 
-Release 1.2 folds release 1.1 into the RTL, as a new base does, so `eco/`
-and the ECO stage are gone; release 1.1 is rebuilt from its own commit.
-Closed for 1.2: the fold of the RTL, bench (twelve runs), model, constraints
-and X-propagation bench, with the copy-stability check and its bad case on
-the RTL; the revision wrapper `pfr_revision`, kept by synthesis and the
-layout; the spare-cell stage at both levels with its island list and
-spare flop clock report; the island check and its bad case; the
-global-route overflow gate at global route and at the ECO stage's reroute,
-seen to fail on release 1.0's congestion report; the column inputs of
-slices 0 and 3 inside their channels and the west margins without rows;
-both levels laid out anew through every stage gate with no overflow; the
-ECO stage's second round on the extracted wires for macro inputs' hold;
-the specification's revision and spare-cell sections, the interface's ID,
-the integration notes' pins, and the design review's rows for the release
-1.2 plan (29 to 36) and for a review of the change (37 to 44).
+Release 1.2 folds release 1.1 into the RTL, as a new base does, and
+release 1.1 is rebuilt from its own commit. Closed for 1.2: the fold of the
+RTL, bench (twelve runs), model, constraints and X-propagation bench, with
+the copy-stability check and its bad case on the RTL; the revision wrapper
+`pfr_revision`, kept by synthesis and the layout; the netlist step that
+puts the spare islands into the synthesized netlist under the names that
+the layout keeps, so that the sign-off equivalence check pairs every spare
+at both levels and `signoff/pending` holds no row; the spare flops as
+plain leaves of their domain's clock tree with D tied low, known from the
+first edge of a reset; the spare stage that finds, places and locks the
+islands; the island check, which fails on a gated or unclocked spare flop,
+and its bad case; X-propagation of both final netlists with every spare
+flop and scan output checked after each reset, and its bad case; the
+project's equivalence check of both final netlists (the top's slices as
+boxes, `scan_en` held at 0) with a bad case at each level, in `make
+signoff`; the reset-length runs with a synchronizer jitter model that
+check the two reset conditions of release 1.1 at their lengths and fail
+shorter; the slices' clock pins balanced in steps of a few ps, with the
+column paths recorded at every stage and the cause of the first 1.2 top's
+detailed-route loss (the row-ID output bus's coupling); the global-route
+overflow gate, and the complete reroute when an incremental route leaves
+overflow; one clean `make signoff` with both levels in SIGNOFF PASS; the
+specification's revision, spare-cell and reset sections, the interface's
+ID, the integration notes, and the design review's rows for the release 1.2
+plan (29 to 36), a review of the change (37 to 44) and the plan's findings
+after the first run (45 to 47).
 
-Open for 1.2, each in `signoff/pending` where the sign-off command judges
-it:
+Nothing of release 1.2 is open, and `signoff/pending` holds no row. Its
+record lists what went unchecked: the slice's release run compared no
+lock, since its clone had no copy of the locked limits beside it when it
+started (the top's release run compared both locked files), and the DRC
+deck ran on a drawn share of each die's windows.
 
-* The sign-off command's equivalence check leaves the spare flops'
-  next states undecided at both levels (34 of the slice's 46, 19 of the
-  top's 64). They have no counterpart in the synthesized netlist, and the
-  command's documentation gives spares no entry, so the item is the tool's;
-  the project's own equivalence check proves the placed slice with its
-  spares equal to the RTL, and no own check stands in at the top. With it
-  open, neither level can end in SIGNOFF PASS, and the top's levels check
-  stays open with the slice's verdict.
-* No run with the release bars has been made. `make signoff` builds the 1.2
-  hand-off views of both levels, but they are not handed off, and the
-  integration notes keep release 1.1's figures beside the 1.2 changes.
-* Two reset conditions of 1.1 still rest on reasoning alone, because a
-  zero-delay simulation resolves every synchronizer at once: the guarantee
-  that no group from before a core reset is read after it needs `rst_n` low
-  for five `clk` cycles, and both resets are held together for twelve at
-  power-up (design review findings 26 and 27).
+Release 1.3 is made on release 1.2's layouts. Closed for 1.3: the three
+changes in the specification and the interface, with their reasons; the
+RTL, model, bench, X-propagation bench patches in `eco/`, the bench with a
+case for each change within twelve runs, its coverage and mutants at both
+levels, and the X-propagation and copy-stability checks of the 1.3 RTL with
+bad cases, all in CI; the gate list of each change with its spares and 1.2
+nets (specification, section 14); the change scripts in `flow/metal/`; the
+metal-only stage with the touched nets routed in isolation, its gates and
+their two bad cases (`make check-metal-bad`); the island check with the
+used spares and its bad case, scan shift and X-propagation of both changed
+netlists, all passing on the changed layouts; the 1.3 equivalence reference
+without the used spares; the 1.3 sign-off configurations with the frozen
+1.2 start; the design review's rows for the release 1.3 plan (48 to 53)
+and an independent review of the change (54 to 61).
+
+Open for 1.3:
+
+* No whole sign-off run of either 1.3 level, no `make signoff` that builds
+  1.2 and 1.3 together, no release bars, hand-off views, integration notes
+  or run record of release 1.3.
+* Flat timing with the new slice and the layer RC correlation with the
+  touched nets listed have not run on the changed layouts, and no picture
+  of the changed regions is committed.
+* The stage reroutes a 1.2 net that gains or loses a pin whole, so removed
+  segments of such nets change M4 on the slice and M4 to M6 at the top,
+  while the change's own wires need only M2 and M3. The changed masks are
+  therefore more than the fewest that the change needs.
 
 ## Building and testing
 
@@ -226,10 +268,12 @@ its stage gates and its spare islands, the equivalence check of the placed
 slice against its RTL, the early constraint checks of both levels, the
 floorplan check of the slice, the X-propagation, scan shift and
 copy-stability checks and the check of the generated cell lists, each with
-the bad case that it must reject, and the bad cases of the island check and
-the overflow gate. From an empty clone at commit `d72b6b0`, `make -j4 ci`
-took 16 minutes 35 seconds on this machine (15 cores), beside a whole
-sign-off run of the slice; the two levels' mutant checks take most of it. CI's
+the bad case that it must reject, the bad cases of the island check and
+the overflow gate, and the reset-length runs. For release 1.3 it runs the
+patched model's tests, the bench, coverage and mutant checks of both
+patched levels, and the X-propagation and copy-stability checks of the 1.3
+RTL with their bad cases. From an empty clone at commit `6be42fc`, `make -j4 ci` took
+31 minutes on this machine (15 cores), beside a release run of the top; the mutant checks of the four levels take most of it. CI's
 limit is 180 minutes.
 
 | Target | What it does |
@@ -248,6 +292,13 @@ limit is 180 minutes.
 | `make bump-sources` | rewrite the top's bump feed points from its routed layout |
 | `make check-islands`, `make check-islands-bad` | the island check on each level's final layout, and its bad case |
 | `make check-copy`, `make check-overflow-bad` | the copy-stability check of the group result crossing, and the overflow gate's bad case |
+| `make equivalence-final` | the equivalence of both levels' final netlists with their RTL, and a bad case at each level |
+| `make check-resets` | the reset-length runs with the synchronizer jitter model |
+| `make eco-src`, `make synth-1.3`, `make reference-1.3` | the patched sources of release 1.3, their synthesis, and the equivalence reference with the 1.2 islands less the used spares |
+| `make test-model-1.3`, `make bench-1.3` | the patched model's tests, and the bench, coverage and mutant checks of both 1.3 levels |
+| `make check-xprop-1.3`, `make check-copy-1.3` | the RTL X-propagation and copy-stability checks of release 1.3; each has a bad case with the suffix `-bad` |
+| `make metal`, `make check-metal-bad` | the metal-only stage of both levels on the routed 1.2 layouts, slice first, with its changed masks; and the stage's two bad cases |
+| `make check-islands-1.3`, `make check-scan-1.3`, `make check-xprop-netlist-1.3` | the island check with the used spares (bad case `check-islands-1.3-bad`), scan shift and X-propagation of both changed layouts |
 
 Results go to `build/`, which is not committed.
 
@@ -268,7 +319,8 @@ Python 3 with pytest (the model's tests).
 | `model/` | the Python reference model and its tests |
 | `tests/cases/` | test inputs that the project writes |
 | `constraints/` | SDC by level and mode |
-| `flow/` | technology set-up, floorplan, power grid, placement, spare cells, clock tree, routing and ECO stages, and the flow's own checks |
+| `flow/` | technology set-up, floorplan, power grid, placement, spare cells, clock tree, routing and ECO stages, the flow's own checks, and the metal-only stage of release 1.3 in `flow/metal/` |
+| `eco/` | release 1.3's patches to the RTL, model, bench and X-propagation bench, and their make rules |
 | `tools/` | everything that names the project's EDA tools |
 | `signoff/`, `designs/` | sign-off configuration, limits and open items |
 | `doc/` | specification, interface, design review, integration notes, flow document and correlation and margin record |
