@@ -2177,6 +2177,14 @@ move to the nets of the revision's TIELO cells ``u_tie2`` and ``u_tie4``,
 and the loads of bit 2 to the net of the TIEHI cell ``u_tie0``, each less
 than 3.2 um away. ``u_tie1`` is then left without a load.
 
+The metal-only stage keeps the release 1.2 wires of every touched net that
+it can. The stubs to pins that left a net are cut, because each ends on a
+pin of another net now. A net that gains a pin keeps its wire, and only a
+branch from the new pin to the nearest M2 or M3 segment of that wire is
+routed, so the change adds shapes on M2, M3 and the vias between M1 and M3
+alone, and V3 and every layer above it keep the shapes of release 1.2. New
+nets, and nets whose whole wire was a stub, are routed whole.
+
 Under the placement estimate at the flow's corners, the new endpoints meet
 setup at SS and hold at FF with these cells alone: the slice's INVERT
 registers +31.2 ps and +45.7 ps, the flag's D +599.8 ps and +51.8 ps, and

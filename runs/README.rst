@@ -103,6 +103,8 @@ standard cells, spares included, as sign-off measured it.
 * ``metal-01-release-1.3.rst``: the first builds of release 1.3's
   metal-only stage on the routed 1.2 layouts, with the changed masks and
   the frozen and equivalence checks.
+* ``metal-02-kept-wires.rst``: the metal-only stage keeping the 1.2 wires
+  of the nets that the change joins, so that only M2, M3, V1 and V2 change.
 
 The pictures ``slice-03-route.png``, ``slice-05-route.png`` and
 ``slice-07-route.png`` show the slices of those runs as the router left them,

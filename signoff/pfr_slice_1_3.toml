@@ -17,14 +17,15 @@ gds   = "build/pfr_slice_1_3/6_final.gds"
 # ----------------------------------------------------------------------------
 # Metal change
 # ----------------------------------------------------------------------------
-# The change routes M1 to M4 and V1 to V3 again, so only V4 and M5 keep
+# The change routes on M2 and M3, with via landings on M1, and keeps the
+# 1.2 wires of the nets that it joins, so V3 and the layers above keep
 # their wires. Left out of the keeps: netlist and logic, since two spare
 # gates join the bank registers' inputs, and placement, which base_layers
 # holds more strictly.
 [frozen]
 start  = "build/pfr_slice/6_final.def"
 keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V4", "M5"]
+layers = ["V3", "M4", "V4", "M5"]
 reason = "release 1.3 sets the INVERT mask at the banks with two spare gates of island spare_12, on the routed 1.2 slice, without adding, moving or resizing a cell"
 
 [[goal]]

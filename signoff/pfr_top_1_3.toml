@@ -20,15 +20,16 @@ slice_dir = "build/pfr_slice_1_3/handoff"
 # ----------------------------------------------------------------------------
 # Metal change
 # ----------------------------------------------------------------------------
-# The change routes M1 to M6 and V1 to V5 again, so V6 and the layers above
-# keep their wires. Left out of the keeps: netlist and logic, since the
+# The change routes on M2 and M3, with via landings on M1, and keeps the
+# 1.2 wires of the nets that it joins, so V3 and the layers above keep
+# their wires. Left out of the keeps: netlist and logic, since the
 # RO_WRITE flop and its gates come from spares and a read buffer and the
 # revision loads move, and placement, which base_layers holds more strictly.
 # The slice's own change is judged at its level.
 [frozen]
 start  = "build/pfr_top/6_final.def"
 keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
+layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "release 1.3 adds RO_WRITE and revision 0x04 with spares of islands spare_00 and spare_33, on the routed 1.2 top, without adding, moving or resizing a cell"
 
 [[goal]]

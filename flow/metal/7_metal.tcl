@@ -91,7 +91,8 @@ foreach name $touched {
 
 # Every net whose pins changed must be on the list, since only those are
 # routed again.
-dict for {name pins} [net_pins] {
+set pins_after [net_pins]
+dict for {name pins} $pins_after {
   if {$name ni $touched && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins)} {
     gate_fault "the pins of net $name changed, but it is not on the touched list"
   }
@@ -100,27 +101,55 @@ gate_instances change $instances_before
 gate_close metal_change
 
 # ---- release wires of the touched nets ---------------------------------------
-# Every touched net is routed anew. A net that only gained pins and kept its
-# wire was still routed whole, on a range up to that wire's top layer, so
-# keeping it saved no mask.
+# A touched net of the release keeps its wire and gets only branches to its
+# new pins. The stubs to pins that left it are cut first, because each ends
+# on a pin that another net now takes. A net whose wire was all stub is
+# routed whole, as new nets are.
 set shapes_before {}
+set kept_wires {}
 foreach name $touched {
   set net [$block findNet $name]
   dict set shapes_before $name [layer_shapes $net]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  if {[$net getWire] eq "NULL"} {
+    continue
   }
+  set steps [wire_steps [$net getWire]]
+  set lost [lmap pin [dict get $pins_before $name] {
+    if {$pin in [dict get $pins_after $name]} continue
+    set pin
+  }]
+  if {[llength $lost] > 0} {
+    lassign [trim_wire $net $steps] steps removed
+    puts "metal: $name lost [llength $lost] pin(s), $removed wire piece(s) cut"
+    if {$steps eq {}} {
+      odb::dbWire_destroy [$net getWire]
+      continue
+    }
+    place_wire $net $steps
+  }
+  dict set kept_wires $name $steps
 }
+puts "metal: [dict size $kept_wires] touched nets keep their wire"
 
 # ---- isolated route ---------------------------------------------------------
 # The touched nets are routed in a session of their own, in which every
 # other net is held, and only their new wires come back.
 set ::env(METAL_DEF)     $build_dir/7_metal.change.def
 set ::env(METAL_TOUCHED) $build_dir/7_metal.touched.txt
+set ::env(METAL_KEPT)    $build_dir/7_metal.kept.txt
 set ::env(METAL_WIRES)   $build_dir/7_metal.wires.tcl
 write_def $::env(METAL_DEF)
 set channel [open $::env(METAL_TOUCHED) w]
 puts $channel [join $touched \n]
+close $channel
+set channel [open $::env(METAL_KEPT) w]
+foreach name [dict keys $kept_wires] {
+  set new_pins [lmap pin [dict get $pins_after $name] {
+    if {$pin in [dict get $pins_before $name]} continue
+    set pin
+  }]
+  puts $channel [list $name $new_pins]
+}
 close $channel
 set channel [open $build_dir/7_metal.spares.txt w]
 puts $channel [join $metal_used_spares \n]
@@ -135,9 +164,23 @@ if {[catch {exec {*}$::env(METAL_ROUTER) -exit $flow_dir/metal/7_metal_route.tcl
 }
 puts [format "metal: isolated route took %.1f s" [expr {([clock milliseconds] - $route_start) / 1000.0}]]
 
+# A kept wire takes its branches behind its own steps. The encoding has no
+# junctions, so the steps need no renumbering.
 set metal_wires {}
 source $::env(METAL_WIRES)
+foreach name $metal_whole {
+  puts "metal: $name had no segment for a branch and is routed whole"
+  dict unset kept_wires $name
+  odb::dbWire_destroy [[$block findNet $name] getWire]
+}
 dict for {name steps} $metal_wires {
+  if {[dict exists $kept_wires $name]} {
+    if {[lsearch -index 0 -regexp $steps {^(junction|short|virtual)$}] >= 0} {
+      gate_fault "the branches of $name have junctions and cannot join its wire"
+    }
+    set steps [join_branch [$block findNet $name] [dict get $kept_wires $name] $steps]
+    dict set metal_wires $name $steps
+  }
   place_wire [$block findNet $name] $steps
 }
 puts "metal: [dict size $metal_wires] wires joined, routed up to $metal_routed_top"
@@ -166,6 +209,25 @@ foreach name $touched {
   if {$pins > 1 && [$net getWire] eq "NULL"} {
     gate_fault "touched net $name has $pins pins and no wire"
   }
+}
+dict for {name steps} $kept_wires {
+  if {![dict exists $metal_wires $name] && [net_record [$block findNet $name]] ne $steps} {
+    gate_fault "the kept wire of $name differs from the one routed around"
+  }
+}
+
+# Each touched net must be one piece of metal, pins included, since kept
+# wires and branches are joined by their shapes alone.
+set split_nets {}
+foreach name $touched {
+  set groups [net_groups [$block findNet $name]]
+  if {$groups > 1} {
+    lappend split_nets "$name ($groups parts)"
+  }
+}
+puts "metal: [expr {[llength $touched] - [llength $split_nets]}] of [llength $touched] touched nets in one piece"
+if {[llength $split_nets] > 0} {
+  gate_fault "[llength $split_nets] touched net(s) not in one piece, such as [lindex $split_nets 0]"
 }
 
 set route_report $build_dir/7_metal_route.$metal_routed_top.drc.rpt

@@ -109,15 +109,18 @@ $(BUILD)/pfr_slice_1_3/handoff/pfr_slice.lef $(BUILD)/pfr_slice_1_3/handoff/pfr_
 # ----------------------------------------------------------------------------
 # Bad cases
 # ----------------------------------------------------------------------------
-# Two changes of the slice that break the rules besides their connections:
-# one moves a spare gate by a site, the other drops the wire of a clock leaf
-# net. Each target passes only when the stage stops at the gate named.
+# Three changes of the slice that break the rules besides their connections:
+# one moves a spare gate by a site, one drops the wire of a clock leaf net,
+# and one cuts a segment out of a wire that the stage keeps. Each target
+# passes only when the stage stops at the gate named.
 METAL_BAD.cell      := tests/cases/metal_bad/pfr_slice.change.tcl
 METAL_BAD_GATE.cell := GATE FAIL: change: 1 cell(s) or port(s) added, removed, resized or moved
 METAL_BAD.wire      := tests/cases/metal_bad_wire/pfr_slice.change.tcl
 METAL_BAD_GATE.wire := GATE FAIL: 1 untouched net(s) differ from the release
+METAL_BAD.open      := tests/cases/metal_bad_open/pfr_slice.change.tcl
+METAL_BAD_GATE.open := GATE FAIL: 1 touched net(s) not in one piece
 
-check-metal-bad-cell check-metal-bad-wire: check-metal-bad-%: $$(call METAL_INPUTS,pfr_slice,$$(METAL_BAD.$$*))
+check-metal-bad-cell check-metal-bad-wire check-metal-bad-open: check-metal-bad-%: $$(call METAL_INPUTS,pfr_slice,$$(METAL_BAD.$$*))
 	@rm -rf $(BUILD)/checks/metal_bad_$*
 	@mkdir -p $(BUILD)/checks
 	@status=0; $(MAKE) --no-print-directory metal-bad-run-$* > $(BUILD)/checks/metal_bad_$*.log 2>&1 \
@@ -128,10 +131,10 @@ check-metal-bad-cell check-metal-bad-wire: check-metal-bad-%: $$(call METAL_INPU
 	then echo "$@: PASS, the stage stopped at the gate"; \
 	else echo "$@: FAIL, the stage did not stop at the gate (exit $$status)"; exit 1; fi
 
-metal-bad-run-cell metal-bad-run-wire: metal-bad-run-%:
+metal-bad-run-cell metal-bad-run-wire metal-bad-run-open: metal-bad-run-%:
 	$(call run_metal,pfr_slice,$(METAL_BAD.$*),$(BUILD)/checks/metal_bad_$*)
 
-check-metal-bad: check-metal-bad-cell check-metal-bad-wire
+check-metal-bad: check-metal-bad-cell check-metal-bad-wire check-metal-bad-open
 
 # ----------------------------------------------------------------------------
 # Entry points
@@ -145,4 +148,4 @@ metal:
 	$(MAKE) metal-top
 
 .PHONY: metal metal-slice metal-top check-metal-bad check-metal-bad-cell check-metal-bad-wire \
-        metal-bad-run-cell metal-bad-run-wire
+        check-metal-bad-open metal-bad-run-cell metal-bad-run-wire metal-bad-run-open

@@ -238,8 +238,10 @@ case for each change within twelve runs, its coverage and mutants at both
 levels, and the X-propagation and copy-stability checks of the 1.3 RTL with
 bad cases, all in CI; the gate list of each change with its spares and 1.2
 nets (specification, section 14); the change scripts in `flow/metal/`; the
-metal-only stage with the touched nets routed in isolation, its gates and
-their two bad cases (`make check-metal-bad`); the island check with the
+metal-only stage with the touched nets routed in isolation and the 1.2
+wires of the nets that it joins kept, so that only M2, M3, V1 and V2
+change at both levels, its gates and their three bad cases
+(`make check-metal-bad`); the island check with the
 used spares and its bad case, scan shift and X-propagation of both changed
 netlists, all passing on the changed layouts; the 1.3 equivalence reference
 without the used spares; the 1.3 sign-off configurations with the frozen
@@ -254,10 +256,6 @@ Open for 1.3:
 * Flat timing with the new slice and the layer RC correlation with the
   touched nets listed have not run on the changed layouts, and no picture
   of the changed regions is committed.
-* The stage reroutes a 1.2 net that gains or loses a pin whole, so removed
-  segments of such nets change M4 on the slice and M4 to M6 at the top,
-  while the change's own wires need only M2 and M3. The changed masks are
-  therefore more than the fewest that the change needs.
 
 ## Building and testing
 
@@ -297,7 +295,7 @@ limit is 180 minutes.
 | `make eco-src`, `make synth-1.3`, `make reference-1.3` | the patched sources of release 1.3, their synthesis, and the equivalence reference with the 1.2 islands less the used spares |
 | `make test-model-1.3`, `make bench-1.3` | the patched model's tests, and the bench, coverage and mutant checks of both 1.3 levels |
 | `make check-xprop-1.3`, `make check-copy-1.3` | the RTL X-propagation and copy-stability checks of release 1.3; each has a bad case with the suffix `-bad` |
-| `make metal`, `make check-metal-bad` | the metal-only stage of both levels on the routed 1.2 layouts, slice first, with its changed masks; and the stage's two bad cases |
+| `make metal`, `make check-metal-bad` | the metal-only stage of both levels on the routed 1.2 layouts, slice first, with its changed masks; and the stage's three bad cases |
 | `make check-islands-1.3`, `make check-scan-1.3`, `make check-xprop-netlist-1.3` | the island check with the used spares (bad case `check-islands-1.3-bad`), scan shift and X-propagation of both changed layouts |
 
 Results go to `build/`, which is not committed.
