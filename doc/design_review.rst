@@ -836,7 +836,7 @@ review concern release 1.3. They are listed below as findings 48 to 53.
        does.
      - The bench's INVERT cases in ``+test=select`` and the registers'
        readback. The equivalence and RTL checks of sign-off on the changed
-       slice, which need the metal-only stage and have not run.
+       slice, passed in its whole sign-off run.
    * - 49
      - An incremental route on a routed database also moves neighbouring
        wires and clock trunks, so a slice fix routed on M2 and M3 changes
@@ -845,8 +845,9 @@ review concern release 1.3. They are listed below as findings 48 to 53.
      - The touched nets are routed in a session from the DEF in which every
        other net is held as special wiring, and their wires are joined
        back. The goal ``nets_rerouted`` is the change's own net count.
-     - The frozen check and goals of sign-off at both changed levels, which
-       need the metal-only stage and have not run.
+     - The frozen check of sign-off at both changed levels, passed with V3
+       and every layer above unchanged and 9 and 29 nets rerouted, and the
+       stage's gate that each untouched net keeps its 1.2 wires.
    * - 50
      - The layer RC correlation narrowed to the touched nets replaces the
        worst 1,000 endpoints of the requirement with a few dozen nets.
@@ -891,8 +892,8 @@ review concern release 1.3. They are listed below as findings 48 to 53.
      - The 1.3 reference holds only the spares that the change leaves
        unused, so the used flop is paired with ``ro_write`` by its
        function.
-     - The equivalence check of sign-off at both changed levels, not yet
-       run.
+     - The equivalence check of sign-off at both changed levels against
+       the 1.3 reference, passed (6 of 6 items each).
 
 The change was then reviewed independently once more, by one reviewer who
 had no part in it, against the interface, the patches, the change scripts
@@ -920,8 +921,9 @@ below.
      - Each configuration names its changed layout and a frozen start at
        the level's routed 1.2 layout, with ``cells_added``,
        ``cells_removed``, ``cells_resized`` and ``cells_moved`` at 0.
-     - The whole sign-off run of both changed levels, which needs the
-       metal-only stage and has not run.
+     - The whole sign-off run of the changed slice, whose frozen check
+       passed with no cell changed; the frozen check of the changed top.
+       The top's whole run has not been made.
    * - 55
      - The equivalence reference of the changed levels is missing:
        ``make synth-1.3`` writes no spare islands, and the islands added
@@ -930,8 +932,8 @@ below.
      - serious
      - As finding 53: the reference holds the spare islands without the
        spares that the change uses.
-     - The equivalence and RTL checks of sign-off on both changed levels,
-       not yet run.
+     - The equivalence and RTL checks of sign-off on the changed slice and
+       the equivalence check on the changed top, passed.
    * - 56
      - No metal-only stage, no routed timing and no 1.3 slice views exist.
        Under the placement estimate, the OR of the slice's term loads the
@@ -940,8 +942,9 @@ below.
      - serious
      - The metal-only stage of each level, the slice's new timing views
        and the top judged on them.
-     - The slack and electrical checks of sign-off on both changed levels,
-       not yet run.
+     - The slack and electrical checks of the changed slice's whole
+       sign-off run, passed (setup +8.9 ps at SS). The top's have not
+       run.
    * - 57
      - The change scripts find the 1.2 nets by their synthesized names and
        only check that they exist, so a rebuild that kept a name on
@@ -949,8 +952,7 @@ below.
      - serious
      - The scripts are committed with the stage, and the equivalence check
        of each changed level against the 1.3 RTL follows every change.
-     - The equivalence check of sign-off on both changed levels, not yet
-       run.
+     - The equivalence check of sign-off on both changed levels, passed.
    * - 58
      - A CLEAR_ERRORS written while BUSY = 1 is refused and must not clear
        RO_WRITE, but an RTL that cleared on any CMD write passed all
@@ -985,4 +987,5 @@ below.
      - The routed figures decide. A spare buffer of an island on the way
        splits the wire if its slew or delay misses.
      - The electrical and slack checks of sign-off on the changed top, not
-       yet run.
+       yet run. The metal-only stage's timing gives the net's paths
+       +327.3 ps of setup at SS.

@@ -82,11 +82,36 @@ At the top M2 loses 0.44 um2 and gains 5.33 um2, M3 loses 0.02 um2 and
 gains 1.92 um2. What M2 and M3 lose is the cut stubs and the wires of the
 nets routed whole.
 
-4 What failed or went unchecked
+4 Sign-off of the changed slice
 -------------------------------
 
-* No sign-off run, so the frozen check's count of rerouted nets and the
-  LVS of the trimmed nets are not confirmed.
+With the 1.3 configurations freezing V3 and every layer above, the whole
+sign-off run of the changed slice in the working tree at commit
+``c503335`` (``-j 8``, into a folder of its own) gave:
+
+::
+
+  SIGNOFF FAIL pfr_slice_1_3: 29 passed; failed: record; not applicable:
+               antenna, rebuilt, levels, faults
+  frozen       10 of 10: no cell added, removed, resized or moved,
+               9 nets rerouted, V3 to M5 unchanged
+  equiv, rtl   6 of 6 and 7 of 7 against the 1.3 RTL
+  slack        setup +8.9 ps (func, SS), hold +8.0 ps (func, FF)
+  drc, lvs     pass
+  bench        15 of 15 on the 1.3 RTL; coverage and mutants pass
+  record       runs/signoff.csv has no row for pfr_slice_1_3
+
+Every check of the layout passed. The record check fails because no run of
+release 1.3 has written its figures yet; that belongs to the release run
+with ``--record``. At the top, the frozen and equivalence checks ran alone
+(``--only frozen,equiv``): frozen 18 of 18, with V3 to M9 unchanged, and
+equiv 6 of 6.
+
+5 What failed or went unchecked
+-------------------------------
+
+* No whole sign-off run of the changed top, and no run of release 1.3 with
+  ``--record`` or the release bars.
 * A net whose kept wire has no M2 or M3 segment is routed whole. Neither
   change has one.
 * The session's count leaves out violations near the ports. Only the

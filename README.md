@@ -46,9 +46,11 @@ coverage and mutant checks, X-propagation and copy-stability checks pass
 in CI. The metal-only stage (`make metal`) builds both changed levels
 from the routed 1.2 layouts with spare cells alone: no cell added, removed,
 resized or moved, 9 and 29 nets rerouted, and the sign-off command's
-frozen, equivalence and RTL checks pass at both levels in runs of those
-checks alone (`runs/metal-01-release-1.3.rst`). No whole sign-off run of
-release 1.3 has been made, and it has no hand-off views or release record.
+frozen and equivalence checks pass at both levels, V3 and every layer
+above unchanged. A whole sign-off run of the changed slice passed every
+check but the record of its figures, which no 1.3 run has written yet
+(`runs/metal-02-kept-wires.rst`). The changed top has had no whole
+sign-off run, and release 1.3 has no hand-off views or release record.
 
 **Release 1.1 (commit `89c3796`) is signed off.** Built from an empty
 clone, the slice, the 1.0 top and the 1.1 top end their whole sign-off
@@ -250,9 +252,10 @@ and an independent review of the change (54 to 61).
 
 Open for 1.3:
 
-* No whole sign-off run of either 1.3 level, no `make signoff` that builds
-  1.2 and 1.3 together, no release bars, hand-off views, integration notes
-  or run record of release 1.3.
+* No whole sign-off run of the changed top, no run of the slice with
+  `--record`, no `make signoff` that builds 1.2 and 1.3 together, no
+  release bars, hand-off views, integration notes or release record of
+  release 1.3.
 * Flat timing with the new slice and the layer RC correlation with the
   touched nets listed have not run on the changed layouts, and no picture
   of the changed regions is committed.
