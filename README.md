@@ -273,8 +273,8 @@ the bad case that it must reject, the bad cases of the island check and
 the overflow gate, and the reset-length runs. For release 1.3 it runs the
 patched model's tests, the bench, coverage and mutant checks of both
 patched levels, and the X-propagation and copy-stability checks of the 1.3
-RTL with their bad cases. From an empty clone at commit `6be42fc`, `make -j4 ci` took
-31 minutes on this machine (15 cores), beside a release run of the top; the mutant checks of the four levels take most of it. CI's
+RTL with their bad cases. From an empty clone at commit `c503335`, `make -j4 ci` took
+32 minutes on this machine (15 cores), beside a sign-off run of the slice; the mutant checks of the four levels take most of it. CI's
 limit is 180 minutes.
 
 | Target | What it does |
