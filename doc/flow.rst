@@ -458,10 +458,16 @@ the aim and the cells of its chain.
 Functional ECO
 ==============
 
-A change asked for as an ECO leaves the released level's sources and
-scripts as they are, so that make still rebuilds its database. The change
-is a set of patches in ``eco/`` (RTL, constraints, model, bench and the
-X-propagation bench), which ``make eco-src`` applies to a copy under
+Release 1.1 was made as a functional ECO on the routed top of release 1.0,
+so that make still rebuilt the released level's database. Its scripts,
+patches and sign-off configuration are kept in ``archive/release-1.1-eco/``
+as they stood at commit ``2b22073``, under the paths that they had in the
+repository then; neither make nor CI reads them. They run at that commit,
+where one ``make signoff`` builds the release 1.0 levels and then the ECO
+on the routed 1.0 top. The paths below are those of that commit.
+
+The change is a set of patches in ``eco/`` (RTL, constraints, model, bench
+and the X-propagation bench), which ``make eco-src`` applies to a copy under
 ``build/eco/src``. Its design file is rewritten to point at that copy, and
 the change has a sign-off configuration of its own
 (``signoff/pfr_top_eco.toml``) with the level's locked limits.
@@ -485,10 +491,23 @@ the released level's nets that it reads as ports, and the ECO stage
 6. Fill, prove that no released cell moved or went, and write the same
    files as the final stage into ``build/pfr_top_eco``.
 
-``make eco`` runs the stage after ``make top``, ``make eco-handoff`` writes
-the changed level's views, and ``make eco-checks`` runs the project's
-checks on it. ``make signoff`` does all of these after the released levels.
-The ECO's decisive runs are recorded in ``runs/eco-01-group-result.rst``.
+At that commit ``make eco`` runs the stage after ``make top``, ``make
+eco-handoff`` writes the changed level's views, ``make eco-checks`` runs
+the project's checks on it, and ``make signoff`` does all of these after
+the released levels. The ECO's decisive runs are recorded in
+``runs/eco-01-group-result.rst``.
+
+Release 1.3 was first made in metal alone on release 1.2's routed
+layouts. That metal-only stage of both levels, with its change scripts,
+its patches, its sign-off configurations and its bad cases, is kept in
+``archive/release-1.3-metal/`` as it stood at commit ``c06d3ca``, under
+the paths that its files had then; neither make nor CI reads it. It runs
+at that commit, where ``make metal`` changes the routed release 1.2
+layouts of commit ``6a2a3d4``, read from the build folder or from the copy
+that ``METAL_RELEASE`` names. Its runs are recorded in
+``runs/metal-01-release-1.3.rst`` and ``runs/metal-02-kept-wires.rst``.
+Release 1.3 itself is a new base layout, built by the flow above from its
+RTL.
 
 Results
 =======

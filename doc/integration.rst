@@ -197,9 +197,10 @@ raises ID to 0x5046_5202 (the Murchison-PFR Interface, section 6). It was
 made as an ECO on the routed top of release 1.0, so the block's boundary is
 that of release 1.0: the same ports, pin shapes, pin order, outline,
 partitions, macros, supply mesh and feed points, and the same slices. The
-views of the 1.1 top are written by ``make eco-handoff`` (also part of
-``make handoff``) under ``build/pfr_top_eco/handoff/``, with the same names
-and uses as the views listed above.
+views of the 1.1 top are written at commit ``2b22073`` by ``make
+eco-handoff`` (also part of ``make handoff`` there) under
+``build/pfr_top_eco/handoff/``, with the same names and uses as the views
+listed above.
 
 The changes that the chip can see are listed below, each against release
 1.0, from the run recorded in signoff-04-release-1.1.

@@ -1917,10 +1917,13 @@ Later changes
 
 A fix in the metal layers uses the spares as listed below. The 1.1 ECO stage
 is not such a flow, because it can add, resize and place cells (the
-Murchison-PFR Design Review, finding 31). A metal-only stage for each level
-is future work, and both levels give it islands at known
-places, locked and untouched, with inputs on tie nets that a fix can cut,
-outputs open, and flops that are clocked, timed and on the chains.
+Murchison-PFR Design Review, finding 31). The metal-only stage of both
+levels with which release 1.3 was first made on release 1.2's routed
+layouts is kept in ``archive/release-1.3-metal/`` and runs at commit
+``c06d3ca``; the current flow has no metal-only stage. For a fix in metal,
+both levels hold islands at known places, locked and untouched, with
+inputs on tie nets that a fix can cut, outputs open, and flops that are
+clocked, timed and on the chains.
 
 .. list-table::
    :header-rows: 1

@@ -7,6 +7,11 @@ started from the same 1.0 database, and every run moved or removed no 1.0
 cell unless the table says so. Slack is the stage's own final timing,
 setup at SS and hold at FF.
 
+The stage's files left the build when release 1.2 folded release 1.1 into
+the RTL (commit ``0709b25``). As they stood at commit ``2b22073``, where the
+release run repeats the last run below, they are kept under the same paths
+in ``archive/release-1.1-eco/``.
+
 1 Runs
 ------
 

@@ -8,6 +8,11 @@ commit ``16a4219``; commit ``d81c4aa`` adds only the list of used spares,
 and a rebuild with it gave the same DEFs. No whole sign-off run of release
 1.3 has been made.
 
+The stage's files left the build when release 1.3 became a new base
+layout (commit ``8a151ba``). As they stood at commit ``c06d3ca``, which
+holds the stage of metal-02, they are kept under the same paths in
+``archive/release-1.3-metal/``.
+
 1 Stage
 -------
 

@@ -7,6 +7,11 @@ built on the routed release 1.2 layouts of the release run (read through
 working tree's own build folder gave the same new paths, gates and changed
 masks.
 
+The stage is that of commit ``c503335``, unchanged at ``c06d3ca``, the last
+commit that holds it. Its files left the build when release 1.3 became a
+new base layout (commit ``8a151ba``); as they stood at ``c06d3ca`` they are
+kept under the same paths in ``archive/release-1.3-metal/``.
+
 1 Cause
 -------
 

@@ -74,6 +74,14 @@ checks passes: scan shift, X-propagation, floorplan, SLVT, routing layers,
 flat timing across the levels and layer RC correlation. It is rebuilt from
 commit `60b29bc` with `make signoff`.
 
+The scripts of the two changes that no current layout needs are kept
+outside the build and CI, each in a folder of its own, as they stood at
+the commit at which they last ran: release 1.1's functional ECO in
+`archive/release-1.1-eco/`, which runs at commit `2b22073` on release
+1.0's routed top, and release 1.3's metal-only stage with its patches in
+`archive/release-1.3-metal/`, which runs at commit `c06d3ca` on release
+1.2's routed layouts of commit `6a2a3d4`.
+
 ## Targets and measured results
 
 Every figure comes from release 1.0, the run recorded in
@@ -231,7 +239,7 @@ and scripts were unchanged, and `make signoff` rebuilt release 1.0 bit for
 bit with the figures in `runs/signoff.csv`. Closed for 1.1: the register in the
 interface and the specification, with the crossing, resets, scan placement
 and the ECO's derivations; the release 1.1 review (findings 19 to 28) and
-its fixes; the patches in `eco/`; the bench's two new tests, its
+its fixes; the ECO's patches; the bench's two new tests, its
 scoreboard on every read, coverage and mutants on the patched copy in CI;
 the copy-stability check of the crossing; the ECO stage, its sign-off
 configuration with the frozen 1.0 database, its hand-off views and its own
@@ -355,6 +363,7 @@ Python 3 with pytest (the model's tests).
 | `constraints/` | SDC by level and mode |
 | `flow/` | technology set-up, floorplan, power grid, placement, spare cells, clock tree, routing and ECO stages, and the flow's own checks |
 | `tools/` | everything that names the project's EDA tools |
+| `archive/` | the scripts of release 1.1's functional ECO and of release 1.3's metal-only stage, which make and CI do not read |
 | `signoff/`, `designs/` | sign-off configuration, limits and open items |
 | `doc/` | specification, interface, design review, integration notes, flow document and correlation and margin record |
 | `runs/` | the table of layout runs and a record of each decisive run |
