@@ -284,8 +284,10 @@ synthesized cell area, so the outline and the macro places move as listed
 under Block. The M8 and M9 mesh is new (see Power), and so are the feed
 points. Every mask changes.
 
-Release 1.3 is signed off at both levels (the run record
-signoff-07-release-1.3). The release bars were not run. ``make handoff``
+Release 1.3 is not signed off: both levels pass the sign-off command (the
+run record signoff-07-release-1.3), but the X-propagation check of the top's
+final netlist fails and the slice's stage-margin target is missed, both open
+in the pending list. The release bars were not run. ``make handoff``
 builds its views under ``build/LEVEL/handoff/`` with the names and uses
 listed above. The changes that the chip can see are listed below, each
 against release 1.2.

@@ -109,8 +109,10 @@ standard cells, spares included, as sign-off measured it.
   of the nets that the change joins, so that only M2, M3, V1 and V2 change.
   Release 1.3 was then laid out as a new base instead.
 * ``signoff-07-release-1.3.rst``: release 1.3 as a new base layout with its
-  four repairs, the builds that led to it, signed off at both levels, with
-  a before and after table.
+  four repairs, the builds that led to it, both levels passing the sign-off
+  command, with a before and after table. Release 1.3 is not signed off:
+  the top's X-propagation check and the slice's stage-margin target stay
+  open.
 
 The pictures ``slice-03-route.png``, ``slice-05-route.png`` and
 ``slice-07-route.png`` show the slices of those runs as the router left them,

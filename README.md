@@ -28,15 +28,18 @@ The picture shows the routed top: four slice strips, the band between slices
 1 and 2 with the monitor keep-out west of the two standing bitmap macros, and
 the partition channels.
 
-**Release 1.3 (commit `8153dec`) is signed off, with two items open.** Both levels end their
-whole sign-off runs in SIGNOFF PASS (slice 28 checks, top 29), from one
-`make signoff` with `SIGNOFF_FLAGS=--record` in the working tree at
-`8153dec`, in which every step ran with no step done by hand. Every one of the project's own checks passes but one: the X-propagation check of the top's final netlist reads `scan_out[2]` and `scan_out[3]` unknown in one cycle of 1,191, inside a core reset. `make handoff` builds the views.
-Two items are open in `signoff/pending`: that X-propagation check, and the
-stage-margin target, since the slice's global-route guard of 7 ps stays
-under the largest loss to detailed route measured on its builds (8.2 ps),
-because a guard that covers it stopped a build whose column inputs then
-closed. The release bars were not run. The
+**Release 1.3 (commit `8153dec`) is not signed off.** Both levels end
+their whole sign-off runs in SIGNOFF PASS (slice 28 checks, top 29), from
+one `make signoff` with `SIGNOFF_FLAGS=--record` in the working tree at
+`8153dec`, in which every step ran with no step done by hand; the
+X-propagation check of the top's final netlist fails, and the slice's
+stage-margin target is missed, both listed in `signoff/pending`. Every other
+one of the project's own checks passes. The X-propagation check reads
+`scan_out[2]` and `scan_out[3]` unknown in one cycle of 1,191, inside a core
+reset. The stage-margin target is missed because the slice's global-route guard of
+7 ps stays under the largest loss to detailed route measured on its builds
+(8.2 ps); a guard that covers it stopped a build whose column inputs then
+closed. The release bars were not run. `make handoff` builds the views. The
 run is recorded in `runs/signoff-07-release-1.3.rst`, and its figures in
 `runs/signoff.csv`, both committed after `8153dec` with no change to the
 sources.
@@ -293,7 +296,7 @@ full-rate power in the IR analysis, and the second ground strap of the
 top's mesh; the detailed-route gate at 0 ps, with the hold cells inside
 paths taken out at global route, the slice's wires split at 50 um and the
 slice clock pins fitted again after legalization; one `make signoff` with
-both levels in SIGNOFF PASS and every own check passing.
+both levels in SIGNOFF PASS.
 
 Open for 1.3:
 
