@@ -1049,3 +1049,34 @@ below, which the new run repairs.
        cells inside paths, unsplit slice wires).
      - The stage gates of the release 1.3 layouts. Open: the slice's
        guard of 7 ps is under its largest measured loss, 8.2 ps.
+
+Findings of the bench after release 1.3
+=======================================
+
+A one-line fault in the RTL of release 1.3 passed all twelve bench runs.
+The bench gained the case below; the RTL is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 66
+     - ``final_first`` in ``rtl/pfr_issue.sv`` (line 109) taken as a final
+       block of 1 instead of 0. The lane mask of a group's first block is
+       then wrong only when that block issues in the cycle right after the
+       last block of the group before, and only for groups of 16 rows or
+       fewer; in any other cycle the register is rewritten from the block
+       counter first. In the twelve runs one such issue occurred, of a
+       group of 8 rows, whose single block fills every lane either way.
+     - minor
+     - Four groups of 5, 12, 1 and 9 rows, every row selected, each queued
+       behind a group of 64 rows whose last block is held by a stalled
+       ``out0``, two in each bank. With the fault, the group of 5 rows
+       sends 8 rows and the group of 12 rows loses four of its first
+       block.
+     - ``+test=dict +then=group_result`` in ``make bench``.

@@ -1451,7 +1451,10 @@ must be caught (``make check-copy-bad``).
    * - ``+test=dict +then=group_result`` (seed 8)
      - Back-to-back groups of 100% then 0% selectivity and of 0% then 100%,
        with ``out0`` stalled so that the blocks of the second group queue
-       right behind the last block of the first. Groups of about 1% and of
+       right behind the last block of the first. In the same way, groups of
+       5, 12, 1 and 9 rows with every row selected right behind a group of
+       64 rows, two in each bank, whose first block issues in the cycle
+       after the last block of the group before. Groups of about 1% and of
        50% selectivity, groups of 65,536 rows and groups of one row.
        ``hresetn`` pulses of 6 ``hclk`` cycles around two groups of one row
        at eight offsets, which must show a skipped group, a waiting group

@@ -3963,12 +3963,14 @@ module pfr_tb;
 
   task automatic test_group_result();
     int first;
+    int short_rows [4];
     int skips;
     int replacements;
     bit skipped;
     bit replaced;
 
     hold_for_commit = 1'b0;
+    short_rows = '{5, 12, 1, 9};
     first = group_count;
 
     // Every row, then none. After seven full beats out0 has too few credits
@@ -3986,6 +3988,27 @@ module pfr_tb;
     plan_share(80, 0, 32);
     plan_share(MAX_ROWS, 100, 32);
     stalled_boundary(first, first + 2, "0% then 100%");
+
+    // Every row of a group of eight blocks, then every row of a group of
+    // fewer than seventeen, whose first block issues in the cycle after the
+    // stalled last block of the group before. The lane mask of that first
+    // block must already stand on the new group's row count: five rows and
+    // one row leave empty lanes that would pass with no column enabled, and
+    // twelve and nine rows fill every lane of the first of their two blocks.
+    // A group of three rows between the pairs puts the short groups in
+    // both banks.
+    for (int i = 0; i < 4; i++) begin
+      if (i == 2) begin
+        first = group_count;
+        plan_share(3, 100, 32);
+        run_results(first, first, "a group of three rows");
+      end
+      wait_drained(4000);
+      first = group_count;
+      plan_share(64, 100, 32);
+      plan_share(short_rows[i], 100, 32);
+      stalled_boundary(first, first + 1, $sformatf("100%% then %0d rows", short_rows[i]));
+    end
 
     // about one row in a hundred, half of a full group, and groups of one row
     first = group_count;
